@@ -1,0 +1,606 @@
+Mazurka-OFD interface
+=====================
+
+Mazurka-OFD decodes options quote messages. Four lanes take packets from
+the packet engine, cut them into messages, extract each message's fields by
+its type's layout, scale its prices and update the last bid and ask of its
+series in sixteen tables. Every decoded message leaves as one 128-bit record
+on one of two record ports. Software sets the layouts and scales, reads the
+counters and inspects the tables through a 32-bit AHB-Lite slave port.
+
+This document gives everything that is seen at the ports and registers. The
+reference model in ``model/`` and the testbench in ``tb/`` are written from
+it.
+
+Ports
+-----
+
+All lane and record ports are synchronous to ``feed_clk``, and the AHB-Lite
+port to ``fabric_clk``. The two clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``feed_clk``
+     - in
+     - 1
+     - feed clock, 943 ps
+   * - ``fabric_clk``
+     - in
+     - 1
+     - fabric clock, 2.5 ns
+   * - ``feed_rst_n``
+     - in
+     - 1
+     - feed domain reset, active low, asynchronous at the port
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric domain reset, active low, asynchronous at the port
+   * - ``lane{i}_valid``
+     - in
+     - 1
+     - beat valid, lane i (0 to 3)
+   * - ``lane{i}_start``
+     - in
+     - 1
+     - first beat of a packet
+   * - ``lane{i}_end``
+     - in
+     - 1
+     - last beat of a packet
+   * - ``lane{i}_byte_valid``
+     - in
+     - 8
+     - valid bytes of the last beat
+   * - ``lane{i}_data``
+     - in
+     - 64
+     - beat data, byte 0 in bits 7:0
+   * - ``lane{i}_ready``
+     - out
+     - 1
+     - lane accepts a beat
+   * - ``rec{p}_valid``
+     - out
+     - 1
+     - record valid, port p (0, 1)
+   * - ``rec{p}_data``
+     - out
+     - 128
+     - record
+   * - ``rec{p}_ready``
+     - in
+     - 1
+     - record accepted
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - AHB-Lite slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - bus ready
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 17
+     - scan chain inputs, bit 16 on ``fabric_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     - scan chain outputs
+
+``scan_en`` must be 0 in functional operation. Every chain shifts on the
+rising edge of its clock while ``scan_en`` is 1.
+
+Lane ports
+----------
+
+A beat is transferred at a rising edge of ``feed_clk`` where
+``lane{i}_valid`` and ``lane{i}_ready`` are both 1. Byte k of the beat is
+``lane{i}_data[8k+7:8k]``, and bytes are taken in order from byte 0. A
+packet is a run of beats that begins with a beat with ``start`` set and ends
+with a beat with ``end`` set (a one-beat packet has both). Every beat but
+the last carries eight bytes, and ``byte_valid`` is read only on the last
+beat, where the number of set bits gives the number of its bytes (0 to 8,
+taken from byte 0 up). A packet holds at most 1,024 bytes.
+
+``lane{i}_ready`` is 0 while the feed domain is in reset, while the tables
+are being cleared after a feed reset, and while the lane's reassembly buffer
+cannot take another beat. Once the buffer has space again, ``ready``
+returns without any other action. ``ready`` does not depend on ``valid`` in
+the same cycle.
+
+Framing errors are handled as follows:
+
+- A beat without ``start`` that arrives while no packet is open is
+  discarded and counted in ``MALFORMED`` once for each such beat.
+- A beat with ``start`` that arrives while a packet is open first closes
+  the open packet after its last beat, as if that beat had carried ``end``
+  with eight valid bytes.
+
+Messages
+--------
+
+A packet is a run of byte-aligned messages. Each message begins with a
+two-byte header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7:0
+     - length L, in bytes, header included
+   * - 1
+     - 3:0
+     - message type (0 to 15)
+   * - 1
+     - 7:4
+     - reserved, ignored
+
+The next message starts L bytes after this one. A message is decoded from
+its 128-bit window, in which bit ``8k+j`` is bit j of message byte k.
+Window bytes at or past L read as 0, so a field that lies past the end of a
+message reads 0 in the bits beyond L.
+
+A message is malformed when L is below 2 or above 16, when fewer than L
+bytes of the packet remain, or when a single byte is left at the end of the
+packet. The rest of the packet after a malformed message is dropped,
+``MALFORMED`` of that lane is incremented once, and decoding resumes at the
+next packet. Trailing bytes of a packet are dropped without error when
+exactly 0 bytes are left, which is the normal end of a packet.
+
+A message of a type whose enable bit in ``TYPE_ENABLE`` is 0 is dropped by
+its header length and counted in ``DROPPED``. It produces no record.
+
+Layouts
+-------
+
+Each of the 16 types has a layout of eight field descriptors. Descriptor j
+of a layout is bits ``16j+15:16j`` of its 128-bit layout word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - offset
+     - bit offset of the field's bit 0 in the window
+   * - 11:7
+     - width
+     - field width minus 1 (1 to 32 bits)
+   * - 12
+     - signed
+     - 1: the value is sign-extended
+   * - 15:13
+     - role
+     - what the field carries, below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Name
+     - Widest field
+     - Record use
+   * - 0
+     - unused
+     - any
+     - the descriptor is ignored
+   * - 1
+     - series
+     - 14
+     - series index
+   * - 2
+     - code
+     - 4
+     - denominator code, selects ``SCALE[code]``
+   * - 3
+     - bid
+     - 32
+     - bid price or delta; its presence makes the message carry a bid
+   * - 4
+     - ask
+     - 32
+     - ask price or delta; its presence makes the message carry an ask
+   * - 5
+     - bid size
+     - 20
+     - bid size
+   * - 6
+     - ask size
+     - 20
+     - ask size
+   * - 7
+     - absolute
+     - 1
+     - 1: the message's prices replace the stored values
+
+A field's value is ``window[offset + width - 1 : offset]``, extended to 32
+bits with its sign bit when ``signed`` is 1 and with zeros otherwise, and
+then cut to its record slot's width. A role that no descriptor carries reads
+0. The commit of a layout is refused (ERROR, nothing changes) when a nonzero
+role appears in more than one descriptor, when a field is wider than its
+role allows, or when ``offset + width`` exceeds 128 for a descriptor whose
+role is not 0. A descriptor with role 0 is never checked.
+
+A message whose layout uses any descriptor at index EXTRACTORS (6) or above
+takes two cycles in its lane's extractor, and every other message one.
+
+Prices and tables
+-----------------
+
+The series index selects bank pair ``k = series[2:0]`` and word
+``series[13:3]`` in it. Bid table k holds the last bid of every series of
+bank k, and ask table k the last ask. Each table word is 39 bits: a 32-bit
+value in bits 31:0 and seven check bits in bits 38:32.
+
+The price of a side is ``scaled = (ext(field) * SCALE[code]) mod 2^32``,
+where ``ext`` is the field's 32-bit extension and the scale is an unsigned
+16-bit number. When the message's absolute flag is 0 the new value is
+``(stored + scaled) mod 2^32``, and when it is 1 the new value is
+``scaled``. Only the sides that the message carries are read and written.
+Values are two's complement 32-bit numbers in the record.
+
+Check bits
+~~~~~~~~~~
+
+The code is a Hsiao (39,32) single-error-correcting, double-error-detecting
+code. Data bit i has the 7-bit column ``H[i]``, the i-th number of weight
+three in increasing order:
+
+.. code-block:: text
+
+   i      0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
+   H[i]   07  0B  0D  0E  13  15  16  19  1A  1C  23  25  26  29  2A  2C
+   i     16  17  18  19  20  21  22  23  24  25  26  27  28  29  30  31
+   H[i]  31  32  34  38  43  45  46  49  4A  4C  51  52  54  58  61  62
+
+Check bit j (word bit ``32+j``) is the XOR of the data bits i whose column
+has bit j set. An encoded zero is the all-zero word. On a read, the syndrome
+is the stored check bits XOR the check bits recomputed from the stored data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Outcome
+   * - 0
+     - clean
+   * - one bit set
+     - a check bit is wrong; the data is used as stored, and the read is
+       corrected
+   * - equal to ``H[i]``
+     - data bit i is inverted, and the read is corrected
+   * - any other value
+     - uncorrectable; the data is used as stored, and the value is poisoned
+
+A poisoned value stays poisoned through the add and through forwarding, and
+its write-back stores the encoded new value with check bits 1 and 0
+inverted, so that the next read finds it uncorrectable again (syndrome
+``03``). A message with the absolute flag writes a clean encoded value and
+clears the poison of each side it carries. Every other write-back stores the
+clean encoding of the new value, so a corrected single error is removed
+from the table.
+
+After a feed reset the tables are cleared to encoded zero, one word per
+cycle in every table at once, which takes 2,048 cycles. The lanes stay not
+ready, and table window commands wait, until the clearing has ended.
+
+Update order
+~~~~~~~~~~~~
+
+One arbiter serves each bank pair, and grants all the sides of one message
+at the same edge. Updates of one series are applied in grant order, on both
+sides alike, so a record's bid and ask are the values after the same
+sequence of updates. Each lane's messages are granted in the lane's message
+order. Between lanes on one bank pair the order is free, with two rules:
+
+- A request that has waited 8 cycles or more for a grant blocks every newer
+  grant on its bank pair until it is granted, so every request is granted
+  within a bounded time (at most 8 + 3 + 4 cycles after it reaches the
+  arbiter, with four lanes and the table window contending).
+- A run of updates to one series is granted one per cycle, because an
+  update whose word was granted one or two cycles before needs no table
+  read and takes the newer value by forwarding.
+
+Records
+-------
+
+A record is transferred at a rising edge of ``feed_clk`` where
+``rec{p}_valid`` and ``rec{p}_ready`` are both 1. ``rec{p}_data`` holds
+still while ``rec{p}_valid`` is 1 and ``rec{p}_ready`` is 0. Record port p
+carries the records of lanes 2p and 2p+1, each lane's records in its message
+order. When both lanes have a record, the port alternates between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - bid valid
+     - the message carried a bid
+   * - 1
+     - ask valid
+     - the message carried an ask
+   * - 2
+     - corrected
+     - a table read for this record corrected a single error
+   * - 3
+     - poisoned
+     - a side's new value is poisoned
+   * - 5:4
+     - lane
+     - the lane that received the message
+   * - 9:6
+     - type
+     - message type
+   * - 23:10
+     - series
+     - series index
+   * - 55:24
+     - bid
+     - new last bid, 0 when bid valid is 0
+   * - 87:56
+     - ask
+     - new last ask, 0 when ask valid is 0
+   * - 107:88
+     - bid size
+     - bid size field
+   * - 127:108
+     - ask size
+     - ask size field
+
+A message that carries neither a bid nor an ask still gives a record, with
+both valid bits 0, and reads no table.
+
+Without contention and with the record port ready, a record is valid on its
+port 11 cycles after the edge that captured the last beat of its message,
+and at most 14.
+
+AHB-Lite port
+-------------
+
+The port is an AHB-Lite slave. A transfer is taken at a rising edge of
+``fabric_clk`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
+1 (NONSEQ or SEQ). The slave handles one transfer at a time and holds
+``ahb_hreadyout`` low during the data phase until the transfer is done.
+IDLE and BUSY transfers get a zero-wait OKAY. Every transfer whose
+``ahb_hsize`` is not 2 (a 32-bit word), or whose ``ahb_haddr[1:0]`` is not
+0, ends with a two-cycle ERROR response and changes nothing. So does a
+transfer to an address that the map does not list, and a refused layout
+commit. Writes to read-only registers are ignored with OKAY, and write-only
+registers read 0.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4F464401
+     - block identity
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - 0
+     - bit 0: 1 clears every counter
+   * - 0x008
+     - ``STATUS``
+     - RW1C
+     - 0x1
+     - bit 0: a feed reset has occurred (sticky, fabric side)
+   * - 0x00C
+     - ``FEED_STATUS``
+     - RO
+     - 0
+     - bit 0: table clearing has ended
+   * - 0x010 to 0x01C
+     - ``STAGE[0..3]``
+     - RW
+     - 0
+     - layout staging word, ``STAGE[w]`` is bits ``32w+31:32w``
+   * - 0x020
+     - ``COMMIT``
+     - WO
+     -
+     - bits 3:0: copies the staging word to that type's layout
+   * - 0x024
+     - ``TYPE_ENABLE``
+     - RW
+     - 0
+     - bit t enables type t
+   * - 0x040 to 0x07C
+     - ``SCALE[0..15]``
+     - RW
+     - 0
+     - bits 15:0: scale of denominator code c at ``0x040 + 4c``
+   * - 0x080 to 0x08C
+     - ``DECODED[0..3]``
+     - RO
+     - 0
+     - messages of lane i passed to extraction
+   * - 0x090 to 0x09C
+     - ``DROPPED[0..3]``
+     - RO
+     - 0
+     - messages of lane i dropped by a disabled type
+   * - 0x0A0 to 0x0AC
+     - ``MALFORMED[0..3]``
+     - RO
+     - 0
+     - malformed messages and discarded beats of lane i
+   * - 0x0B0, 0x0B4
+     - ``RECORDS[0..1]``
+     - RO
+     - 0
+     - records transferred on port p
+   * - 0x0B8
+     - ``CORRECTED``
+     - RO
+     - 0
+     - records transferred with the corrected flag
+   * - 0x0BC
+     - ``POISONED``
+     - RO
+     - 0
+     - records transferred with the poisoned flag
+   * - 0x0C0
+     - ``TWIN_ADDR``
+     - RW
+     - 0
+     - bits 10:0 word, bits 14:11 table (0 to 7 bid table k, 8 to 15 ask
+       table k-8)
+   * - 0x0C4
+     - ``TWIN_WDATA_LO``
+     - RW
+     - 0
+     - word bits 31:0 to write
+   * - 0x0C8
+     - ``TWIN_WDATA_HI``
+     - RW
+     - 0
+     - bits 6:0: word bits 38:32 to write
+   * - 0x0CC
+     - ``TWIN_CMD``
+     - WO
+     -
+     - 1 reads, 2 writes the word at ``TWIN_ADDR``; other values give ERROR
+   * - 0x0D0
+     - ``TWIN_RDATA_LO``
+     - RO
+     - 0
+     - word bits 31:0 of the last window read
+   * - 0x0D4
+     - ``TWIN_RDATA_HI``
+     - RO
+     - 0
+     - bits 6:0: word bits 38:32 of the last window read
+   * - 0x100 to 0x1FC
+     - ``LAYOUT[t][w]``
+     - RO
+     - 0
+     - word w of type t's layout at ``0x100 + 16t + 4w``
+
+Register bits that the table does not name read 0 and ignore writes.
+Counters are 32 bits and wrap. When a clear and an event fall in the same
+feed cycle, the clear wins and the counter reads 0 afterwards.
+
+Every register except ``STATUS`` sits in the feed domain and is reached
+through the bridge. A layout commit copies all 128 bits in one feed cycle,
+so every message uses the old or the new layout whole: a message that
+reaches its layout lookup at or after that cycle uses the new one. A scale
+write likewise takes effect for every message whose scale lookup is at or
+after the write's feed cycle. A type enable change takes effect at the
+message's header in the framer.
+
+Table window
+~~~~~~~~~~~~
+
+A write to ``TWIN_CMD`` holds ``ahb_hreadyout`` low until the table access
+is done. A read copies the raw 39-bit word to ``TWIN_RDATA``, and a write
+stores ``TWIN_WDATA`` raw, check bits included, so software and tests can
+plant errors. A window access waits until the table clearing after a feed
+reset has ended. It is granted by its bank pair's arbiter only when that
+bank has had no update granted in the three cycles before, so it is
+ordered with the updates: a window read sees every update granted before
+it, and an update granted after a window write reads the written word.
+The window takes part in the aging rule of the arbiter.
+
+Resets
+------
+
+Each reset is asynchronous at its port, synchronized by two stages into its
+domain and used there as a synchronous reset, so its clock must run while it
+is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``feed_rst_n``
+     - 16 ``feed_clk`` cycles and 4 ``fabric_clk`` cycles
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles and 8 ``feed_clk`` cycles
+
+A feed reset alone clears every feed-domain register: layouts, scales,
+``TYPE_ENABLE``, counters, window registers, the lanes, the crossbar and the
+merger. Packets, messages and records in flight are lost. The tables are
+cleared afterwards as described above. While the feed domain is in reset,
+``lane{i}_ready`` and ``rec{p}_valid`` are 0, every AHB-Lite transfer ends
+with a two-cycle ERROR response and changes nothing, and ``STATUS`` bit 0 is
+set.
+
+A fabric reset alone clears the AHB-Lite slave and ``STATUS`` (to 0x1). It
+does not touch any feed-domain register. While the fabric domain is in
+reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is taken.
+A transfer that the reset cuts is carried out whole in the feed domain or
+not at all, and is never carried out after the reset has ended.
+
+With both resets together, the outcome is that of each alone.
+
+The first AHB-Lite address phase may be presented at the fourth rising edge
+of ``fabric_clk`` after ``fabric_rst_n`` rises, and not earlier. The edge
+count includes one edge for a synchronizer stage that resolves late. After a
+feed reset alone, a transfer whose address phase falls at least 4
+``fabric_clk`` cycles after the third ``feed_clk`` edge following the rise
+of ``feed_rst_n`` is served; an earlier one may end with ERROR. After a feed
+reset, the lanes become ready once the table clearing has ended, which is
+2,048 cycles and a few more after ``feed_rst_n`` rises, and a beat may be
+presented in the first cycle in which ``lane{i}_ready`` is 1.

@@ -1,0 +1,900 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ from the reference model."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ofd_model import (  # noqa: E402
+    MASK32, ID, CTRL, STATUS, FEED_STATUS, STAGE, COMMIT, TYPE_ENABLE, SCALE,
+    DECODED, DROPPED, MALFORMED, RECORDS, CORRECTED, POISONED, TWIN_ADDR,
+    TWIN_WDATA_LO, TWIN_WDATA_HI, TWIN_CMD, TWIN_RDATA_LO, TWIN_RDATA_HI, LAYOUT,
+    ROLE_SERIES, ROLE_CODE, ROLE_BID, ROLE_ASK, ROLE_BID_SIZE, ROLE_ASK_SIZE,
+    ROLE_ABSOLUTE, OfdModel, apply_update, check_interleaving, descriptor, encode,
+    layout_word, unpack_descriptor,
+)
+
+COMMAND = "python3 model/gen_cases.py"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUT = os.path.join(ROOT, "tests", "cases")
+
+# Command words, as tb/tb_mazurka_ofd.sv decodes them
+OP_WRITE, OP_READ, OP_SEND, OP_DRAIN, OP_WAIT, OP_READY, OP_RESET = 1, 2, 3, 4, 5, 6, 7
+OP_LATENCY, OP_MEASURE, OP_BLOCKED, OP_SWEEP, OP_RANDOM, OP_ORDER = 8, 9, 10, 11, 12, 13
+OP_VERSIONS, OP_END, OP_IDLE = 14, 15, 16
+
+F_ERROR, F_NOCHECK, F_OBSERVE_LO, F_OBSERVE_HI = 0x08, 0x10, 0x20, 0x40
+
+RESET_FEED, RESET_FABRIC, RESET_BOTH = 1, 2, 3
+LOSSY, CLEARING, ALIGN = 1, 2, 8
+
+READY_ALWAYS, READY_NEVER, READY_RANDOM = 0, 1, 2
+
+# Message types of the cases
+T_QUOTE, T_QUOTE16, T_BID, T_ASK, T_ABS, T_STATUS, T_SIZES, T_WIDE = 1, 2, 3, 4, 5, 6, 7, 8
+T_DISABLED = 9
+
+LAYOUTS = {
+    T_QUOTE: [descriptor(16, 14, ROLE_SERIES), descriptor(30, 2, ROLE_CODE),
+              descriptor(32, 16, ROLE_BID, True), descriptor(48, 16, ROLE_ASK, True)],
+    T_QUOTE16: [descriptor(16, 14, ROLE_SERIES), descriptor(30, 2, ROLE_CODE),
+                descriptor(32, 24, ROLE_BID, True), descriptor(56, 24, ROLE_ASK, True),
+                descriptor(80, 20, ROLE_BID_SIZE), descriptor(100, 20, ROLE_ASK_SIZE),
+                descriptor(12, 1, ROLE_ABSOLUTE)],
+    T_BID: [descriptor(16, 14, ROLE_SERIES), descriptor(30, 2, ROLE_CODE),
+            descriptor(32, 16, ROLE_BID, True)],
+    T_ASK: [descriptor(32, 16, ROLE_ASK, True), descriptor(16, 14, ROLE_SERIES),
+            descriptor(30, 2, ROLE_CODE)],
+    T_ABS: [descriptor(16, 14, ROLE_SERIES), descriptor(30, 2, ROLE_CODE),
+            descriptor(32, 32, ROLE_BID), descriptor(64, 32, ROLE_ASK),
+            descriptor(12, 1, ROLE_ABSOLUTE)],
+    T_STATUS: [descriptor(16, 14, ROLE_SERIES)],
+    T_SIZES: [descriptor(16, 14, ROLE_SERIES, True), descriptor(32, 20, ROLE_BID_SIZE, True),
+              descriptor(52, 12, ROLE_ASK_SIZE), descriptor(64, 16, ROLE_BID),
+              descriptor(76, 4, ROLE_CODE)],
+    T_WIDE: [descriptor(127, 32, 0, True), descriptor(13, 1, ROLE_ABSOLUTE),
+             descriptor(40, 20, ROLE_ASK, True), descriptor(18, 14, ROLE_SERIES),
+             descriptor(0, 1, 0), descriptor(60, 20, ROLE_BID_SIZE),
+             descriptor(80, 32, ROLE_BID, True), descriptor(112, 4, ROLE_CODE)],
+}
+LENGTHS = {T_QUOTE: 8, T_QUOTE16: 16, T_BID: 6, T_ASK: 6, T_ABS: 12, T_STATUS: 4,
+           T_SIZES: 10, T_WIDE: 16}
+ENABLED = sum(1 << t for t in LAYOUTS)
+
+
+def layout_of(mtype):
+    return layout_word(LAYOUTS[mtype])
+
+
+def hex_line(value, digits):
+    return "%0*x" % (digits, value)
+
+
+class Case:
+    """One run: its command script, lane beats and expected records."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = OfdModel()
+        self.cmds = []
+        self.beats = []
+        self.recs = []
+        self.phase = 0
+        self.order_free = False
+        self.scales = [0] * 16
+
+    def cmd(self, op, flags=0, a=0, d=0, m=0):
+        self.cmds.append((op << 88) | (flags << 80) | ((a & 0xFFFF) << 64)
+                         | ((d & MASK32) << 32) | (m & MASK32))
+
+    # Register port
+
+    def write(self, addr, data, size=2, check=True):
+        error, _ = self.model.ahb(addr, True, data, size)
+        flags = size | (F_ERROR if error else 0) | (0 if check else F_NOCHECK)
+        self.cmd(OP_WRITE, flags, addr, data)
+        return error
+
+    def read(self, addr, size=2, mask=MASK32, check=True, value=None):
+        error, modelled = self.model.ahb(addr, False, 0, size)
+        value = modelled if value is None else value
+        flags = size | (F_ERROR if error else 0) | (0 if check else F_NOCHECK)
+        if self.order_free and addr in (TWIN_RDATA_LO, TWIN_RDATA_HI):
+            flags |= F_OBSERVE_LO if addr == TWIN_RDATA_LO else F_OBSERVE_HI
+        self.cmd(OP_READ, flags, addr, value, mask)
+        return value
+
+    def idle(self, addr, write, busy=False):
+        self.cmd(OP_IDLE, int(busy) | (2 if write else 0), addr, 0x5A5A5A5A)
+
+    def set_layout(self, mtype, word, check=True):
+        for w in range(4):
+            self.write(STAGE + 4 * w, (word >> (32 * w)) & MASK32)
+        return self.write(COMMIT, mtype, check=check)
+
+    def set_scale(self, code, value):
+        self.scales[code] = value & 0xFFFF
+        self.write(SCALE + 4 * code, value)
+
+    def window_write(self, table, word, raw):
+        self.write(TWIN_ADDR, (table << 11) | word)
+        self.write(TWIN_WDATA_LO, raw & MASK32)
+        self.write(TWIN_WDATA_HI, raw >> 32)
+        self.write(TWIN_CMD, 2)
+
+    def window_read(self, table, word):
+        self.write(TWIN_ADDR, (table << 11) | word)
+        self.write(TWIN_CMD, 1)
+        self.read(TWIN_RDATA_LO)
+        self.read(TWIN_RDATA_HI)
+
+    def read_counters(self):
+        for addr in range(DECODED, POISONED + 4, 4):
+            self.read(addr)
+
+    def read_all_registers(self):
+        for addr in [ID, CTRL, STATUS, FEED_STATUS, COMMIT, TYPE_ENABLE]:
+            self.read(addr)
+        for addr in range(STAGE, STAGE + 16, 4):
+            self.read(addr)
+        for addr in range(SCALE, SCALE + 64, 4):
+            self.read(addr)
+        self.read_counters()
+        for addr in range(TWIN_ADDR, TWIN_RDATA_HI + 4, 4):
+            self.read(addr)
+        for addr in range(LAYOUT, LAYOUT + 256, 4):
+            self.read(addr)
+
+    # Control
+
+    def reset(self, which, options=CLEARING, extra=0):
+        if which & RESET_FEED:
+            self.model.feed_reset()
+        if which & RESET_FABRIC:
+            self.model.fabric_reset()
+        self.cmd(OP_RESET, which, options, extra)
+
+    def drain(self, timeout=20000, idle=8):
+        self.cmd(OP_DRAIN, 0, idle, timeout)
+
+    def wait(self, cycles):
+        self.cmd(OP_WAIT, 0, 0, cycles)
+
+    def ready(self, ports, mode, percent=50):
+        self.cmd(OP_READY, 0, ports, mode | (percent << 8))
+
+    def latency(self, bound, lanes=0xF, one_per_cycle=False):
+        self.cmd(OP_LATENCY, 0, lanes | (0x10 if one_per_cycle else 0), bound)
+
+    def set_order_free(self, on):
+        self.order_free = on
+        self.cmd(OP_ORDER, 0, int(on))
+
+    def end(self):
+        self.cmd(OP_END)
+
+    # Lanes
+
+    def send(self, lanes, versions=None):
+        """Releases one phase of lane traffic: lanes maps a lane to (gap, start, end, byte_valid, data).
+
+        versions maps a type to a list of layout words that may be in force
+        while the phase runs; each message then expects one record per version.
+        """
+        self.phase += 1
+        for lane in sorted(lanes):
+            for gap, start, end, byte_valid, data in lanes[lane]:
+                self.beats.append((self.phase << 96) | (min(gap, 255) << 88)
+                                  | ((byte_valid & 0xFF) << 80) | (lane << 78)
+                                  | (int(start) << 77) | (int(end) << 76) | (data & ((1 << 64) - 1)))
+        results = {}
+        model = self.model
+        tables_before = dict(model.tables)
+        for lane in sorted(lanes):
+            out = []
+            for _, start, end, byte_valid, data in lanes[lane]:
+                for message, last_beat in model.lane_beat(lane, start, end, byte_valid, data):
+                    mtype = message[1] & 15
+                    if versions and mtype in versions:
+                        choices = [model.decode_message(lane, message, last_beat, layout=w)
+                                   for w in versions[mtype]]
+                    else:
+                        choices = [model.decode_message(lane, message, last_beat)]
+                    records = [apply_update(model.tables, u) for u in choices]
+                    model.transfer(records[0])
+                    out.append((choices[0], records[0]))
+                    for version, record in enumerate(records):
+                        self.recs.append((0 << 156) | (lane << 154) | (version << 152)
+                                         | (self.phase << 144) | ((choices[0].last_beat & 0xFFFF) << 128)
+                                         | record)
+                    if self.order_free:
+                        u = choices[0]
+                        info = (int(u.absolute) << 64) | (u.bid << 32) | u.ask
+                        self.recs.append((2 << 156) | (lane << 154) | (self.phase << 144)
+                                         | ((u.last_beat & 0xFFFF) << 128) | info)
+            results[lane] = out
+        if self.order_free:
+            ok, reason = check_interleaving({l: [u for u, _ in results[l]] for l in results},
+                                            {l: [r for _, r in results[l]] for l in results}, tables_before)
+            assert ok, reason
+        self.cmd(OP_SEND, 0, self.phase)
+        return results
+
+    # Output
+
+    def write_files(self):
+        files = [("cmd", self.cmds, 24), ("beat", self.beats, 26), ("rec", self.recs, 40)]
+        sizes = 0
+        for kind, words, digits in files:
+            path = os.path.join(OUT, "%s_%s.hex" % (self.name, kind))
+            with open(path, "w") as f:
+                f.write("// Generated by %s; do not edit.\n" % COMMAND)
+                f.write("// Run %s, %s words; the first word is the count.\n" % (self.name, kind))
+                f.write(hex_line(len(words), digits) + "\n")
+                for word in words:
+                    f.write(hex_line(word, digits) + "\n")
+            sizes += os.path.getsize(path)
+        return sizes
+
+
+# Messages and packets
+
+def build_message(rng, mtype, values, length=None, header_bits=None):
+    """A message of type mtype whose fields carry values (by role); other bits are random."""
+    length = LENGTHS[mtype] if length is None else length
+    window = rng.getrandbits(128)
+    for d in LAYOUTS.get(mtype, []):
+        offset, width, _, role = unpack_descriptor(d)
+        if role == 0:
+            continue
+        field_mask = (1 << width) - 1
+        window &= ~(field_mask << offset)
+        window |= (values.get(role, 0) & field_mask) << offset
+    byte1 = (window >> 8) & 0xF0 if header_bits is None else (header_bits << 4) & 0xF0
+    window = (window & ~0xFFFF) | (length & 0xFF) | ((byte1 | mtype) << 8)
+    return window.to_bytes(16, "little")[:max(length, 2)]
+
+
+def random_message(rng, mtype, series, absolute=None, code=None):
+    values = {ROLE_SERIES: series, ROLE_CODE: rng.randrange(4) if code is None else code,
+              ROLE_BID: rng.getrandbits(32), ROLE_ASK: rng.getrandbits(32),
+              ROLE_BID_SIZE: rng.getrandbits(20), ROLE_ASK_SIZE: rng.getrandbits(20)}
+    if mtype in (T_QUOTE16, T_WIDE):
+        values[ROLE_ABSOLUTE] = int(rng.random() < 0.1) if absolute is None else int(absolute)
+    if mtype == T_ABS:
+        values[ROLE_ABSOLUTE] = 1
+    return build_message(rng, mtype, values)
+
+
+def packets_of(rng, messages, beats=(1, 8)):
+    """Groups messages into packets of a random number of beats."""
+    packets = []
+    current = b""
+    limit = 8 * rng.randint(*beats)
+    for message in messages:
+        if current and len(current) + len(message) > limit:
+            packets.append(current)
+            current = b""
+            limit = 8 * rng.randint(*beats)
+        current += message
+    if current:
+        packets.append(current)
+    return packets
+
+
+def beats_of(rng, packets, gap=lambda: 0):
+    """Cuts packets into beats; byte_valid carries junk on all but the last beat."""
+    beats = []
+    for packet in packets:
+        chunks = [packet[i:i + 8] for i in range(0, len(packet), 8)] or [b""]
+        for k, chunk in enumerate(chunks):
+            last = k == len(chunks) - 1
+            byte_valid = (1 << len(chunk)) - 1 if last else rng.getrandbits(8)
+            data = int.from_bytes(chunk + bytes(rng.getrandbits(8) for _ in range(8 - len(chunk))), "little")
+            beats.append((gap(), k == 0, last, byte_valid, data))
+    return beats
+
+
+def one_per_beat(rng, messages, packet_beats=16, gap=lambda: 0):
+    """One 8-byte message per beat, packet_beats beats a packet."""
+    packets = [b"".join(messages[i:i + packet_beats]) for i in range(0, len(messages), packet_beats)]
+    return beats_of(rng, packets, gap)
+
+
+# Common set-up
+
+def startup(case, scales=None):
+    case.reset(RESET_BOTH, CLEARING)
+    case.read(STATUS)
+    case.write(STATUS, 1)
+    case.read(STATUS)
+    for mtype in sorted(LAYOUTS):
+        case.set_layout(mtype, layout_of(mtype))
+    case.write(TYPE_ENABLE, ENABLED)
+    for code in range(16):
+        value = case.rng.getrandbits(16) | 1 if scales is None else scales[code]
+        case.set_scale(code, value)
+    case.ready(3, READY_ALWAYS)
+
+
+def bank_series(bank, word):
+    return ((word & 0x7FF) << 3) | (bank & 7)
+
+
+# Runs
+
+def run_workload():
+    case = Case("workload", 101)
+    startup(case)
+    rng = case.rng
+    mix = [(T_QUOTE, 70), (T_BID, 5), (T_ASK, 5), (T_QUOTE16, 10), (T_ABS, 5), (T_STATUS, 5)]
+    types = [t for t, weight in mix for _ in range(weight)]
+    lanes = {}
+    for lane in range(4):
+        messages = [random_message(rng, rng.choice(types), (lane << 12) | rng.getrandbits(12))
+                    for _ in range(250)]
+        lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 8)))
+    case.send(lanes)
+    case.cmd(OP_MEASURE, 0, 0, 100, 850)
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_r1():
+    case = Case("r1", 202)
+    startup(case)
+    case.set_order_free(True)
+    rng = case.rng
+    common = bank_series(5, 0x155)
+    other = bank_series(5, 0x2AA)
+    kinds = [T_QUOTE] * 6 + [T_BID] * 2 + [T_ASK] * 2 + [T_ABS]
+
+    def lane_traffic(count, series_list, gap_max):
+        messages = [random_message(rng, rng.choice(kinds), rng.choice(series_list)) for _ in range(count)]
+        return beats_of(rng, packets_of(rng, messages, (1, 3)), lambda: rng.choice([0] * 3 + list(range(gap_max + 1))))
+
+    case.send({0: lane_traffic(30, [common], 2), 1: lane_traffic(30, [common], 2)})
+    case.drain()
+    case.send({0: lane_traffic(30, [common, other], 1), 1: lane_traffic(30, [common], 1),
+               2: lane_traffic(30, [common, other], 1)})
+    case.drain()
+    case.send({lane: lane_traffic(20, [common], 0) for lane in range(3)})
+    case.drain()
+    for series in (common, other):
+        case.window_read(series & 7, series >> 3)
+        case.window_read(8 + (series & 7), series >> 3)
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_r2():
+    case = Case("r2", 303)
+    startup(case)
+    rng = case.rng
+    series = bank_series(3, 0x123)
+    case.latency(14, 0x1, one_per_cycle=True)
+    case.send({0: one_per_beat(rng, [random_message(rng, T_QUOTE, series) for _ in range(64)], 16)})
+    case.drain()
+    series = bank_series(6, 0x7F1)
+    case.send({0: one_per_beat(rng, [random_message(rng, T_QUOTE, series) for _ in range(48)], 1)})
+    case.drain()
+    case.latency(14, 0x1)
+    isolated = [random_message(rng, rng.choice([T_QUOTE, T_BID, T_ABS]), rng.getrandbits(14)) for _ in range(12)]
+    case.send({0: beats_of(rng, [m for m in isolated], lambda: 20)})
+    case.drain()
+    case.latency(0)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_r3():
+    case = Case("r3", 404)
+    startup(case)
+    rng = case.rng
+    patterns = []
+    for k in range(6):
+        a = bank_series(2, rng.getrandbits(11))
+        b = bank_series(2, (a >> 3) ^ (1 + rng.getrandbits(10)))
+        patterns.append([a, b, a] if k % 2 == 0 else [a, a, b, a])
+    for pattern in patterns:
+        messages = [random_message(rng, T_QUOTE, s) for s in pattern]
+        case.send({0: one_per_beat(rng, messages, 8)})
+        case.drain(idle=4)
+    sequence = [s for pattern in patterns for s in pattern]
+    case.send({0: one_per_beat(rng, [random_message(rng, T_QUOTE, s) for s in sequence], 8)})
+    case.drain()
+    sequence = [s for pattern in patterns[::-1] for s in pattern]
+    kinds = [T_QUOTE, T_BID, T_ASK]
+    case.send({0: one_per_beat(rng, [random_message(rng, kinds[i % 3], s)
+                                     for i, s in enumerate(sequence)], 4)})
+    case.drain()
+    for series in sorted(set(sequence)):
+        case.window_read(series & 7, series >> 3)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_r4():
+    case = Case("r4", 505)
+    startup(case)
+    rng = case.rng
+
+    # Refused commits leave the layout and the decoding as they were
+    refused = [
+        [descriptor(16, 15, ROLE_SERIES)],
+        [descriptor(16, 14, ROLE_SERIES), descriptor(30, 5, ROLE_CODE)],
+        [descriptor(16, 14, ROLE_SERIES), descriptor(32, 21, ROLE_BID_SIZE)],
+        [descriptor(16, 14, ROLE_SERIES), descriptor(60, 21, ROLE_ASK_SIZE)],
+        [descriptor(12, 2, ROLE_ABSOLUTE)],
+        [descriptor(16, 14, ROLE_SERIES), descriptor(32, 16, ROLE_BID), descriptor(48, 16, ROLE_BID)],
+        [descriptor(16, 14, ROLE_SERIES), descriptor(16, 14, ROLE_SERIES)],
+        [descriptor(0, 1, 0), descriptor(120, 16, ROLE_ASK)],
+        [descriptor(127, 2, ROLE_ABSOLUTE)],
+        [descriptor(115, 14, ROLE_SERIES)],
+        [descriptor(16, 14, ROLE_SERIES), descriptor(30, 4, ROLE_CODE), descriptor(34, 16, ROLE_BID, True),
+         descriptor(50, 16, ROLE_ASK, True), descriptor(66, 32, ROLE_BID_SIZE), descriptor(98, 30, ROLE_ASK_SIZE)],
+    ]
+    for k, descriptors in enumerate(refused):
+        mtype = [T_QUOTE, T_BID, T_ASK, T_STATUS][k % 4]
+        assert case.set_layout(mtype, layout_word(descriptors))
+        for w in range(4):
+            case.read(LAYOUT + 16 * mtype + 4 * w)
+    accepted = [descriptor(16, 14, ROLE_SERIES), descriptor(96, 32, ROLE_ASK), descriptor(127, 32, 0),
+                descriptor(127, 1, ROLE_ABSOLUTE)]
+    assert not case.set_layout(11, layout_word(accepted))
+    for w in range(4):
+        case.read(LAYOUT + 16 * 11 + 4 * w)
+        case.read(STAGE + 4 * w)
+    messages = [random_message(rng, t, (lane << 12) | rng.getrandbits(12))
+                for lane in range(4) for t in (T_QUOTE, T_BID, T_ASK, T_STATUS)]
+    case.send({lane: beats_of(rng, packets_of(rng, messages[4 * lane:4 * lane + 4], (1, 2)))
+               for lane in range(4)})
+    case.drain()
+
+    # Byte, halfword and doubleword transfers, and unaligned addresses
+    for addr in [SCALE + 8, STAGE, TYPE_ENABLE, TWIN_ADDR, ID, STATUS, CTRL]:
+        for size in (0, 1, 3):
+            case.write(addr, 0xFFFFFFFF, size)
+            case.read(addr, size)
+        for offset in (1, 2, 3):
+            case.write(addr + offset, 0xFFFFFFFF)
+            case.read(addr + offset)
+        case.read(addr)
+    case.write(CTRL + 1, 1)
+    case.write(TWIN_CMD, 1, size=1)
+    case.write(COMMIT, T_QUOTE, size=0)
+    case.read_counters()
+
+    # Unmapped addresses
+    for addr in [0x028, 0x02C, 0x03C, 0x0D8, 0x0F0, 0x0FC, 0x200, 0x204, 0x7FC, 0x800, 0xFFC]:
+        case.write(addr, 0x12345678)
+        case.read(addr)
+
+    # Read-only, write-only and unnamed bits
+    for addr in [ID, FEED_STATUS, DECODED, DROPPED + 4, MALFORMED + 8, RECORDS, CORRECTED,
+                 POISONED, TWIN_RDATA_LO, TWIN_RDATA_HI, LAYOUT, LAYOUT + 0xFC]:
+        case.write(addr, 0xFFFFFFFF)
+        case.read(addr)
+    for addr in [CTRL, COMMIT, TWIN_CMD]:
+        case.read(addr)
+    for addr in [TYPE_ENABLE, SCALE + 0x3C, TWIN_ADDR, TWIN_WDATA_HI, TWIN_WDATA_LO, STAGE + 12]:
+        original = case.model.ahb(addr, False)[1]
+        case.write(addr, 0xFFFFFFFF)
+        case.read(addr)
+        case.write(addr, original)
+    case.write(TWIN_CMD, 0)
+    case.write(TWIN_CMD, 3)
+    case.write(TWIN_CMD, 7)
+
+    # Idle and busy transfers answer at once and change nothing
+    case.idle(SCALE + 4, True)
+    case.idle(SCALE + 4, True, busy=True)
+    case.idle(0x300, False)
+    case.idle(TYPE_ENABLE, True, busy=True)
+    case.read(SCALE + 4)
+    case.read(TYPE_ENABLE)
+
+    # Counter clear
+    case.read_counters()
+    case.write(CTRL, 0)
+    case.read_counters()
+    case.write(CTRL, 1)
+    case.read_counters()
+    case.send({0: beats_of(rng, [random_message(rng, T_QUOTE, rng.getrandbits(14))])})
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_r10():
+    case = Case("r10", 606)
+    startup(case)
+    rng = case.rng
+    case.latency(14, 0x1)
+
+    def series_at(bank):
+        return bank_series(bank, rng.getrandbits(11))
+
+    single_data, single_check, double_data, double_mixed, double_bid, absolute_single = (
+        series_at(b) for b in (1, 2, 3, 4, 5, 6))
+    clean = series_at(7)
+    plants = {}
+
+    def plant(table, word, raw):
+        plants[(table, word)] = raw
+        case.window_write(table, word, raw)
+
+    value = rng.getrandbits(32)
+    plant(single_data & 7, single_data >> 3, encode(value) ^ (1 << 13))
+    plant(8 + (single_data & 7), single_data >> 3, encode(rng.getrandbits(32)) ^ (1 << 0))
+    plant(single_check & 7, single_check >> 3, encode(rng.getrandbits(32)) ^ (1 << 36))
+    plant(8 + (single_check & 7), single_check >> 3, encode(rng.getrandbits(32)) ^ (1 << 38))
+    plant(double_data & 7, double_data >> 3, encode(rng.getrandbits(32)) ^ (1 << 3) ^ (1 << 30))
+    plant(8 + (double_data & 7), double_data >> 3, encode(rng.getrandbits(32)) ^ (1 << 31) ^ (1 << 5))
+    plant(double_mixed & 7, double_mixed >> 3, encode(rng.getrandbits(32)) ^ (1 << 9) ^ (1 << 33))
+    plant(8 + (double_mixed & 7), double_mixed >> 3, encode(rng.getrandbits(32)))
+    plant(double_bid & 7, double_bid >> 3, encode(rng.getrandbits(32)) ^ (3 << 35))
+    plant(absolute_single & 7, absolute_single >> 3, encode(rng.getrandbits(32)) ^ (1 << 20))
+    plant(8 + (absolute_single & 7), absolute_single >> 3, encode(rng.getrandbits(32)) ^ (3 << 6))
+    plant(8 + (clean & 7), clean >> 3, encode(rng.getrandbits(32)))
+    for (table, word) in sorted(plants):
+        case.window_read(table, word)
+
+    spaced = lambda: 6
+
+    def burst(series, count, mtype=T_QUOTE):
+        return [random_message(rng, mtype, series) for _ in range(count)]
+
+    # Single errors: the first update corrects, the forwarded ones see clean values
+    case.send({0: one_per_beat(rng, burst(single_data, 3), 3, spaced)
+               + one_per_beat(rng, burst(single_check, 1) + burst(single_check, 2, T_BID), 3, spaced)})
+    case.drain()
+
+    # Double errors: poisoned through forwarding, and after the write-back
+    case.send({0: one_per_beat(rng, burst(double_data, 4), 4, spaced)
+               + one_per_beat(rng, burst(double_mixed, 2), 2, spaced)
+               + beats_of(rng, [random_message(rng, T_ASK, double_mixed)], lambda: 12)
+               + beats_of(rng, [random_message(rng, T_ASK, double_bid), random_message(rng, T_BID, double_bid)],
+                          lambda: 12)})
+    case.drain()
+    for key in sorted(plants):
+        case.window_read(*key)
+    case.send({0: beats_of(rng, [random_message(rng, T_QUOTE, s) for s in (double_data, double_mixed, double_bid)],
+                           lambda: 10)})
+    case.drain()
+
+    # Absolute prices clear the poison; the next deltas are clean
+    case.send({0: beats_of(rng, [random_message(rng, T_ABS, double_data),
+                                 random_message(rng, T_QUOTE16, double_mixed, absolute=True),
+                                 random_message(rng, T_ABS, absolute_single)], lambda: 10)
+               + one_per_beat(rng, burst(double_data, 3) + burst(double_mixed, 3), 3, spaced)
+               + beats_of(rng, [random_message(rng, T_QUOTE, clean)], lambda: 10)})
+    case.drain()
+    for key in sorted(plants):
+        case.window_read(*key)
+    case.read_counters()
+    case.latency(0)
+    case.end()
+    return case
+
+
+def run_malformed():
+    case = Case("malformed", 707)
+    startup(case)
+    rng = case.rng
+
+    # Formats: every type, short lengths, fields past the end
+    lanes = {}
+    for lane in range(4):
+        messages = []
+        for mtype in sorted(LAYOUTS):
+            for length in sorted({LENGTHS[mtype], max(2, LENGTHS[mtype] - 3), 2, 16}):
+                values = {ROLE_SERIES: (lane << 12) | rng.getrandbits(12), ROLE_CODE: rng.randrange(16),
+                          ROLE_BID: rng.getrandbits(32), ROLE_ASK: rng.getrandbits(32),
+                          ROLE_BID_SIZE: rng.getrandbits(20), ROLE_ASK_SIZE: rng.getrandbits(20),
+                          ROLE_ABSOLUTE: rng.getrandbits(1)}
+                messages.append(build_message(rng, mtype, values, length))
+        messages.append(build_message(rng, 0, {}, 5))
+        lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 16)), lambda: rng.choice([0, 0, 1, 3]))
+    case.send(lanes)
+    case.drain()
+
+    def quotes(lane, count):
+        return [random_message(rng, T_QUOTE, (lane << 12) | rng.getrandbits(12)) for _ in range(count)]
+
+    # Malformed packets, one lane each
+    good = quotes(0, 2)
+    inside = b"".join(good) + build_message(rng, T_QUOTE16, {}, 16)[:9]
+    past = b"".join(quotes(0, 1)) + bytes([12, T_QUOTE]) + bytes(5)
+    zero = b"".join(quotes(0, 1)) + bytes([0, T_QUOTE]) + b"".join(quotes(0, 2))
+    one = bytes([1, T_QUOTE]) + b"".join(quotes(0, 1))
+    seventeen = b"".join(quotes(0, 1)) + bytes([17, T_QUOTE]) + bytes(15) + b"".join(quotes(0, 1))
+    single = b"".join(quotes(0, 2)) + bytes([8])
+    disabled = (b"".join(quotes(0, 1)) + build_message(rng, T_DISABLED, {}, 8)
+                + b"".join(quotes(0, 1)) + build_message(rng, 12, {}, 3) + b"".join(quotes(0, 1)))
+    disabled_bad = b"".join(quotes(0, 1)) + bytes([18, T_DISABLED]) + bytes(6)
+    case.send({0: beats_of(rng, [inside, past, zero, one, seventeen, single, disabled, disabled_bad],
+                           lambda: rng.choice([0, 2]))})
+    case.drain()
+
+    # Framing errors on lane 1: stray beats and stray starts
+    stream = []
+    stream += [(0, False, False, 0xFF, rng.getrandbits(64)), (1, False, True, 0x0F, rng.getrandbits(64))]
+    first = b"".join(quotes(1, 3))
+    stream += beats_of(rng, [first])[:-1]
+    stream += beats_of(rng, [b"".join(quotes(1, 2))])
+    second = b"".join(quotes(1, 1)) + build_message(rng, T_QUOTE16, {}, 16)
+    stream += beats_of(rng, [second])[:2]
+    stream += beats_of(rng, [b"".join(quotes(1, 3))])
+    stream += [(2, False, False, 0x00, rng.getrandbits(64))]
+    stream += beats_of(rng, [b""])
+    stream += beats_of(rng, [b"".join(quotes(1, 1))])
+    stream += [(0, True, True, 0x00, rng.getrandbits(64))]
+    stream += beats_of(rng, [b"".join(quotes(1, 2)) + bytes(0)])
+    case.send({1: stream})
+    case.drain()
+    case.read_counters()
+
+    # Ring full: both record ports held not ready for a long time
+    case.ready(3, READY_NEVER)
+    case.send({lane: beats_of(rng, packets_of(rng, quotes(lane, 170), (2, 6))) for lane in (0, 3)})
+    case.wait(600)
+    case.cmd(OP_BLOCKED, 0, 0x9)
+    case.ready(3, READY_ALWAYS)
+    case.drain()
+
+    # One record port held not ready
+    case.ready(1, READY_NEVER)
+    case.send({lane: beats_of(rng, packets_of(rng, quotes(lane, 40), (1, 4))) for lane in range(4)})
+    case.wait(300)
+    case.cmd(OP_BLOCKED, 0, 0x3)
+    case.ready(1, READY_ALWAYS)
+    case.drain()
+
+    # Random ready on both ports
+    case.ready(3, READY_RANDOM, 40)
+    case.send({lane: beats_of(rng, packets_of(rng, quotes(lane, 40), (1, 4)), lambda: rng.choice([0, 0, 0, 1]))
+               for lane in range(4)})
+    case.drain()
+    case.ready(3, READY_ALWAYS)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_resets():
+    case = Case("resets", 808)
+    rng = case.rng
+
+    # Random start, then both resets at their minimum length
+    case.cmd(OP_RANDOM, 0, 0, 300)
+    case.model.feed_reset()
+    case.model.fabric_reset()
+    case.read_all_registers()
+    case.window_read(3, 0x10)
+    case.window_read(12, 0x7FF)
+    startup(case)
+
+    def traffic(count):
+        return {lane: beats_of(rng, packets_of(rng, [random_message(rng, T_QUOTE, (lane << 12) | rng.getrandbits(12))
+                                                    for _ in range(count)], (1, 6)))
+                for lane in range(4)}
+
+    # Fabric reset alone in mid-traffic: the feed domain carries on
+    case.send(traffic(30))
+    case.wait(20)
+    case.reset(RESET_FABRIC, ALIGN)
+    case.write(SCALE + 4 * 14, 0x3C3C)
+    case.read(SCALE + 4 * 14)
+    case.read(STATUS)
+    case.drain()
+    for addr in [TYPE_ENABLE, SCALE, SCALE + 4, LAYOUT + 16 * T_QUOTE, LAYOUT + 16 * T_QUOTE + 4]:
+        case.read(addr)
+    case.read_counters()
+    case.write(STATUS, 1)
+    case.read(STATUS)
+
+    # Feed reset alone in mid-traffic: everything in the feed domain restarts
+    case.send(traffic(30))
+    case.wait(30)
+    case.reset(RESET_FEED, LOSSY | ALIGN)
+    case.write(SCALE + 4 * 9, 0x0909)
+    case.read(SCALE + 4 * 9)
+    case.read(STATUS)
+    case.read(FEED_STATUS, value=0)
+    case.window_read(1, 0x20)
+    case.read_all_registers()
+    case.write(STATUS, 1)
+    case.read(STATUS)
+    startup_feed(case)
+    case.send(traffic(12))
+    case.drain()
+    case.read_counters()
+
+    # Both resets together in mid-traffic
+    case.send(traffic(30))
+    case.wait(25)
+    case.reset(RESET_BOTH, LOSSY | ALIGN)
+    case.read(ID)
+    case.read(STATUS)
+    case.read(FEED_STATUS, value=0)
+    case.cmd(OP_WAIT, 0, 0, 2200)
+    case.read_all_registers()
+    startup_feed(case)
+    case.send(traffic(12))
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+def startup_feed(case):
+    """Configuration again after a feed reset, without resetting."""
+    for mtype in sorted(LAYOUTS):
+        case.set_layout(mtype, layout_of(mtype))
+    case.write(TYPE_ENABLE, ENABLED)
+    for code in range(16):
+        case.set_scale(code, case.rng.getrandbits(16) | 1)
+
+
+def run_sweep():
+    case = Case("sweep", 909)
+    startup(case)
+    case.model.ahb(SCALE + 4 * 5, True, 0)
+    case.write(SCALE + 4 * 5, 0)
+    for which in (RESET_FABRIC, RESET_FEED, RESET_BOTH):
+        for write in (False, True):
+            case.cmd(OP_SWEEP, which, int(write), 10, SCALE + 4 * 5)
+            if which & RESET_FEED:
+                case.model.feed_reset()
+            if which & RESET_FABRIC:
+                case.model.fabric_reset()
+    case.cmd(OP_WAIT, 0, 0, 2200)
+    case.read_all_registers()
+    startup_feed(case)
+    rng = case.rng
+    case.send({lane: beats_of(rng, [random_message(rng, T_QUOTE, (lane << 12) | rng.getrandbits(12))
+                                    for _ in range(8)]) for lane in range(4)})
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_r9():
+    case = Case("r9", 1010)
+    startup(case)
+    rng = case.rng
+    versions = [
+        [descriptor(16, 14, ROLE_SERIES), descriptor(30, 2, ROLE_CODE), descriptor(32, 16, ROLE_BID),
+         descriptor(48, 16, ROLE_ASK), descriptor(12, 1, ROLE_ABSOLUTE)],
+        [descriptor(20, 14, ROLE_SERIES), descriptor(48, 16, ROLE_BID), descriptor(32, 16, ROLE_ASK),
+         descriptor(12, 1, ROLE_ABSOLUTE), descriptor(34, 20, ROLE_BID_SIZE)],
+        [descriptor(12, 1, ROLE_ABSOLUTE), descriptor(44, 20, ROLE_ASK_SIZE), descriptor(40, 16, ROLE_BID, True),
+         descriptor(24, 16, ROLE_ASK, True), descriptor(50, 14, ROLE_SERIES), descriptor(60, 4, ROLE_CODE),
+         descriptor(16, 8, ROLE_BID_SIZE)],
+    ]
+    words = [layout_word(v) for v in versions]
+    mtype = 10
+    case.set_layout(mtype, words[0])
+    case.write(TYPE_ENABLE, ENABLED | (1 << mtype))
+    for w in range(4):
+        case.write(STAGE + 4 * w, (words[1] >> (32 * w)) & MASK32)
+    lanes = {}
+    for lane in (0, 2):
+        messages = []
+        for _ in range(150):
+            window = rng.getrandbits(64) | (1 << 12)
+            window = (window & ~0xFFFF) | 8 | ((0x10 | mtype | (rng.getrandbits(3) << 5)) << 8)
+            messages.append(window.to_bytes(8, "little"))
+        lanes[lane] = one_per_beat(rng, messages, 8)
+    case.send(lanes, versions={mtype: words})
+
+    # Only the commit writes run while the messages are in flight
+    case.wait(30)
+    case.write(COMMIT, mtype)
+    for w in range(4):
+        case.write(STAGE + 4 * w, (words[2] >> (32 * w)) & MASK32)
+    case.write(COMMIT, mtype)
+    case.drain()
+    case.cmd(OP_VERSIONS, 0, 0x7)
+    for w in range(4):
+        case.read(LAYOUT + 16 * mtype + 4 * w)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_starvation():
+    case = Case("starvation", 1111)
+    startup(case)
+    rng = case.rng
+    hot = bank_series(3, 0x0F0)
+    cold = [bank_series(3, 0x100 + k) for k in range(12)]
+    case.latency(31, 0x2)
+    case.send({0: one_per_beat(rng, [random_message(rng, T_QUOTE, hot) for _ in range(160)], 16),
+               1: beats_of(rng, [random_message(rng, T_QUOTE, s) for s in cold], lambda: 9)})
+    case.drain()
+    case.latency(31, 0x2)
+    case.send({0: one_per_beat(rng, [random_message(rng, T_QUOTE, hot) for _ in range(80)], 1),
+               1: beats_of(rng, [random_message(rng, rng.choice([T_BID, T_ASK]), s) for s in cold[:6]],
+                           lambda: 5)})
+    case.drain()
+    case.latency(0)
+    case.window_read(3, 0x0F0)
+    case.window_read(11, 0x0F0)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_window():
+    case = Case("window", 1212)
+    startup(case)
+    case.set_order_free(True)
+    rng = case.rng
+    busy = bank_series(4, 0x321)
+    near = bank_series(4, 0x322)
+
+    # Window writes and reads while updates run on the same word
+    case.send({0: one_per_beat(rng, [random_message(rng, T_QUOTE, busy) for _ in range(120)], 8),
+               2: one_per_beat(rng, [random_message(rng, T_QUOTE, near) for _ in range(40)], 4, lambda: 2)})
+    case.wait(20)
+    case.window_write(4, busy >> 3, encode(0x11110000))
+    case.window_read(12, busy >> 3)
+    case.window_write(12, busy >> 3, encode(0x22220000))
+    case.window_read(4, busy >> 3)
+    case.drain()
+    case.window_read(4, busy >> 3)
+    case.window_read(12, busy >> 3)
+    case.window_read(4, near >> 3)
+    case.drain()
+    case.read_counters()
+    case.set_order_free(False)
+
+    # Window commands right after a feed reset wait for the clearing
+    case.reset(RESET_FEED, ALIGN)
+    case.window_read(4, busy >> 3)
+    case.window_write(5, 0x055, 0x5A5A5A5A5A)
+    case.read(FEED_STATUS)
+    case.window_read(5, 0x055)
+    case.window_read(12, busy >> 3)
+    case.reset(RESET_FEED, ALIGN)
+    case.window_write(6, 0x066, encode(0x66))
+    case.window_read(6, 0x066)
+    case.read_all_registers()
+    case.end()
+    return case
+
+
+RUNS = [run_workload, run_r1, run_r2, run_r3, run_r4, run_r10, run_malformed, run_resets,
+        run_r9, run_starvation, run_window, run_sweep]
+
+
+def main():
+    os.makedirs(OUT, exist_ok=True)
+    for name in os.listdir(OUT):
+        if name.endswith(("_cmd.hex", "_beat.hex", "_rec.hex")):
+            os.remove(os.path.join(OUT, name))
+    total = 0
+    for run in RUNS:
+        case = run()
+        size = case.write_files()
+        total += size
+        print("%-12s %5d commands %5d beats %5d record words %7d bytes"
+              % (case.name, len(case.cmds), len(case.beats), len(case.recs), size))
+    print("total %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()

@@ -38,7 +38,8 @@ T_DISABLED = 9
 
 LAYOUTS = {
     T_QUOTE: [descriptor(16, 14, ROLE_SERIES), descriptor(30, 2, ROLE_CODE),
-              descriptor(32, 16, ROLE_BID, True), descriptor(48, 16, ROLE_ASK, True)],
+              descriptor(32, 8, ROLE_BID, True), descriptor(40, 8, ROLE_ASK, True),
+              descriptor(48, 8, ROLE_BID_SIZE), descriptor(56, 8, ROLE_ASK_SIZE)],
     T_QUOTE16: [descriptor(16, 14, ROLE_SERIES), descriptor(30, 2, ROLE_CODE),
                 descriptor(32, 24, ROLE_BID, True), descriptor(56, 24, ROLE_ASK, True),
                 descriptor(80, 20, ROLE_BID_SIZE), descriptor(100, 20, ROLE_ASK_SIZE),

@@ -194,7 +194,9 @@ next packet. Trailing bytes of a packet are dropped without error when
 exactly 0 bytes are left, which is the normal end of a packet.
 
 A message of a type whose enable bit in ``TYPE_ENABLE`` is 0 is dropped by
-its header length and counted in ``DROPPED``. It produces no record.
+its header length and counted in ``DROPPED``. It produces no record. The
+length checks come first, so a message of a disabled type whose length is
+malformed counts in ``MALFORMED`` and not in ``DROPPED``.
 
 Layouts
 -------
@@ -324,9 +326,11 @@ A poisoned value stays poisoned through the add and through forwarding, and
 its write-back stores the encoded new value with check bits 1 and 0
 inverted, so that the next read finds it uncorrectable again (syndrome
 ``03``). A message with the absolute flag writes a clean encoded value and
-clears the poison of each side it carries. Every other write-back stores the
+clears the poison of each side it carries. Its sides are still read, so its
+record can carry the corrected flag. Every other write-back stores the
 clean encoding of the new value, so a corrected single error is removed
-from the table.
+from the table. An update that takes its value by forwarding makes no read
+and never sets the corrected flag.
 
 After a feed reset the tables are cleared to encoded zero, one word per
 cycle in every table at once, which takes 2,048 cycles. The lanes stay not
@@ -342,9 +346,15 @@ sequence of updates. Each lane's messages are granted in the lane's message
 order. Between lanes on one bank pair the order is free, with two rules:
 
 - A request that has waited 8 cycles or more for a grant blocks every newer
-  grant on its bank pair until it is granted, so every request is granted
-  within a bounded time (at most 8 + 3 + 4 cycles after it reaches the
-  arbiter, with four lanes and the table window contending).
+  grant on its bank pair until it is granted. Every request is therefore
+  granted at most 17 cycles after it reaches the arbiter, with four lanes
+  and the table window contending. Only the cycles in which the merger has
+  room for the lane's result count as waiting, and requests that reach the
+  arbiter in the same cycle rank lane 0 first and the table window last.
+  Seen at the record port, a record whose only contention is in its bank
+  pair's arbiter is valid at most 31 cycles after the edge that captured its
+  last beat (the 14 below, 16 more cycles of waiting and one cycle of the
+  port alternating).
 - A run of updates to one series is granted one per cycle, because an
   update whose word was granted one or two cycles before needs no table
   read and takes the newer value by forwarding.
@@ -412,6 +422,7 @@ The port is an AHB-Lite slave. A transfer is taken at a rising edge of
 ``fabric_clk`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 1 (NONSEQ or SEQ). The slave handles one transfer at a time and holds
 ``ahb_hreadyout`` low during the data phase until the transfer is done.
+A transfer to ``STATUS`` is done at once, with no wait state.
 IDLE and BUSY transfers get a zero-wait OKAY. Every transfer whose
 ``ahb_hsize`` is not 2 (a 32-bit word), or whose ``ahb_haddr[1:0]`` is not
 0, ends with a two-cycle ERROR response and changes nothing. So does a
@@ -582,16 +593,25 @@ is low.
 A feed reset alone clears every feed-domain register: layouts, scales,
 ``TYPE_ENABLE``, counters, window registers, the lanes, the crossbar and the
 merger. Packets, messages and records in flight are lost. The tables are
-cleared afterwards as described above. While the feed domain is in reset,
+cleared afterwards as described above. The feed domain is in reset from the
+fourth ``feed_clk`` edge after ``feed_rst_n`` falls (two synchronizer
+stages, one stage that resolves late and the cleared register) until the
+rise. While the feed domain is in reset,
 ``lane{i}_ready`` and ``rec{p}_valid`` are 0, every AHB-Lite transfer ends
 with a two-cycle ERROR response and changes nothing, and ``STATUS`` bit 0 is
-set.
+set. A transfer already in flight when a feed reset begins ends with OKAY if
+the feed domain answered it first, and with ERROR otherwise. Whatever it
+wrote is cleared by the reset. A write of 1 to ``STATUS`` bit 0 that meets a
+feed reset leaves the bit set.
 
 A fabric reset alone clears the AHB-Lite slave and ``STATUS`` (to 0x1). It
 does not touch any feed-domain register. While the fabric domain is in
-reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is taken.
+reset, from the fourth ``fabric_clk`` edge after ``fabric_rst_n`` falls,
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is taken.
 A transfer that the reset cuts is carried out whole in the feed domain or
-not at all, and is never carried out after the reset has ended.
+not at all. A register write is never carried out after the reset has ended.
+A ``TWIN_CMD`` that the feed domain has already taken still makes its table
+access when the window is granted, which can be after the reset has ended.
 
 With both resets together, the outcome is that of each alone.
 

@@ -119,9 +119,10 @@ The tables are single-port. An update granted at edge G reads its word at
 G, has its corrected value at G+1 and its result at G+2, and writes back at
 G+3, so it reserves its bank's port at G+3. No read is granted into a
 reserved slot. The update unit keeps the result register and a second
-register that holds each result one cycle longer, each with its word and
-valid bit, and forwards the newer of the updates granted at G-1 and G-2 to
-the same word. An update whose word matches one granted at G-1 or G-2 needs
+register that holds each result one cycle longer, and forwards the newer of
+the updates granted at G-1 and G-2 to the same word. The crossbar finds these
+matches from the words it granted and passes them to the unit with the
+grant. An update whose word matches one granted at G-1 or G-2 needs
 no read, so it is granted even into a reserved slot and takes its value by
 forwarding. Other updates take a read slot and a write slot, so a bank
 serves one of them every two cycles.
@@ -153,8 +154,8 @@ Units
    * - Crossbar
      - ``ofd_xbar``
      - 1
-     - lane request queues, one arbiter per bank pair with the write-slot
-       reservations and aging, the table window, request and return paths
+     - one arbiter per bank pair with the write-slot reservations and aging,
+       the table window, request and return paths
    * - Update unit
      - ``ofd_bank_update``, ``ofd_table_ram``, ``ofd_secded_enc``,
        ``ofd_secded_dec``
@@ -164,8 +165,9 @@ Units
    * - Merger
      - ``ofd_merger``
      - 1
-     - joins each message's fields with its results, two lanes onto each
-       record port, holds the lanes by credits
+     - keeps each lane's messages in a ring until their records leave,
+       presents the request heads, two lanes onto each record port, holds
+       the lanes
    * - Configuration
      - ``ofd_config``, ``ofd_ahb_slave``, ``ofd_ahb_bridge``
      - 1
@@ -198,14 +200,13 @@ feed reset, active high.
        ``msg_bid[31:0]``, ``msg_ask[31:0]``, ``msg_bid_size[19:0]``,
        ``msg_ask_size[19:0]``
      - price scaler
-     - crossbar, merger
+     - merger
      - one decoded message (the lane request of stage 8); prices are
        already scaled
    * - ``lane_hold``
-     - merger and crossbar (OR of both, registered)
+     - merger
      - framer
-     - when 1 at an edge, the framer issues no new window at that edge;
-       at most 6 more messages reach ``msg_valid`` after it rises
+     - when 1 at an edge, the framer issues no new window at that edge
    * - ``lay_type[3:0]``
      - extractor
      - configuration
@@ -247,3 +248,395 @@ feed reset, active high.
      - crossbar (from the update units)
      - framers, configuration
      - the table clearing after reset has ended
+
+Table side
+----------
+
+The crossbar, the sixteen update units and the merger form the back half of
+the pipeline, from the lane request of stage 8 to the record register of
+stage 12. Each lane keeps its messages in one ring of 9 slots in the merger,
+in message order, from ``msg_valid`` until the record is taken. A slot holds
+the record fields (type, series, sides and sizes) and a payload word. The
+payload carries the absolute flag and both prices until the grant, and the
+returned result with its flags after it. The merger presents the oldest
+ungranted message of each lane to the crossbar as the lane's request head,
+and the crossbar answers with ``lane_grant``. A message with neither side
+still goes through the crossbar in order and is granted without a bank, so
+every record leaves with the same latency and every slot gets exactly one
+result.
+
+Arbitration
+~~~~~~~~~~~
+
+When no stored message of a lane waits for a grant, the arriving message is
+the lane's head in the same cycle, so an uncontended message is granted at
+edge 9. It is written into its slot all the same, because the merger needs
+its fields for the record. Each pair arbiter takes the heads that target its
+pair and the table window, and grants one of them round-robin. A head is
+eligible when, for each side it carries, its word matches the update
+granted on that bank at G-1 or G-2, or the bank's slot at G is not reserved
+by a grant at G-3. The crossbar keeps the granted words of the last two
+cycles for each pair and a grant bit per bank for the last three, which is
+all the state the reservations and forwarding need. The window is eligible
+once ``init_done`` is set and its bank has had no update granted in the
+three cycles before.
+
+Each requester has a wait counter that counts the cycles it is presented
+without a grant. There are no result credits: a result always has room,
+because it returns to the slot that its message already holds, so every
+cycle that a lane presents its head counts as waiting. When any requester
+on a pair has waited 8 cycles, it blocks every newer requester on that pair,
+and ties rank lane 0 first and the window last. The worst case is the window
+behind three aged reads that arrived with it, while a forwarded run on the
+fourth lane keeps every read slot reserved. The reads are granted 3, 4 and 5
+cycles after the block starts, their write-backs take the next three slots,
+and the window must then see three cycles without an update, so it is
+granted 9 cycles after it aged, 17 in all. The unit smoke test reaches
+exactly 17 in that case.
+
+Ring and hold
+~~~~~~~~~~~~~
+
+The framer, extractor and price scaler cannot be stalled from the back, so
+the merger counts every message of the lane from the framer's window
+register on. ``in_front`` counts the windows that have entered the extractor
+(an edge where ``win_valid`` is 1 and ``ext_stall`` is 0) and not yet left
+``msg_valid``. Every such window reaches ``msg_valid`` exactly once, so the
+count is exact, also across the extractor's second pass. In each cycle the
+merger forms
+
+   committed = occupied slots + ``in_front`` + ``win_valid`` + (1 while
+   ``lane_hold`` is 0) - (1 when a record of the lane is taken at this edge)
+
+and registers ``lane_hold`` as committed >= 9. The term for a low
+``lane_hold`` is the window that the framer may still issue at this edge,
+and the hold registered now stops only the edge after it. With these two
+windows the ring can never overflow, and the lane is held only when it
+really would. The record taken at this edge can be counted because it comes
+from the short port logic, not from the arbiters. An assertion in the merger
+fails if a message ever arrives at a full ring.
+
+The depth follows from a lane running alone at one record per cycle. A
+window issued at edge E is in the window register after E, at ``msg_valid``
+after E+4, granted at E+5 and taken into the record register at E+8, so it
+is counted for 8 cycles and 8 messages are always counted. With the window
+that may follow at this edge and the record taken at it, committed is also
+8, so the hold stays low with 9 slots and leaves gaps in the run with 8. We
+checked both limits on the testbench: with 8 slots r2 fails its
+one-record-per-cycle check, and without the term for the window in flight
+the assertion fails in r1 and malformed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring part
+     - Bits
+     - Contents
+     - Written
+   * - fields
+     - 60
+     - type, series, sides, bid and ask sizes
+     - at ``msg_valid``
+   * - payload
+     - 66
+     - absolute flag and prices, then result, corrected and poisoned
+     - at ``msg_valid``, then at ``ret_valid``
+
+The ring has a write, a result and a read pointer and the counts of its
+occupied slots, its ungranted messages and its stored results. The grant
+pointer is one-hot, because its mux lies on the arbiter path. A result slot
+always holds a granted message and the write slot is always free, so the
+prices and a result never meet in one slot at one edge.
+
+Return path
+~~~~~~~~~~~
+
+The crossbar keeps, per lane, the pair and sides of each grant for three
+edges and selects the result registers of that pair after G+2. Sides that
+the message does not carry read 0 and contribute no flags. The merger writes
+each result into the slot at its result pointer. A record is ready when the
+head slot has a stored result or its result arrives in this cycle, and the
+arriving result goes straight into the record register at G+3 when none is
+stored. Each port alternates when both of its lanes are ready. The upper
+lane bit of a record is the port number, so it is not stored.
+
+The window is acknowledged at G+1 for reads and writes alike. The crossbar
+registers ``twin_ack`` at the grant edge G, and at G+1 the configuration
+takes the raw word of a read straight from the table output, which still
+shows the word read at G, so the crossbar keeps no copy of it. The crossbar
+also runs the clearing counter, which writes encoded zero to one word of
+every table per cycle from reset until ``init_done``.
+
+Signals on the table side
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These signals stay between the lanes, the crossbar, the update units and the
+merger. Bank index b is 0 to 7 for bid bank k and 8 to 15 for ask bank k, as
+in ``TWIN_ADDR``. The request path is not registered at the crossbar because
+the table's input latch is the stage 9 register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Timing
+     - Meaning
+   * - ``win_valid``, ``ext_stall`` (per lane)
+     - framer, extractor
+     - merger
+     - register
+     - a window entering the extractor, for the lane's count
+   * - ``head_valid``, ``head_series``, ``head_has_bid``, ``head_has_ask``,
+       ``head_absolute``, ``head_bid``, ``head_ask`` (per lane)
+     - merger
+     - crossbar
+     - from the ring and ``msg_valid``
+     - the lane's oldest ungranted message
+   * - ``lane_grant`` (per lane)
+     - crossbar
+     - merger
+     - before edge G, from the pair arbiters
+     - the head is granted
+   * - ``bank_grant``, ``bank_word``, ``bank_match_newer``,
+       ``bank_match_older``, ``bank_absolute``, ``bank_delta`` (per bank)
+     - crossbar
+     - update unit
+     - before edge G, from the pair arbiter
+     - an update, its word, a match with the grant at G-1 or G-2, and its
+       price
+   * - ``bank_win_read``, ``bank_win_write`` (per bank), ``bank_win_wdata``
+     - crossbar
+     - update unit
+     - before edge G
+     - a window access and its raw word
+   * - ``bank_clear_valid``, ``bank_clear_word``
+     - crossbar
+     - all update units
+     - register
+     - the word being cleared
+   * - ``bank_result``, ``bank_result_poisoned``, ``bank_result_corrected``
+       (per bank)
+     - update unit
+     - crossbar
+     - register, after edge G+2
+     - the result register
+   * - ``bank_ram_rdata`` (per bank)
+     - update unit
+     - crossbar
+     - table output, after edge G
+     - the raw word, for window reads
+   * - ``ret_valid``, ``ret_bid``, ``ret_ask``, ``ret_corrected``,
+       ``ret_poisoned`` (per lane)
+     - crossbar
+     - merger
+     - after edge G+2, a mux of the result registers
+     - a lane's result
+
+Size and throughput
+~~~~~~~~~~~~~~~~~~~
+
+A synthesis of each module alone at 943 ps, with the slow libraries, 100 ps
+of input and output delay and without the top's wires, gives these counts.
+The earlier design kept a request queue of 10 entries in the crossbar, and a
+field queue of 14 and a result queue of 6 in the merger, each with 7 entries
+of headroom for the hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Registers
+     - Cells
+     - With the earlier queues
+   * - ``ofd_merger``
+     - 4,948
+     - 12,843
+     - 5,406 registers, 8,995 cells
+   * - ``ofd_xbar``
+     - 376
+     - 5,198
+     - 3,896 registers, 12,888 cells
+   * - both
+     - 5,324
+     - 18,041
+     - 9,302 registers, 21,883 cells
+
+The ring alone is 4 x 9 x 126 = 4,536 registers, and the two record
+registers add 254. The merger has more cells than before because every
+payload bit takes its prices or its result through a mux, and the ring has
+two read muxes. The crossbar lost its queues, the result credits, a copy of
+the window's read word and the one-hot form of its return stages.
+
+The workload run below uses the feed's two-sided quote of six fields in 8
+bytes (series 14 bits at offset 16, code 2 bits at 30, bid and ask deltas 8
+bits signed at 32 and 40, bid and ask sizes 8 bits at 48 and 56) in place of
+the four-field quote of the testbench's generator. At EXTRACTORS 4 and 5 that
+quote takes two extractor cycles, so each lane offers about 0.55 messages a
+cycle and the ports are only just saturated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - EXTRACTORS
+     - Records per cycle
+     - With the earlier queues
+   * - 6
+     - 2.000
+     - 1.995
+   * - 5
+     - 2.000
+     - 1.974
+   * - 4
+     - 2.000
+     - 1.958
+
+Every testbench run passes in the simulator and the four-state simulator.
+A lone lane still gives one record per cycle (r2), the latency without
+contention stays at 11 to 12 cycles (r2, r10), and lane 1 under a streaming
+lane 0 leaves within 24 cycles (starvation, bound 31).
+
+AHB-Lite bridge
+---------------
+
+Every register but ``STATUS`` sits in the feed domain, so software reaches
+it from ``fabric_clk`` through ``ofd_ahb_slave`` and ``ofd_ahb_bridge``,
+with ``ofd_config`` behind them. The slave decodes each transfer in its
+address phase. A bad size, alignment or address, and any transfer while the
+feed domain is in reset, gets the two-cycle ERROR at once and never reaches
+the bridge. ``STATUS`` is served in the slave with no wait state. Every
+other transfer holds ``ahb_hreadyout`` low while the bridge carries it.
+
+The bridge is a four-phase handshake on two lines, ``request`` from the
+fabric side and ``acknowledge`` from the feed side, each taken through an
+``ofd_sync``. The fabric side raises ``request`` at the edge that loads its
+address, write flag and write data registers. When the feed side sees it,
+it copies these into its own registers and gives ``ofd_config`` a one-cycle
+``config_req``. The configuration answers with ``config_done`` one cycle
+later, or after ``twin_ack`` for a window command. The feed side then loads
+the reply (read data and error bit) and raises ``acknowledge``. The fabric
+side captures the reply, drops ``request`` and ends the AHB-Lite transfer.
+``acknowledge`` falls once the feed side sees ``request`` low, and the
+fabric side starts the next request only after it has seen that.
+
+The table follows one read of ``ID`` and one write of ``TYPE_ENABLE`` at
+the nominal clocks, with every synchronizer taking two edges. F0 is the
+fabric edge that takes the address phase, and f1 is the first feed edge
+after F1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Read of ``ID``
+     - Write of ``TYPE_ENABLE``
+   * - F0
+     - address phase taken, ``ahb_hreadyout`` falls
+     - address phase taken, ``ahb_hreadyout`` falls
+   * - F1
+     - ``request`` rises with the address
+     - ``request`` rises with the address and ``ahb_hwdata``
+   * - f2
+     - request seen
+     - request seen
+   * - f3
+     - feed copies loaded, ``config_req``
+     - feed copies loaded, ``config_req``
+   * - f4
+     - ``config_rdata`` = 0x4F464401, ``config_done``
+     - ``TYPE_ENABLE`` written, ``config_done``
+   * - f5
+     - reply loaded, ``acknowledge`` rises
+     - reply loaded, ``acknowledge`` rises
+   * - F4
+     - acknowledge seen
+     - acknowledge seen
+   * - F5
+     - reply captured, ``request`` falls
+     - reply captured, ``request`` falls
+   * - F6
+     - ``ahb_hreadyout`` rises with ``ahb_hrdata``
+     - ``ahb_hreadyout`` rises
+   * - F7
+     - transfer ends
+     - transfer ends
+   * - third feed edge after F5
+     - ``acknowledge`` falls
+     - ``acknowledge`` falls
+
+So the data phase lasts 7 fabric cycles and the feed side is busy for 5
+feed cycles. A synchronizer stage that resolves late adds one edge of its
+own clock. Back to back, the next address phase is taken at F7 and its
+request rises at F8 or F9, depending on where the acknowledge falls against
+the fabric edges.
+
+Resets across the bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The address, write data and reply registers have no reset. Each loads only
+when a transfer starts or its reply is ready, and holds while the
+``request`` or ``acknowledge`` that qualifies it is high, so a reset on one
+side never changes a word that the other side may still be reading.
+
+A fabric reset drops ``request``. If the feed side has already taken the
+transfer, it finishes it in ``ofd_config``, but it raises no acknowledge for
+a request that fell while it was busy. For example, a ``TWIN_CMD`` that
+waits for the table clearing still makes its table access, and the first
+transfer after the fabric reset is taken as a new request once the window
+command is done. The feed side accepts a request only after it has seen
+``request`` low since its last accept or since its own reset ended, so a
+request left high from before a feed reset never runs. A feed reset reaches
+the fabric side as ``feed_in_reset``, which ends the transfer in flight with
+ERROR and drops ``request``.
+
+We checked the minimum reset lengths of the interface document against this
+scheme:
+
+- Fabric reset, 4 fabric and 8 feed cycles. ``request`` stays low from the
+  third fabric edge after ``fabric_rst_n`` falls until at least the fifth
+  edge after it rises. Within 4 feed cycles (3.8 ns) of its fall, the feed
+  side has seen it and dropped any acknowledge. The acknowledge
+  synchronizer samples at least 7.5 ns after the fall before the fabric
+  side may start again, so a stale acknowledge cannot end the new transfer.
+- Feed reset, 16 feed and 4 fabric cycles. The feed domain stays in reset
+  for at least 15 feed cycles (14.1 ns). The fabric side sees the reset within 3 fabric edges
+  and drops ``request`` one edge later, and the feed side sees the fall
+  within 3 feed edges, 12.8 ns in all, so the request is low before the feed
+  reset ends. The 4 fabric cycles also make sure that the fabric side sees
+  the reset at all, so ``STATUS`` bit 0 is set.
+- First access after a fabric reset. With one late stage the fabric reset
+  falls after the third edge following the rise of ``fabric_rst_n``, so the
+  fourth edge is the first that the slave takes.
+- First access after a feed reset. With one late stage the feed reset falls
+  after the third feed edge following the rise of ``feed_rst_n``. The fabric
+  side sees that after at most 3 fabric edges, so an address phase 4 fabric
+  cycles later finds the feed domain out of reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``u_bridge.request``
+     - ``u_bridge.u_request_sync``
+     - two-stage synchronizer
+   * - ``u_bridge.acknowledge``
+     - ``u_bridge.u_acknowledge_sync``
+     - two-stage synchronizer
+   * - ``u_feed_reset`` output
+     - ``u_bridge.u_feed_reset_sync``
+     - two-stage synchronizer
+   * - ``u_fabric_reset`` output
+     - ``u_bridge.u_fabric_reset_sync``
+     - two-stage synchronizer
+   * - ``u_bridge.request_write``, ``request_addr``, ``request_wdata``
+     - ``u_bridge.config_write``, ``config_addr``, ``config_wdata``
+     - held data, loaded when ``request_seen`` is accepted
+   * - ``u_bridge.reply_rdata``, ``reply_error``
+     - ``u_bridge.bus_rdata``, ``bus_error``
+     - held data, loaded when ``acknowledge_seen`` is high

@@ -130,13 +130,13 @@ module mazurka_ofd #(
   logic [3:0][31:0]  msg_ask;
   logic [3:0][19:0]  msg_bid_size;
   logic [3:0][19:0]  msg_ask_size;
+  logic [3:0]        win_valid;
+  logic [3:0]        ext_stall;
 
   // lanes
   for (genvar i = 0; i < 4; i++) begin : g_lane
-    logic         win_valid;
     logic [3:0]   win_type;
     logic [127:0] win_data;
-    logic         ext_stall;
 
     logic         fld_valid;
     logic [3:0]   fld_type;
@@ -166,10 +166,10 @@ module mazurka_ofd #(
       .ev_decoded      (ev_decoded[i]),
       .ev_dropped      (ev_dropped[i]),
       .ev_malformed    (ev_malformed[i]),
-      .win_valid       (win_valid),
+      .win_valid       (win_valid[i]),
       .win_type        (win_type),
       .win_data        (win_data),
-      .ext_stall       (ext_stall)
+      .ext_stall       (ext_stall[i])
     );
 
     ofd_extractor #(
@@ -178,10 +178,10 @@ module mazurka_ofd #(
       .feed_clk     (feed_clk),
       .feed_rst     (feed_rst),
       .scan_en      (scan_en),
-      .win_valid    (win_valid),
+      .win_valid    (win_valid[i]),
       .win_type     (win_type),
       .win_data     (win_data),
-      .ext_stall    (ext_stall),
+      .ext_stall    (ext_stall[i]),
       .lay_type     (lay_type[i]),
       .lay_desc     (lay_desc[i]),
       .fld_valid    (fld_valid),
@@ -228,8 +228,14 @@ module mazurka_ofd #(
   end
 
   // crossbar
-  logic [3:0]        xbar_hold;
-  logic [3:0]        result_release;
+  logic [3:0]        head_valid;
+  logic [3:0][13:0]  head_series;
+  logic [3:0]        head_has_bid;
+  logic [3:0]        head_has_ask;
+  logic [3:0]        head_absolute;
+  logic [3:0][31:0]  head_bid;
+  logic [3:0][31:0]  head_ask;
+  logic [3:0]        lane_grant;
   logic [3:0]        ret_valid;
   logic [3:0][31:0]  ret_bid;
   logic [3:0][31:0]  ret_ask;
@@ -264,15 +270,14 @@ module mazurka_ofd #(
     .feed_clk              (feed_clk),
     .feed_rst              (feed_rst),
     .scan_en               (scan_en),
-    .msg_valid             (msg_valid),
-    .msg_series            (msg_series),
-    .msg_has_bid           (msg_has_bid),
-    .msg_has_ask           (msg_has_ask),
-    .msg_absolute          (msg_absolute),
-    .msg_bid               (msg_bid),
-    .msg_ask               (msg_ask),
-    .xbar_hold             (xbar_hold),
-    .result_release        (result_release),
+    .head_valid            (head_valid),
+    .head_series           (head_series),
+    .head_has_bid          (head_has_bid),
+    .head_has_ask          (head_has_ask),
+    .head_absolute         (head_absolute),
+    .head_bid              (head_bid),
+    .head_ask              (head_ask),
+    .lane_grant            (lane_grant),
     .ret_valid             (ret_valid),
     .ret_bid               (ret_bid),
     .ret_ask               (ret_ask),
@@ -332,21 +337,32 @@ module mazurka_ofd #(
     .feed_clk       (feed_clk),
     .feed_rst       (feed_rst),
     .scan_en        (scan_en),
+    .win_valid      (win_valid),
+    .ext_stall      (ext_stall),
+    .lane_hold      (lane_hold),
     .msg_valid      (msg_valid),
     .msg_type       (msg_type),
     .msg_series     (msg_series),
     .msg_has_bid    (msg_has_bid),
     .msg_has_ask    (msg_has_ask),
+    .msg_absolute   (msg_absolute),
+    .msg_bid        (msg_bid),
+    .msg_ask        (msg_ask),
     .msg_bid_size   (msg_bid_size),
     .msg_ask_size   (msg_ask_size),
+    .head_valid     (head_valid),
+    .head_series    (head_series),
+    .head_has_bid   (head_has_bid),
+    .head_has_ask   (head_has_ask),
+    .head_absolute  (head_absolute),
+    .head_bid       (head_bid),
+    .head_ask       (head_ask),
+    .lane_grant     (lane_grant),
     .ret_valid      (ret_valid),
     .ret_bid        (ret_bid),
     .ret_ask        (ret_ask),
     .ret_corrected  (ret_corrected),
     .ret_poisoned   (ret_poisoned),
-    .result_release (result_release),
-    .xbar_hold      (xbar_hold),
-    .lane_hold      (lane_hold),
     .rec0_valid     (rec0_valid),
     .rec0_data      (rec0_data),
     .rec0_ready     (rec0_ready),

@@ -1,17 +1,21 @@
 // Merger of the four lanes onto the two record ports. Each lane keeps its
-// messages' record fields and its returned results in two queues, in message
-// order, and a record is ready when the head fields have their result, either
-// queued or arriving from the crossbar in this cycle. Record port p takes lanes
-// 2p and 2p+1 and alternates between them when both are ready. The lanes are
-// held while a field queue is short of room for the messages still in flight.
+// messages in one ring, in message order: a slot takes the record fields and
+// prices at msg_valid, offers the prices to the crossbar while the message is
+// the lane's oldest ungranted one, and then holds the returned result until the
+// record is taken. Record port p takes lanes 2p and 2p+1 and alternates between
+// them when both are ready. The lane is held as soon as the ring could not take
+// every message that its front end may still deliver.
 module ofd_merger #(
-  parameter int FIELD_DEPTH   = 14,
-  parameter int RESULT_DEPTH  = 6,
-  parameter int HOLD_HEADROOM = 7
+  parameter int DEPTH = 9
 ) (
   input  logic                   feed_clk,
   input  logic                   feed_rst,
   input  logic                   scan_en,
+
+  // lane front ends
+  input  logic [3:0]             win_valid,
+  input  logic [3:0]             ext_stall,
+  output logic [3:0]             lane_hold,
 
   // lane messages
   input  logic [3:0]             msg_valid,
@@ -19,8 +23,21 @@ module ofd_merger #(
   input  logic [3:0][13:0]       msg_series,
   input  logic [3:0]             msg_has_bid,
   input  logic [3:0]             msg_has_ask,
+  input  logic [3:0]             msg_absolute,
+  input  logic [3:0][31:0]       msg_bid,
+  input  logic [3:0][31:0]       msg_ask,
   input  logic [3:0][19:0]       msg_bid_size,
   input  logic [3:0][19:0]       msg_ask_size,
+
+  // request heads to the crossbar
+  output logic [3:0]             head_valid,
+  output logic [3:0][13:0]       head_series,
+  output logic [3:0]             head_has_bid,
+  output logic [3:0]             head_has_ask,
+  output logic [3:0]             head_absolute,
+  output logic [3:0][31:0]       head_bid,
+  output logic [3:0][31:0]       head_ask,
+  input  logic [3:0]             lane_grant,
 
   // results from the crossbar
   input  logic [3:0]             ret_valid,
@@ -28,11 +45,6 @@ module ofd_merger #(
   input  logic [3:0][31:0]       ret_ask,
   input  logic [3:0]             ret_corrected,
   input  logic [3:0]             ret_poisoned,
-  output logic [3:0]             result_release,
-
-  // lane hold
-  input  logic [3:0]             xbar_hold,
-  output logic [3:0]             lane_hold,
 
   // record ports
   output logic                   rec0_valid,
@@ -48,147 +60,177 @@ module ofd_merger #(
   output logic [1:0]             ev_poisoned
 );
 
-  localparam int FIELD_COUNT_BITS = $clog2(FIELD_DEPTH + 1);
-  localparam int RESULT_COUNT_BITS = $clog2(RESULT_DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [3:0]        record_ready;
   logic [3:0]        take;
   logic [3:0][59:0]  head_fields;
   logic [3:0][65:0]  head_result;
-  logic [3:0]        merger_hold;
+  logic [3:0]        hold_request;
 
   logic [1:0]        port_ready;
   logic [1:0]        port_valid;
   logic [1:0][127:0] port_data;
 
-  // per-lane field and result queues
+  function automatic logic [INDEX_BITS-1:0] next_index(logic [INDEX_BITS-1:0] index);
+    return (32'(index) == DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  // per-lane message rings
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [FIELD_DEPTH-1:0][59:0]   field_entries;
-    logic [59:0]                    field_incoming;
-    logic [FIELD_DEPTH-1:0]         field_write_select;
-    logic [FIELD_DEPTH-1:0]         field_read_select;
-    logic [59:0]                    field_stored_head;
-    logic [FIELD_COUNT_BITS-1:0]    field_count;
-    logic                           field_pop;
+    logic [DEPTH-1:0][59:0] fields;
+    logic [DEPTH-1:0][65:0] payload;
+    logic [59:0]            incoming_fields;
+    logic [65:0]            incoming_prices;
+    logic [65:0]            incoming_result;
+    logic [81:0]            stored_request;
+    logic [125:0]           stored_record;
 
-    logic [RESULT_DEPTH-1:0][65:0]  result_entries;
-    logic [65:0]                    result_incoming;
-    logic [RESULT_DEPTH-1:0]        result_write_select;
-    logic [RESULT_DEPTH-1:0]        result_read_select;
-    logic [65:0]                    result_stored_head;
-    logic [RESULT_COUNT_BITS-1:0]   result_count;
-    logic                           result_empty;
-    logic                           result_push;
-    logic                           result_pop;
+    logic [INDEX_BITS-1:0]  write_index;
+    logic [INDEX_BITS-1:0]  result_index;
+    logic [INDEX_BITS-1:0]  read_index;
+    logic [DEPTH-1:0]       grant_select;
+    logic [COUNT_BITS-1:0]  occupied;
+    logic [COUNT_BITS-1:0]  waiting;
+    logic [COUNT_BITS-1:0]  resulted;
+    logic [2:0]             in_front;
+    logic [COUNT_BITS+1:0]  committed;
 
-    // fields
-    assign field_incoming = {msg_ask_size[lane], msg_bid_size[lane], msg_series[lane], msg_type[lane], msg_has_ask[lane], msg_has_bid[lane]};
-    assign field_pop = take[lane];
+    assign incoming_fields = {msg_ask_size[lane], msg_bid_size[lane], msg_series[lane], msg_type[lane], msg_has_ask[lane], msg_has_bid[lane]};
+    assign incoming_prices = {1'b0, msg_absolute[lane], msg_ask[lane], msg_bid[lane]};
+    assign incoming_result = {ret_poisoned[lane], ret_corrected[lane], ret_ask[lane], ret_bid[lane]};
 
-    for (genvar slot = 0; slot < FIELD_DEPTH; slot++) begin : g_field
-      logic        entry_clk;
-      logic [59:0] stored;
+    // Slot storage. The payload holds the prices until the grant and the
+    // result after it, and the two never meet in one slot at one edge.
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+      logic        write_here;
+      logic        result_here;
+      logic        fields_clk;
+      logic        payload_clk;
+      logic [59:0] stored_fields;
+      logic [65:0] stored_payload;
 
-      ofd_clock_gate u_entry_gate (
+      assign write_here = msg_valid[lane] && 32'(write_index) == slot;
+      assign result_here = ret_valid[lane] && 32'(result_index) == slot;
+
+      ofd_clock_gate u_fields_gate (
         .clk         (feed_clk),
-        .enable      ((msg_valid[lane] && field_write_select[slot]) || feed_rst),
+        .enable      (write_here || feed_rst),
         .test_enable (scan_en),
-        .gated_clk   (entry_clk)
+        .gated_clk   (fields_clk)
       );
 
-      always_ff @(posedge entry_clk) begin
-        stored <= field_incoming;
+      always_ff @(posedge fields_clk) begin
+        stored_fields <= incoming_fields;
       end
 
-      assign field_entries[slot] = stored;
+      ofd_clock_gate u_payload_gate (
+        .clk         (feed_clk),
+        .enable      (write_here || result_here || feed_rst),
+        .test_enable (scan_en),
+        .gated_clk   (payload_clk)
+      );
+
+      always_ff @(posedge payload_clk) begin
+        stored_payload <= result_here ? incoming_result : incoming_prices;
+      end
+
+      assign fields[slot] = stored_fields;
+      assign payload[slot] = stored_payload;
     end
 
+    // Request head, the arriving message itself when nothing stored waits. The
+    // grant pointer is one-hot to keep this mux short on the arbiter path.
+    always_comb begin
+      stored_request = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        stored_request = stored_request | ({82{grant_select[slot]}} & {fields[slot][19:6], fields[slot][1:0], payload[slot]});
+      end
+    end
+
+    assign head_valid[lane] = waiting != '0 || msg_valid[lane];
+    assign head_series[lane] = waiting == '0 ? msg_series[lane] : stored_request[81:68];
+    assign head_has_ask[lane] = waiting == '0 ? msg_has_ask[lane] : stored_request[67];
+    assign head_has_bid[lane] = waiting == '0 ? msg_has_bid[lane] : stored_request[66];
+    assign head_absolute[lane] = waiting == '0 ? msg_absolute[lane] : stored_request[64];
+    assign head_bid[lane] = waiting == '0 ? msg_bid[lane] : stored_request[31:0];
+    assign head_ask[lane] = waiting == '0 ? msg_ask[lane] : stored_request[63:32];
+
+    // The hold must keep the ring from ever taking a message while full.
+    always_ff @(posedge feed_clk) begin
+      if (!feed_rst) begin
+        assert (!(msg_valid[lane] && 32'(occupied) == DEPTH));
+      end
+    end
+
+    // pointers and counts
     always_ff @(posedge feed_clk) begin
       if (feed_rst) begin
-        field_write_select <= FIELD_DEPTH'(1);
-        field_read_select <= FIELD_DEPTH'(1);
-        field_count <= '0;
+        write_index <= '0;
+        result_index <= '0;
+        read_index <= '0;
+        grant_select <= DEPTH'(1);
+        occupied <= '0;
+        waiting <= '0;
+        resulted <= '0;
       end else begin
         if (msg_valid[lane]) begin
-          field_write_select <= {field_write_select[FIELD_DEPTH-2:0], field_write_select[FIELD_DEPTH-1]};
+          write_index <= next_index(write_index);
         end
-        if (field_pop) begin
-          field_read_select <= {field_read_select[FIELD_DEPTH-2:0], field_read_select[FIELD_DEPTH-1]};
+        if (ret_valid[lane]) begin
+          result_index <= next_index(result_index);
         end
-        field_count <= field_count + FIELD_COUNT_BITS'(msg_valid[lane]) - FIELD_COUNT_BITS'(field_pop);
+        if (take[lane]) begin
+          read_index <= next_index(read_index);
+        end
+        if (lane_grant[lane]) begin
+          grant_select <= {grant_select[DEPTH-2:0], grant_select[DEPTH-1]};
+        end
+        occupied <= occupied + COUNT_BITS'(msg_valid[lane]) - COUNT_BITS'(take[lane]);
+        waiting <= waiting + COUNT_BITS'(msg_valid[lane]) - COUNT_BITS'(lane_grant[lane]);
+        resulted <= resulted + COUNT_BITS'(ret_valid[lane]) - COUNT_BITS'(take[lane]);
       end
     end
 
-    always_comb begin
-      field_stored_head = '0;
-      for (int slot = 0; slot < FIELD_DEPTH; slot++) begin
-        field_stored_head = field_stored_head | ({60{field_read_select[slot]}} & field_entries[slot]);
-      end
-    end
-
-    assign head_fields[lane] = field_stored_head;
-    assign merger_hold[lane] = 32'(field_count) + 32'(msg_valid[lane]) + HOLD_HEADROOM >= FIELD_DEPTH;
-
-    // results, which bypass the queue when it is empty
-    assign result_empty = result_count == '0;
-    assign result_incoming = {ret_poisoned[lane], ret_corrected[lane], ret_ask[lane], ret_bid[lane]};
-    assign result_pop = take[lane] && !result_empty;
-    assign result_push = ret_valid[lane] && !(take[lane] && result_empty);
-
-    for (genvar slot = 0; slot < RESULT_DEPTH; slot++) begin : g_result
-      logic        entry_clk;
-      logic [65:0] stored;
-
-      ofd_clock_gate u_entry_gate (
-        .clk         (feed_clk),
-        .enable      ((result_push && result_write_select[slot]) || feed_rst),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        stored <= result_incoming;
-      end
-
-      assign result_entries[slot] = stored;
-    end
-
+    // Messages between the window register and msg_valid. A window enters the
+    // extractor at an edge where it is valid and not stalled, and every such
+    // window reaches msg_valid exactly once.
     always_ff @(posedge feed_clk) begin
       if (feed_rst) begin
-        result_write_select <= RESULT_DEPTH'(1);
-        result_read_select <= RESULT_DEPTH'(1);
-        result_count <= '0;
+        in_front <= '0;
       end else begin
-        if (result_push) begin
-          result_write_select <= {result_write_select[RESULT_DEPTH-2:0], result_write_select[RESULT_DEPTH-1]};
-        end
-        if (result_pop) begin
-          result_read_select <= {result_read_select[RESULT_DEPTH-2:0], result_read_select[RESULT_DEPTH-1]};
-        end
-        result_count <= result_count + RESULT_COUNT_BITS'(result_push) - RESULT_COUNT_BITS'(result_pop);
+        in_front <= in_front + 3'(win_valid[lane] && !ext_stall[lane]) - 3'(msg_valid[lane]);
       end
     end
 
+    // Every message from the window register on is counted against the ring,
+    // less a record taken at this edge. The framer may still issue a window at
+    // this edge while the hold is low, and the hold set here stops only the
+    // edge after, so we hold when those two windows could overflow the ring.
+    assign committed = (COUNT_BITS+2)'(occupied) + (COUNT_BITS+2)'(in_front) + (COUNT_BITS+2)'(win_valid[lane])
+                     + (COUNT_BITS+2)'(!lane_hold[lane]) - (COUNT_BITS+2)'(take[lane]);
+    assign hold_request[lane] = 32'(committed) >= DEPTH;
+
+    // record head, the arriving result going straight through when none is stored
     always_comb begin
-      result_stored_head = '0;
-      for (int slot = 0; slot < RESULT_DEPTH; slot++) begin
-        result_stored_head = result_stored_head | ({66{result_read_select[slot]}} & result_entries[slot]);
+      stored_record = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        stored_record = stored_record | ({126{32'(read_index) == slot}} & {fields[slot], payload[slot]});
       end
     end
 
-    // the arriving result goes last through the mux, being the late input
-    assign head_result[lane] = result_empty ? result_incoming : result_stored_head;
-    assign record_ready[lane] = field_count != '0 && (!result_empty || ret_valid[lane]);
+    assign head_fields[lane] = stored_record[125:66];
+    assign head_result[lane] = resulted == '0 ? incoming_result : stored_record[65:0];
+    assign record_ready[lane] = resulted != '0 || ret_valid[lane];
   end
 
-  // lane hold and result credits
+  // lane hold
   always_ff @(posedge feed_clk) begin
     if (feed_rst) begin
       lane_hold <= '0;
-      result_release <= '0;
     end else begin
-      lane_hold <= xbar_hold | merger_hold;
-      result_release <= take;
+      lane_hold <= hold_request;
     end
   end
 
@@ -208,6 +250,7 @@ module ofd_merger #(
     logic         record_clk;
     logic         record_valid;
     logic [127:0] record_data;
+    logic [126:0] stored_data;
 
     assign load = !record_valid || port_ready[port];
     assign pick_second = record_ready[SECOND] && (!record_ready[FIRST] || !last_second);
@@ -221,7 +264,8 @@ module ofd_merger #(
     assign record[1:0] = fields[1:0];
     assign record[2] = values[64];
     assign record[3] = values[65];
-    assign record[5:4] = pick_second ? 2'(SECOND) : 2'(FIRST);
+    assign record[4] = pick_second;
+    assign record[5] = 1'(port);
     assign record[9:6] = fields[5:2];
     assign record[23:10] = fields[19:6];
     assign record[55:24] = values[31:0];
@@ -258,11 +302,14 @@ module ofd_merger #(
 
     always_ff @(posedge record_clk) begin
       if (feed_rst) begin
-        record_data <= '0;
+        stored_data <= '0;
       end else begin
-        record_data <= record;
+        stored_data <= {record[127:6], record[4:0]};
       end
     end
+
+    // The upper lane bit is the port number, so it needs no register.
+    assign record_data = {stored_data[126:5], record[5], stored_data[4:0]};
 
     assign port_valid[port] = record_valid;
     assign port_data[port] = record_data;

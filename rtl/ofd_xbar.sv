@@ -1,32 +1,26 @@
-// Crossbar between the four lanes and the sixteen update units. Each lane's
-// messages wait in order in a short queue, and one arbiter per bank pair grants
-// one head per cycle, round-robin, with every side of the message at the same
-// edge. A head that needs a table read waits for a free read slot, while one
-// that matches a grant of the last two cycles on its bank is forwarded and may
-// take a reserved slot. The crossbar also runs the table window and the
+// Crossbar between the four lanes and the sixteen update units. The merger
+// presents each lane's oldest ungranted message, and one arbiter per bank pair
+// grants one head per cycle, round-robin, with every side of the message at the
+// same edge. A head that needs a table read waits for a free read slot, while
+// one that matches a grant of the last two cycles on its bank is forwarded and
+// may take a reserved slot. The crossbar also runs the table window and the
 // clearing, and returns each lane's results to the merger in grant order.
 module ofd_xbar #(
-  parameter int QUEUE_DEPTH    = 10,
-  parameter int RESULT_CREDITS = 6,
-  parameter int HOLD_HEADROOM  = 7,
-  parameter int AGE_LIMIT      = 8
+  parameter int AGE_LIMIT = 8
 ) (
   input  logic                   feed_clk,
   input  logic                   feed_rst,
   input  logic                   scan_en,
 
-  // lane requests
-  input  logic [3:0]             msg_valid,
-  input  logic [3:0][13:0]       msg_series,
-  input  logic [3:0]             msg_has_bid,
-  input  logic [3:0]             msg_has_ask,
-  input  logic [3:0]             msg_absolute,
-  input  logic [3:0][31:0]       msg_bid,
-  input  logic [3:0][31:0]       msg_ask,
-
-  // lane hold request and result credits, to and from the merger
-  output logic [3:0]             xbar_hold,
-  input  logic [3:0]             result_release,
+  // lane request heads from the merger
+  input  logic [3:0]             head_valid,
+  input  logic [3:0][13:0]       head_series,
+  input  logic [3:0]             head_has_bid,
+  input  logic [3:0]             head_has_ask,
+  input  logic [3:0]             head_absolute,
+  input  logic [3:0][31:0]       head_bid,
+  input  logic [3:0][31:0]       head_ask,
+  output logic [3:0]             lane_grant,
 
   // results to the merger, after edge G+2
   output logic [3:0]             ret_valid,
@@ -64,19 +58,8 @@ module ofd_xbar #(
   input  logic [15:0][38:0]      bank_ram_rdata
 );
 
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
-  localparam int CREDIT_BITS = $clog2(RESULT_CREDITS + 1);
   localparam int WINDOW = 4;
 
-  // lane heads
-  logic [3:0]        head_valid;
-  logic [3:0][13:0]  head_series;
-  logic [3:0]        head_has_bid;
-  logic [3:0]        head_has_ask;
-  logic [3:0]        head_absolute;
-  logic [3:0][31:0]  head_bid;
-  logic [3:0][31:0]  head_ask;
-  logic [3:0]        lane_grant;
   logic [3:0]        empty_grant;
 
   // bank history, bit b is bank b
@@ -88,7 +71,6 @@ module ofd_xbar #(
 
   // arbitration
   logic [3:0][2:0]   lane_pair;
-  logic [3:0]        credit_ok;
   logic [4:0]        requesting;
   logic [4:0][4:0]   wait_count;
   logic [4:0][2:0]   request_pair;
@@ -110,105 +92,17 @@ module ofd_xbar #(
   logic              window_requesting;
   logic              window_eligible;
   logic              window_grant;
-  logic              window_stage;
-  logic              twin_rdata_clk;
 
   // clearing
   logic [10:0]       clear_word;
 
-  // per-lane request queues
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [QUEUE_DEPTH-1:0][80:0] entries;
-    logic [80:0]                  incoming;
-    logic [80:0]                  stored_head;
-    logic [QUEUE_DEPTH-1:0]       write_select;
-    logic [QUEUE_DEPTH-1:0]       read_select;
-    logic [COUNT_BITS-1:0]        count;
-    logic                         empty;
-    logic                         push;
-    logic                         pop;
-    logic [CREDIT_BITS-1:0]       outstanding;
-
-    assign empty = count == '0;
-    assign pop = lane_grant[lane] && !empty;
-    assign push = msg_valid[lane] && !(empty && lane_grant[lane]);
-
-    // The head is the incoming message itself when the queue is empty, so an
-    // uncontended message is granted in the cycle it arrives.
-    assign head_valid[lane] = !empty || msg_valid[lane];
-    assign incoming = {msg_series[lane], msg_has_bid[lane], msg_has_ask[lane], msg_absolute[lane], msg_bid[lane], msg_ask[lane]};
-    // one-hot pointers keep the head mux short on the request path
-    always_comb begin
-      stored_head = '0;
-      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        stored_head = stored_head | ({81{read_select[slot]}} & entries[slot]);
-      end
-    end
-    assign head_series[lane] = empty ? msg_series[lane] : stored_head[80:67];
-    assign head_has_bid[lane] = empty ? msg_has_bid[lane] : stored_head[66];
-    assign head_has_ask[lane] = empty ? msg_has_ask[lane] : stored_head[65];
-    assign head_absolute[lane] = empty ? msg_absolute[lane] : stored_head[64];
-    assign head_bid[lane] = empty ? msg_bid[lane] : stored_head[63:32];
-    assign head_ask[lane] = empty ? msg_ask[lane] : stored_head[31:0];
-
-    for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_entry
-      logic        entry_clk;
-      logic [80:0] stored;
-
-      ofd_clock_gate u_entry_gate (
-        .clk         (feed_clk),
-        .enable      ((push && write_select[slot]) || feed_rst),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        stored <= incoming;
-      end
-
-      assign entries[slot] = stored;
-    end
-
-    always_ff @(posedge feed_clk) begin
-      if (feed_rst) begin
-        write_select <= QUEUE_DEPTH'(1);
-        read_select <= QUEUE_DEPTH'(1);
-        count <= '0;
-      end else begin
-        if (push) begin
-          write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
-        end
-        if (pop) begin
-          read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
-        end
-        count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-      end
-    end
-
-    // HOLD_HEADROOM messages can still arrive from the edge where the hold
-    // rises. Pops are left out to keep the hold off the grant path.
-    assign xbar_hold[lane] = 32'(count) + 32'(msg_valid[lane]) + HOLD_HEADROOM >= QUEUE_DEPTH;
-
-    // result credits
-    always_ff @(posedge feed_clk) begin
-      if (feed_rst) begin
-        outstanding <= '0;
-      end else begin
-        outstanding <= outstanding + CREDIT_BITS'(lane_grant[lane]) - CREDIT_BITS'(result_release[lane]);
-      end
-    end
-
-    // no lane is served while the tables are being cleared
-    assign credit_ok[lane] = 32'(outstanding) < RESULT_CREDITS && init_done;
-  end
-
-  // head requests
+  // head requests, none while the tables are being cleared
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_pair[lane] = head_series[lane][2:0];
       request_pair[lane] = lane_pair[lane];
-      requesting[lane] = head_valid[lane] && credit_ok[lane] && (head_has_bid[lane] || head_has_ask[lane]);
-      empty_grant[lane] = head_valid[lane] && credit_ok[lane] && !head_has_bid[lane] && !head_has_ask[lane];
+      requesting[lane] = head_valid[lane] && init_done && (head_has_bid[lane] || head_has_ask[lane]);
+      empty_grant[lane] = head_valid[lane] && init_done && !head_has_bid[lane] && !head_has_ask[lane];
     end
     request_pair[WINDOW] = twin_table[2:0];
     requesting[WINDOW] = window_requesting;
@@ -401,73 +295,44 @@ module ofd_xbar #(
 
   // return path, one stage per edge from G to G+2
   for (genvar lane = 0; lane < 4; lane++) begin : g_return
-    logic       stage_1_valid;
-    logic       stage_2_valid;
-    logic [7:0] stage_1_bid;
-    logic [7:0] stage_1_ask;
-    logic [7:0] stage_2_bid;
-    logic [7:0] stage_2_ask;
-    logic [7:0] stage_3_bid;
-    logic [7:0] stage_3_ask;
-    logic [7:0] grant_bid;
-    logic [7:0] grant_ask;
-
-    always_comb begin
-      for (int pair = 0; pair < 8; pair++) begin
-        grant_bid[pair] = pair_grant[pair][lane] && head_has_bid[lane];
-        grant_ask[pair] = pair_grant[pair][lane] && head_has_ask[lane];
-      end
-    end
+    logic [2:0]      stage_valid;
+    logic [2:0][4:0] stage_grant;
+    logic [4:0]      returning;
+    logic [3:0]      return_bid;
+    logic [3:0]      return_ask;
 
     always_ff @(posedge feed_clk) begin
       if (feed_rst) begin
-        stage_1_valid <= 1'b0;
-        stage_2_valid <= 1'b0;
-        ret_valid[lane] <= 1'b0;
-        stage_1_bid <= '0;
-        stage_1_ask <= '0;
-        stage_2_bid <= '0;
-        stage_2_ask <= '0;
-        stage_3_bid <= '0;
-        stage_3_ask <= '0;
+        stage_valid <= '0;
       end else begin
-        stage_1_valid <= lane_grant[lane];
-        stage_2_valid <= stage_1_valid;
-        ret_valid[lane] <= stage_2_valid;
-        stage_1_bid <= grant_bid;
-        stage_1_ask <= grant_ask;
-        stage_2_bid <= stage_1_bid;
-        stage_2_ask <= stage_1_ask;
-        stage_3_bid <= stage_2_bid;
-        stage_3_ask <= stage_2_ask;
+        stage_valid <= {stage_valid[1:0], lane_grant[lane]};
       end
     end
 
-    always_comb begin
-      ret_bid[lane] = '0;
-      ret_ask[lane] = '0;
-      ret_corrected[lane] = 1'b0;
-      ret_poisoned[lane] = 1'b0;
-      for (int pair = 0; pair < 8; pair++) begin
-        if (stage_3_bid[pair]) begin
-          ret_bid[lane] = ret_bid[lane] | bank_result[pair];
-          ret_corrected[lane] = ret_corrected[lane] | bank_result_corrected[pair];
-          ret_poisoned[lane] = ret_poisoned[lane] | bank_result_poisoned[pair];
-        end
-        if (stage_3_ask[pair]) begin
-          ret_ask[lane] = ret_ask[lane] | bank_result[8 + pair];
-          ret_corrected[lane] = ret_corrected[lane] | bank_result_corrected[8 + pair];
-          ret_poisoned[lane] = ret_poisoned[lane] | bank_result_poisoned[8 + pair];
-        end
-      end
+    // pair and sides of the grant
+    always_ff @(posedge feed_clk) begin
+      stage_grant <= {stage_grant[1:0], {lane_pair[lane], head_has_bid[lane], head_has_ask[lane]}};
     end
+
+    assign ret_valid[lane] = stage_valid[2];
+
+    // Sides are qualified by the valid bit, so sides that the message does not
+    // carry read 0 and raise no flags.
+    assign returning = stage_valid[2] ? stage_grant[2] : '0;
+    assign return_bid = {1'b0, returning[4:2]};
+    assign return_ask = {1'b1, returning[4:2]};
+    assign ret_bid[lane] = returning[1] ? bank_result[return_bid] : '0;
+    assign ret_ask[lane] = returning[0] ? bank_result[return_ask] : '0;
+    assign ret_corrected[lane] = (returning[1] && bank_result_corrected[return_bid])
+                              || (returning[0] && bank_result_corrected[return_ask]);
+    assign ret_poisoned[lane] = (returning[1] && bank_result_poisoned[return_bid])
+                             || (returning[0] && bank_result_poisoned[return_ask]);
   end
 
-  // table window, acknowledged at G+1 with the read word
+  // table window, acknowledged at G+1
   always_ff @(posedge feed_clk) begin
     if (feed_rst) begin
       window_served <= 1'b0;
-      window_stage <= 1'b0;
       twin_ack <= 1'b0;
     end else begin
       if (window_grant) begin
@@ -475,26 +340,14 @@ module ofd_xbar #(
       end else if (!twin_req) begin
         window_served <= 1'b0;
       end
-      window_stage <= window_grant;
-      twin_ack <= window_stage;
+      twin_ack <= window_grant;
     end
   end
 
-  ofd_clock_gate u_twin_rdata_gate (
-    .clk         (feed_clk),
-    .enable      ((window_stage && !twin_write) || feed_rst),
-    .test_enable (scan_en),
-    .gated_clk   (twin_rdata_clk)
-  );
-
-  always_ff @(posedge twin_rdata_clk) begin
-    if (feed_rst) begin
-      twin_rdata <= '0;
-    end else begin
-      // The window holds its request until the acknowledge, so its table is still valid.
-      twin_rdata <= bank_ram_rdata[twin_table];
-    end
-  end
+  // The configuration registers the read word at the acknowledge edge, while
+  // the table still shows the word of the read at G, so no copy is kept here.
+  // The window holds its request until then, so its table index is stable.
+  assign twin_rdata = bank_ram_rdata[twin_table];
 
   // table clearing
   always_ff @(posedge feed_clk) begin

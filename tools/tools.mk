@@ -1,0 +1,44 @@
+# Tool commands of the flow, included by the root Makefile
+
+# Versions of record are in tools/README.rst.
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Install folder of the sign-off command, whose sdc.tcl the SDC sources
+SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+export SIGNOFF_HOME
+
+# Synthesis: $(1) is the log
+define run_synth
+$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl > $(1) 2>&1
+endef
+
+# Layout: $(1) is the script, $(2) the log
+define run_layout
+$(LAYOUT_TOOL) -threads $(THREADS) -exit -no_init $(1) > $(2) 2>&1
+endef
+
+# Four-state simulation of a file list: $(1) list, $(2) bench top, $(3) log
+define run_sim
+$(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+endef
+
+# The testbench's first run in four states, on the RTL and the project's macro models
+SIM_DIR = $(BUILD_DIR)/sim
+BENCH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON) 2>/dev/null)
+
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	python3 -c 'import json, sys, glob; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+	  print("\n".join(d["files"] + sorted(glob.glob("rtl/sim/*.sv")) + b["files"] + b["plusargs"][0].split() + ["+period_ns=%g" % d["clocks"][0]["period_ns"]]))' \
+	  $(DESIGN_JSON) > $(SIM_DIR)/files.f
+	$(call run_sim,$(SIM_DIR)/files.f,$(BENCH_TOP),$(SIM_DIR)/sim.log) || { tail -5 $(SIM_DIR)/sim.log; exit 1; }
+	@tail -2 $(SIM_DIR)/sim.log
+
+# Equivalence of a netlist with the RTL: $(1) job file, $(2) log
+define run_equiv
+$(EQUIV_TOOL) --config $(1) > $(2) 2>&1
+endef

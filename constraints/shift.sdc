@@ -1,0 +1,107 @@
+# Mazurka-OFD, scan shift mode (times in ps, loads in fF)
+
+# Clocks
+set shift_period 10000
+
+# feed_clk
+create_clock -name feed_clk -period $shift_period [get_ports feed_clk]
+set_clock_uncertainty -setup 28 [get_clocks feed_clk]
+set_clock_uncertainty -hold 8 [get_clocks feed_clk]
+
+# fabric_clk
+create_clock -name fabric_clk -period $shift_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 28 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# Mode
+# Every scan mux takes SI and every clock gate is held open while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The tables and rings have typical views only, so they get twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
+
+# Port budgets count from the mean clock arrival at the registers, which the sign-off
+# command's sdc.tcl measures. It is found by SIGNOFF_HOME, or else by the command on PATH.
+if {[info exists ::env(SIGNOFF_HOME)]} {
+  set signoff_home $::env(SIGNOFF_HOME)
+} else {
+  foreach folder [split $::env(PATH) :] {
+    set command [file join $folder signoff]
+    if {[file executable $command]} {
+      break
+    }
+  }
+  while {[file type $command] eq "link"} {
+    set command [file join [file dirname $command] [file readlink $command]]
+  }
+  set signoff_home [file dirname [file dirname $command]]
+}
+source [file join $signoff_home sdc.tcl]
+
+set feed_arrival [at_mean_arrival feed_clk]
+set fabric_arrival [at_mean_arrival fabric_clk]
+set half [expr {0.5 * $shift_period}]
+
+# feed_clk interfaces
+
+# Lanes and record ports
+set feed_inputs [get_ports {lane*_valid lane*_start lane*_end lane*_byte_valid* lane*_data* rec*_ready}]
+set feed_outputs [get_ports {lane*_ready rec*_valid rec*_data*}]
+set_input_delay {*}$feed_arrival -max $half $feed_inputs
+set_input_delay {*}$feed_arrival -min 0 $feed_inputs
+set_output_delay {*}$feed_arrival -max $half $feed_outputs
+set_output_delay {*}$feed_arrival -min 0 $feed_outputs
+
+# Scan, feed chains
+set feed_scan_in {}
+set feed_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend feed_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend feed_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$feed_arrival -max $half [concat [get_ports scan_en] $feed_scan_in]
+set_input_delay {*}$feed_arrival -min 0 [concat [get_ports scan_en] $feed_scan_in]
+set_output_delay {*}$feed_arrival -max $half $feed_scan_out
+set_output_delay {*}$feed_arrival -min 0 $feed_scan_out
+
+# fabric_clk interfaces
+
+# AHB-Lite
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay {*}$fabric_arrival -max $half $ahb_inputs
+set_input_delay {*}$fabric_arrival -min 0 $ahb_inputs
+set_output_delay {*}$fabric_arrival -max $half $ahb_outputs
+set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
+
+# Scan, fabric chain
+set_input_delay {*}$fabric_arrival -max $half [get_ports {scan_in[16]}]
+set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$fabric_arrival -max $half [get_ports {scan_out[16]}]
+set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[16]}]
+
+# Resets
+set reset_ports [get_ports {feed_rst_n fabric_rst_n}]
+# The resets stay asynchronous at their ports in shift too, and reach only the first stage of their synchronizer.
+set_max_delay 943 -ignore_clock_latency -from $reset_ports
+# No hold check from an asynchronous reset port, for the same reason.
+set_false_path -hold -from $reset_ports
+
+# Crossings
+# The clocks stay asynchronous while shifting, and no chain mixes them, so only the
+# bridge crosses. Its words are held while the synchronized handshake is high.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks feed_clk]
+# The same bound from the feed side to the fabric side.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks feed_clk] -to [get_clocks fabric_clk]
+# The clocks are asynchronous, so hold between their edges means nothing.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks feed_clk]
+# The same for the other direction.
+set_false_path -hold -from [get_clocks feed_clk] -to [get_clocks fabric_clk]

@@ -1,0 +1,19 @@
+# Global placement
+
+source $::env(TECH_TCL)
+source flow/reports.tcl
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $::env(PNR_DIR)/2_scan_swap.odb
+apply_tech_settings
+read_sdc $::env(SDC_FILE)
+
+# The free area is mostly empty, so a moderate density keeps each unit close to its pins
+# and tables without crowding the channel mouths.
+global_placement -timing_driven -density 0.6
+hold_slvt_cap
+
+report_stage 3_global_place
+write_db $::env(PNR_DIR)/3_global_place.odb
+write_def $::env(PNR_DIR)/3_global_place.def

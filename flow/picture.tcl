@@ -1,0 +1,19 @@
+# Picture of a placed layout, run by openroad
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_2048x39.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only, without wires and the grid
+save_image -width 2000 \
+  -display_option {Layers/* false} \
+  -display_option {Layers/M1 true} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_FILE)

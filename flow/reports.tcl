@@ -1,0 +1,85 @@
+# Stage reports: slow-corner timing in functional mode, cell classes and utilization
+
+proc report_stage {stage} {
+  set out $::env(PNR_DIR)/$stage
+  set block [ord::get_db_block]
+
+  # Timing
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $out.hold.rpt
+  set table_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "direction == input"]
+  report_checks -path_delay max -to $table_inputs -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out.request.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.limits.rpt
+
+  # Cell classes
+  set classes [dict create logic 0 hold 0 repeater 0 tree 0 scan_flops 0 slvt 0 physical 0 macro 0]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr classes macro
+      continue
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match FILLER* $name] || [string match DECAP* $name]} {
+      dict incr classes physical
+      continue
+    }
+    if {[string match *_SL $name]} {
+      dict incr classes slvt
+    }
+    if {[string match HB* $name] || [string match hold* [$inst getName]]} {
+      dict incr classes hold
+      continue
+    }
+    if {[string match SDFH* $name]} {
+      dict incr classes scan_flops
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $name]} {
+      dict incr classes logic
+      continue
+    }
+    set net NULL
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict incr classes tree
+    } elseif {[$inst getSourceType] eq "TIMING"} {
+      dict incr classes repeater
+    } else {
+      dict incr classes logic
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  set placed [expr {[dict get $classes logic] + [dict get $classes hold] + [dict get $classes repeater] + [dict get $classes tree]}]
+
+  # Summary
+  set summary [open $out.summary.txt w]
+  puts $summary "Stage $stage, slow corner, functional mode, 5% OCV and 28 ps setup uncertainty"
+  puts $summary [format "worst setup slack  %8.1f ps" [worst_slack -max]]
+  puts $summary [format "total negative     %8.1f ps" [total_negative_slack -max]]
+  puts $summary [format "worst hold slack   %8.1f ps (slow corner, before the tree)" [worst_slack -min]]
+  puts $summary [format "placed cells       %8d (logic %d, hold buffers %d, repeaters %d, tree %d)" $placed \
+    [dict get $classes logic] [dict get $classes hold] [dict get $classes repeater] [dict get $classes tree]]
+  puts $summary [format "scan flops         %8d" [dict get $classes scan_flops]]
+  puts $summary [format "SLVT cells         %8d (%.1f%%)" [dict get $classes slvt] [expr {100.0 * [dict get $classes slvt] / max($placed, 1)}]]
+  puts $summary [format "taps and fill      %8d" [dict get $classes physical]]
+  puts $summary [format "cell area          %8.1f um2" $cell_area]
+  puts $summary [format "macro area         %8.1f um2 (%d macros)" $macro_area [dict get $classes macro]]
+  puts $summary [format "core area          %8.1f um2" $core_area]
+  puts $summary [format "utilization        %8.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $summary
+}

@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+"""Technology set-up of Mazurka-OFD, generated from the installed ASAP7 kit."""
+
+import argparse
+import fnmatch
+import gzip
+import os
+import re
+import sys
+from pathlib import Path
+
+PERIOD_PS = 943.0
+VTS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+SLVT_CAP_PCT = 28
+
+# Setup margin of each stage, as a share of the feed period. Each figure is the
+# slack that we expect the later stages to take away, so a stage that meets its
+# margin should meet the extracted result: the tree and its skew after placement,
+# detour and coupling after global routing, and the extractor's own spread at
+# the end.
+STAGE_MARGIN_PCT = {
+    "synth": 8.0,
+    "place": 5.0,
+    "cts": 3.0,
+    "grt": 2.0,
+    "drt": 1.0,
+}
+
+# Cells that we bar on top of the platform's own list. Flops, latches and clock
+# gates stay LVT, DFFHQx4 has no scan twin, and neither the negative-edge flops
+# nor the one with an asynchronous set and reset can be scanned.
+EXTRA_DONT_USE = [
+    "DFFHQx4_ASAP7_75t_*",
+    "DFFL*_ASAP7_75t_*",
+    "DFFASRHQN*_ASAP7_75t_*",
+    "SDFL*_ASAP7_75t_*",
+    "DHL*_ASAP7_75t_*",
+    "DLL*_ASAP7_75t_*",
+    "DFF*_ASAP7_75t_R",
+    "DFF*_ASAP7_75t_SL",
+    "SDF*_ASAP7_75t_R",
+    "SDF*_ASAP7_75t_SL",
+    "ICG*_ASAP7_75t_R",
+    "ICG*_ASAP7_75t_SL",
+]
+
+CLOCK_BUFFERS = ["BUFx12_ASAP7_75t_L", "BUFx8_ASAP7_75t_L"]
+CLOCK_GATES = "ICGx[0-9]_ASAP7_75t_L"
+HOLD_BUFFERS = "HB*_ASAP7_75t_L"
+MACROS = ["fakeram7_2048x39", "fakeregfile_128x64"]
+
+SIGNAL_LAYERS = ("M2", "M7")
+CLOCK_LAYERS = ("M4", "M7")
+PIN_LAYER = "M1"
+POWER_ONLY_LAYERS = ("M8", "M9")
+
+
+def fail(message):
+    sys.exit(f"techsetup: {message}")
+
+
+def make_variables(config):
+    """Plain and appended assignments of the platform's config.mk, unexpanded."""
+    values = {}
+    text = config.read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*(\?=|\+=|=)\s*(.*)$", line)
+        if not match:
+            continue
+        name, operator, value = match.groups()
+        value = value.split("#")[0].strip()
+        if operator == "+=" and name in values:
+            values[name] += " " + value
+        elif operator != "?=" or name not in values:
+            values[name] = value
+    return values
+
+
+def liberty_files(platform, variables, corner):
+    template = variables.get(f"{corner}_NLDM_LIB_FILES_T")
+    if not template:
+        fail(f"config.mk has no {corner}_NLDM_LIB_FILES_T")
+    lib_dir = platform / "lib" / "NLDM"
+    files = []
+    for tag in VTS:
+        for word in template.split():
+            path = Path(word.replace("$(LIB_DIR)", str(lib_dir)).replace("PLACEHOLDER", tag))
+            if not path.is_file():
+                fail(f"missing Liberty file {path}")
+            files.append(path)
+    return files
+
+
+def cell_names(path):
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as handle:
+        return re.findall(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)", handle.read(), re.M)
+
+
+def layer_rc(set_rc):
+    """set_layer_rc lines of the platform, by layer or via."""
+    rc = {}
+    for line in set_rc.read_text().splitlines():
+        match = re.match(r"\s*set_layer_rc\s+-(layer|via)\s+(\S+)(.*)", line)
+        if not match:
+            continue
+        kind, name, rest = match.groups()
+        values = dict(re.findall(r"-(resistance|capacitance)\s+(\S+)", rest))
+        rc[name] = (kind, {key: float(value) for key, value in values.items()})
+    return rc
+
+
+def signal_wire_rc(set_rc):
+    match = re.search(r"set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", set_rc.read_text())
+    if not match:
+        fail("setRC.tcl has no signal wire values")
+    return float(match.group(1)), float(match.group(2))
+
+
+def extraction_resistance(rules, level):
+    """The resistance per um of a lone wire of minimum width, from the extraction rules."""
+    lines = rules.read_text().splitlines()
+    for index, line in enumerate(lines):
+        if line.strip() == f"Metal {level} RESOVER 0":
+            return float(lines[index + 2].split()[3])
+    fail(f"no resistance for metal {level} in {rules}")
+
+
+def site_height(tech_lef, site):
+    text = Path(tech_lef).read_text()
+    match = re.search(rf"SITE\s+{site}\b.*?SIZE\s+(\S+)\s+BY\s+(\S+)", text, re.S)
+    if match:
+        return float(match.group(1)), float(match.group(2))
+    return None
+
+
+def tcl_list(names):
+    return "{" + " ".join(names) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="build/tech")
+    parser.add_argument("--platform", default=None)
+    arguments = parser.parse_args()
+
+    flow_home = os.environ.get("FLOW_HOME")
+    platform = Path(arguments.platform) if arguments.platform else Path(flow_home or "") / "platforms" / "asap7"
+    if not (platform / "config.mk").is_file():
+        fail(f"no ASAP7 platform at {platform}; set FLOW_HOME")
+    pdk_root = os.environ.get("PDK_ROOT", "")
+
+    variables = make_variables(platform / "config.mk")
+    slow_libs = liberty_files(platform, variables, "WC")
+    fast_libs = liberty_files(platform, variables, "BC")
+    typical_libs = liberty_files(platform, variables, "TC")
+    macro_libs = [platform / "lib" / "NLDM" / f"{name}.lib" for name in MACROS]
+    lefs = [platform / "lef" / "asap7_tech_1x_201209.lef"]
+    lefs += [platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in VTS]
+    macro_lefs = [platform / "lef" / f"{name}.lef" for name in MACROS]
+    for path in macro_libs + lefs + macro_lefs:
+        if not path.is_file():
+            fail(f"missing kit file {path}")
+
+    cells = sorted({name for path in slow_libs for name in cell_names(path)})
+
+    # Cell lists
+    platform_bars = variables.get("DONT_USE_CELLS", "").split()
+    if not platform_bars:
+        fail("config.mk gives no DONT_USE_CELLS")
+    patterns = platform_bars + EXTRA_DONT_USE
+    dont_use = sorted({cell for cell in cells for pattern in patterns if fnmatch.fnmatchcase(cell, pattern)})
+    missing = [cell for cell in CLOCK_BUFFERS if cell not in cells]
+    if missing:
+        fail(f"clock buffers not in the kit: {missing}")
+    clock_gates = sorted(cell for cell in cells if fnmatch.fnmatchcase(cell, CLOCK_GATES))
+    hold_buffers = sorted(cell for cell in cells if fnmatch.fnmatchcase(cell, HOLD_BUFFERS))
+    if not clock_gates or not hold_buffers:
+        fail("the kit lacks clock gates or hold buffers")
+    slvt_cells = [cell for cell in cells if cell.endswith("_ASAP7_75t_SL")]
+    tap_cell = variables.get("TAP_CELL_NAME", "TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)").replace("$(PRIMARY_VT_TAG)", "L")
+    fillers = [name.strip() + "L" for name in variables.get("FILL_CELLS_T", "").split()]
+    site = variables.get("PLACE_SITE", "asap7sc7p5t")
+    site_size = site_height(lefs[0], site) or site_height(lefs[1], site)
+    if not site_size:
+        fail(f"site {site} not found in the LEF")
+
+    # Wire values
+    set_rc = platform / "setRC.tcl"
+    rc = layer_rc(set_rc)
+    signal_resistance, signal_capacitance = signal_wire_rc(set_rc)
+    rules = platform / "rcx_patterns.rules"
+    for level, layer in ((8, "M8"), (9, "M9")):
+        if layer not in rc:
+            rc[layer] = ("layer", {"resistance": extraction_resistance(rules, level)})
+
+    margins = {stage: round(PERIOD_PS * share / 100.0) for stage, share in STAGE_MARGIN_PCT.items()}
+
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # Layout set-up
+    lines = [
+        "# Technology set-up for the layout, generated by flow/techsetup.py",
+        "",
+        "# Views",
+        f"set tech_lefs {tcl_list(map(str, lefs))}",
+        f"set macro_lefs {tcl_list(map(str, macro_lefs))}",
+        f"set slow_libs {tcl_list(map(str, slow_libs + macro_libs))}",
+        f"set fast_libs {tcl_list(map(str, fast_libs + macro_libs))}",
+        f"set typical_libs {tcl_list(map(str, typical_libs + macro_libs))}",
+        f"set platform_dir {platform}",
+        "",
+        "# Rows and cells",
+        f"set site_name {site}",
+        f"set site_width {site_size[0]}",
+        f"set row_height {site_size[1]}",
+        f"set tap_cell {tap_cell}",
+        "set tap_distance 25",
+        "set tie_high_cell {TIEHIx1_ASAP7_75t_L H}",
+        "set tie_low_cell {TIELOx1_ASAP7_75t_L L}",
+        f"set filler_cells {tcl_list(fillers)}",
+        f"set dont_use_cells {tcl_list(dont_use)}",
+        f"set clock_buffer_cells {tcl_list(CLOCK_BUFFERS)}",
+        f"set clock_root_buffer {CLOCK_BUFFERS[0]}",
+        f"set clock_gate_cells {tcl_list(clock_gates)}",
+        "",
+        "# The kit's HB delay cells stay barred until hold repair, which frees exactly these.",
+        f"set hold_buffer_cells {tcl_list(hold_buffers)}",
+        "",
+        "# Layers",
+        f"set signal_layers {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[1]}",
+        f"set clock_layers {CLOCK_LAYERS[0]}-{CLOCK_LAYERS[1]}",
+        f"set pin_only_layer {PIN_LAYER}",
+        f"set power_only_layers {tcl_list(POWER_ONLY_LAYERS)}",
+        "",
+        "# Setup margins in ps",
+    ]
+    lines += [f"set setup_margin({stage}) {value}" for stage, value in margins.items()]
+    lines += [
+        "",
+        "# Threshold voltage cap",
+        f"set slvt_cap_pct {SLVT_CAP_PCT}",
+        "",
+        "proc apply_tech_settings {} {",
+        "  global dont_use_cells signal_layers clock_layers",
+        "  set_dont_use $dont_use_cells",
+        "  set_routing_layers -signal $signal_layers -clock $clock_layers",
+    ]
+    for name, (kind, values) in rc.items():
+        words = " ".join(f"-{key} {value:.6g}" for key, value in values.items())
+        lines.append(f"  set_layer_rc -{kind} {name} {words}")
+    lines += [
+        f"  set_wire_rc -signal -resistance {signal_resistance:.6g} -capacitance {signal_capacitance:.6g}",
+        "  # Clock wires are estimated on M5, where the tree runs, not with the platform's mean.",
+        "  set_wire_rc -clock -layer M5",
+        "}",
+        "",
+        "# Swaps the SLVT cells with the most slack back to LVT until at most the cap",
+        "# remains, and bars SLVT for later repairs once the cap is reached.",
+        "proc hold_slvt_cap {} {",
+        "  global slvt_cap_pct",
+        "  set slvt {}",
+        "  set counted 0",
+        "  foreach inst [[ord::get_db_block] getInsts] {",
+        "    set master [$inst getMaster]",
+        "    if {[$master isBlock] || [$master getType] eq \"CORE_WELLTAP\"} { continue }",
+        "    incr counted",
+        "    if {[string match *_ASAP7_75t_SL [$master getName]]} { lappend slvt $inst }",
+        "  }",
+        "  set allowed [expr {int(floor($counted * $slvt_cap_pct / 100.0))}]",
+        "  set surplus [expr {[llength $slvt] - $allowed}]",
+        "  if {$surplus > 0} {",
+        "    set ranked {}",
+        "    foreach inst $slvt {",
+        "      set slack 1e30",
+        "      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter \"direction == output\"] {",
+        "        set pin_slack [get_property $pin slack_max]",
+        "        if {$pin_slack ne \"\" && $pin_slack < $slack} { set slack $pin_slack }",
+        "      }",
+        "      lappend ranked [list $slack $inst]",
+        "    }",
+        "    foreach pair [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$surplus - 1}]] {",
+        "      set inst [lindex $pair 1]",
+        "      regsub {_SL$} [[$inst getMaster] getName] {_L} twin",
+        "      replace_cell [get_cells [$inst getName]] [get_lib_cells $twin]",
+        "    }",
+        "  }",
+        "  set final [expr {min([llength $slvt], $allowed)}]",
+        "  if {$final >= $allowed} {",
+        f"    set_dont_use {tcl_list(slvt_cells)}",
+        "  }",
+        "  puts [format \"SLVT cells: %d of %d (%.1f%%, cap %d%%), %d swapped to LVT\" \\",
+        "    $final $counted [expr {100.0 * $final / max($counted, 1)}] $slvt_cap_pct [expr {max($surplus, 0)}]]",
+        "}",
+        "",
+    ]
+    (out / "tech.tcl").write_text("\n".join(lines))
+
+    # Synthesis settings
+    synth = [
+        "# Synthesis settings, generated by flow/techsetup.py",
+        "",
+        f"set slow_libs {tcl_list(map(str, slow_libs))}",
+        f"set macro_libs {tcl_list(map(str, macro_libs))}",
+        f"set tech_lefs {tcl_list(map(str, lefs + macro_lefs))}",
+        f"set dont_use_cells {tcl_list(dont_use)}",
+        f"set tie_cells {tcl_list(['TIELOx1_ASAP7_75t_L', 'L', 'TIEHIx1_ASAP7_75t_L', 'H'])}",
+        f"set setup_margin {margins['synth']}",
+        f"set period {PERIOD_PS:g}",
+        f"set wire_resistance {signal_resistance:.6g}",
+        f"set wire_capacitance {signal_capacitance:.6g}",
+        "",
+    ]
+    (out / "synth_settings.tcl").write_text("\n".join(synth))
+
+    # Summary
+    summary = [
+        "Mazurka-OFD technology set-up",
+        f"platform            {platform}",
+        f"PDK root            {pdk_root or '(unset)'}",
+        f"slow Liberty        {len(slow_libs)} files ({', '.join(VTS.values())}), plus {len(macro_libs)} macros",
+        f"cells at SS         {len(cells)}",
+        f"barred cells        {len(dont_use)} (platform: {' '.join(platform_bars)})",
+        f"clock buffers       {' '.join(CLOCK_BUFFERS)}",
+        f"clock gates         {' '.join(clock_gates)}",
+        f"hold buffers        {' '.join(hold_buffers)} (barred until hold repair)",
+        f"SLVT cap            {SLVT_CAP_PCT}% of instances ({len(slvt_cells)} SLVT cells in the kit)",
+        f"signal layers       {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}, clock {CLOCK_LAYERS[0]} to {CLOCK_LAYERS[1]}, "
+        f"{PIN_LAYER} pins only, {' and '.join(POWER_ONLY_LAYERS)} power only",
+        "layer RC            " + ", ".join(
+            f"{name} {values.get('resistance', 0):.4g}/{values.get('capacitance', 0):.4g}"
+            for name, (kind, values) in rc.items() if kind == "layer"),
+        f"signal wire RC      {signal_resistance:.4g} kohm/um, {signal_capacitance:.4g} fF/um",
+        "setup margins (ps)  " + ", ".join(f"{stage} {value}" for stage, value in margins.items()),
+        "",
+    ]
+    (out / "summary.txt").write_text("\n".join(summary))
+    print("\n".join(summary), end="")
+
+
+if __name__ == "__main__":
+    main()

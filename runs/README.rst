@@ -1,0 +1,83 @@
+Mazurka-OFD runs
+================
+
+Each run is made with ``make`` from the repository root, eight threads, at the
+slow corner (SS, 0.63 V, 100 C) in functional mode with 5% OCV and 28 ps of
+setup uncertainty. Clocks are ideal until the clock tree is built, so hold
+figures before the tree are only indicative. Table and ring timing rests on
+the kit's typical-only SRAM views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Core (um2)
+   * - 001 at global placement
+     - 3_global_place
+     - -161.1
+     - -6,025
+     - -7.7
+     - 0.099
+     - not routed
+     - 15,910
+     - 132,185
+   * - 001
+     - 5_detail_place
+     - +70.8
+     - 0
+     - -7.7
+     - 0.099
+     - not routed
+     - 16,006
+     - 132,185
+   * - 002 at global placement
+     - 3_global_place
+     - -142.5
+     - -3,256
+     - -7.5
+     - 0.099
+     - not routed
+     - 14,725
+     - 130,444
+   * - 002
+     - 5_detail_place
+     - +83.9
+     - 0
+     - -7.7
+     - 0.099
+     - not routed
+     - 14,786
+     - 130,444
+   * - 003 at global placement
+     - 3_global_place
+     - -137.0
+     - -16,781
+     - -7.2
+     - 0.099
+     - not routed
+     - 14,735
+     - 130,460
+   * - 003
+     - 5_detail_place
+     - +73.6
+     - 0
+     - -7.2
+     - 0.099
+     - not routed
+     - 14,824
+     - 130,460
+
+Runs 001 to 003 took the RTL as it stood while its units were still being
+written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
+by the RTL and not by the flow. Overflow is the global placer's final density overflow. Records of the runs
+that decided something:
+
+- ``001-first-full-size.rst``: first synthesis of the full RTL and its first
+  placement, with the cell count by unit.

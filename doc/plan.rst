@@ -249,6 +249,43 @@ feed reset, active high.
      - framers, configuration
      - the table clearing after reset has ended
 
+Signals inside a lane
+~~~~~~~~~~~~~~~~~~~~~
+
+The framer, extractor and price scaler of a lane are joined by the signals
+below, and each of them is a register output. The top takes ``scale_code``
+from a port of the price scaler, where it is the extractor's code register
+(``fld_code``) passed straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``win_valid``, ``win_type[3:0]``, ``win_data[127:0]``
+     - framer
+     - extractor
+     - the window of stage 4, with the bytes at or past the length already 0
+   * - ``ext_stall``
+     - extractor
+     - framer
+     - 1 during the first EXT cycle of a two-cycle message, while the window
+       and layout registers hold and the framer issues no window
+   * - ``fld_valid``, ``fld_type[3:0]``, ``fld_series[13:0]``,
+       ``fld_code[3:0]``, ``fld_has_bid``, ``fld_has_ask``,
+       ``fld_absolute``, ``fld_bid[31:0]``, ``fld_ask[31:0]``,
+       ``fld_bid_size[19:0]``, ``fld_ask_size[19:0]``
+     - extractor
+     - price scaler
+     - the fields of stage 6, each cut to its record slot
+
+A window sits in one register per stage from the window register to
+``msg_valid``, and a stall only holds them. When ``lane_hold`` rises, at
+most 5 messages are therefore valid at ``msg_valid`` from the first cycle in
+which it reads 1, including the one that is valid in that cycle.
+
 Table side
 ----------
 

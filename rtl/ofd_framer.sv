@@ -1,9 +1,9 @@
-// Lane framer. Accepted beats are written into a 128-word reassembly ring,
-// and the ring is read back one word per cycle into a buffer of four words
-// that starts at the current message. Each cycle the message at the head of
-// the buffer is issued as a byte-aligned window, dropped by its type enable,
-// or found malformed, in which case the rest of its packet is discarded.
-// Packet ends are kept as byte positions in a small queue beside the ring.
+// Lane framer. Accepted beats go into a 128-word reassembly ring, which is
+// read back one word per cycle into a four-word buffer that starts at the
+// current message. Each cycle the message at the buffer head is issued as a
+// byte-aligned window, dropped by its type enable, or found malformed, and
+// then the rest of its packet is discarded. Packet ends are kept as byte
+// positions in a small queue beside the ring.
 module ofd_framer (
   input  logic         feed_clk,
   input  logic         feed_rst,
@@ -32,6 +32,9 @@ module ofd_framer (
   input  logic         ext_stall
 );
 
+  // A registered ready can admit two more beats, each of which may push two
+  // packet ends. The ring limit also keeps ring and buffer below 128 words,
+  // so a packet end is never 1,024 bytes ahead and the positions never alias.
   localparam int RING_LIMIT = 118;
   localparam int ENDS_DEPTH = 8;
   localparam int ENDS_LIMIT = ENDS_DEPTH - 4;
@@ -127,14 +130,17 @@ module ofd_framer (
   // End queue
   logic       ends_push;
   logic       ends_pop;
-  logic [3:0] end_offset;
+  logic [6:0] close_word;
+  logic [9:0] last_position;
   logic [9:0] push_position;
 
-  // A closing beat and the written last beat never meet at one edge: the
-  // packet is no longer open once its last beat sits in the input register.
+  // A closing beat and a written last beat never push at the same edge,
+  // because the packet is no longer open once its last beat is in the input
+  // register.
   assign ends_push = close_packet | (in_valid & in_end);
-  assign end_offset = close_packet ? {in_valid, 3'b000} : in_count;
-  assign push_position = {write_pointer, 3'b000} + 10'(end_offset);
+  assign close_word = write_pointer + 7'(in_valid);
+  assign last_position = {write_pointer, 3'b000} + 10'(in_count);
+  assign push_position = close_packet ? {close_word, 3'b000} : last_position;
 
   always_ff @(posedge feed_clk) begin
     if (feed_rst) begin
@@ -188,7 +194,8 @@ module ofd_framer (
 
   // Stage 4 WIN, buffer merge
   logic [63:0]  buffer_word [4];
-  logic [63:0]  merged [4];
+  logic [1:0]   buffer_head;
+  logic [63:0]  merged [3];
   logic [2:0]   available_words;
   logic [5:0]   available_bytes;
   logic [6:0]   start_word;
@@ -198,9 +205,10 @@ module ofd_framer (
   logic [7:0]   length;
   logic [3:0]   message_type;
 
+  // The word read in the last cycle stands in for the first empty slot
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      merged[j] = (read_pending && buffer_words == 3'(j)) ? read_data : buffer_word[j];
+    for (int j = 0; j < 3; j++) begin
+      merged[j] = (read_pending && buffer_words == 3'(j)) ? read_data : buffer_word[2'(buffer_head + 2'(j))];
     end
   end
 
@@ -267,7 +275,7 @@ module ofd_framer (
     next_discarding = discarding;
     ends_pop = 1'b0;
     if (act & at_end) begin
-      consumed = 3'(words_left);
+      consumed = 3'(start_byte != 3'd0);
       next_start_byte = 3'd0;
       ends_pop = 1'b1;
     end else if (malformed) begin
@@ -291,38 +299,47 @@ module ofd_framer (
   end
 
   // Buffer and message start
-  logic buffer_clk;
-
   always_ff @(posedge feed_clk) begin
     if (feed_rst) begin
       buffer_words <= 3'd0;
+      buffer_head <= 2'd0;
       start_word <= 7'd0;
       start_byte <= 3'd0;
       discarding <= 1'b0;
     end else begin
       buffer_words <= available_words - consumed;
+      buffer_head <= buffer_head + 2'(consumed);
       start_word <= start_word + 7'(consumed);
       start_byte <= next_start_byte;
       discarding <= next_discarding;
     end
   end
 
-  ofd_clock_gate u_buffer_gate (
-    .clk         (feed_clk),
-    .enable      (read_pending | (buffer_words != 3'd0) | feed_rst),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
+  // The buffer is a circle of four slots, and the read word goes into the
+  // slot behind the last one held, whatever this cycle consumes.
+  logic [1:0] fill_slot;
 
-  always_ff @(posedge buffer_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (j + int'(consumed) < 4) begin
-        buffer_word[j] <= merged[j + int'(consumed)];
-      end else begin
-        buffer_word[j] <= merged[3];
+  assign fill_slot = buffer_head + 2'(buffer_words);
+
+  generate
+    for (genvar i = 0; i < 4; i++) begin : g_slot
+      logic        slot_clk;
+      logic [63:0] word;
+
+      ofd_clock_gate u_slot_gate (
+        .clk         (feed_clk),
+        .enable      ((read_pending & (fill_slot == 2'(i))) | feed_rst),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        word <= read_data;
       end
+
+      assign buffer_word[i] = word;
     end
-  end
+  endgenerate
 
   // Window register
   logic         window_clk;

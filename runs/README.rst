@@ -73,6 +73,24 @@ the kit's typical-only SRAM views and is an estimate.
      - not routed
      - 14,824
      - 130,460
+   * - 004, EXTRACTORS = 4
+     - 5_detail_place
+     - +78.2
+     - 0
+     - -7.7
+     - 0.099
+     - not routed
+     - 14,244
+     - 129,966
+   * - 004, EXTRACTORS = 6
+     - 5_detail_place
+     - +73.6
+     - 0
+     - -7.2
+     - 0.099
+     - not routed
+     - 14,824
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -81,3 +99,5 @@ that decided something:
 
 - ``001-first-full-size.rst``: first synthesis of the full RTL and its first
   placement, with the cell count by unit.
+- ``004-extractors.rst``: EXTRACTORS at 4 and 6, placed cells, workload and
+  the lane rate, and why 6 stays.

@@ -677,3 +677,100 @@ Crossings
    * - ``u_bridge.reply_rdata``, ``reply_error``
      - ``u_bridge.bus_rdata``, ``bus_error``
      - held data, loaded when ``acknowledge_seen`` is high
+
+Size
+----
+
+The first full synthesis of every unit gave 84,843 cells against the 47,500
+of the first estimate, and after the queue rework 83,447 (run 001 and
+``runs/004-extractors.rst``). The extractors (5,200 cells a lane at
+EXTRACTORS = 6), the merger's rings and the two multipliers of each lane are
+each about twice their estimate. Placement adds about 9,000 repeaters, so
+the block places at 91,170 cells before the clock tree and hold repair,
+against the 50,000 planned and the ceiling of 100,000. This is open.
+
+EXTRACTORS stays at 6. At 4 and 5 the workload still reaches 2.0 records
+per cycle, because the record ports cap it there, but a six-field two-sided
+quote then takes two cycles and a lane alone falls to 0.5 messages per
+cycle.
+
+Floorplan
+---------
+
+Utilization is the synthesized standard-cell area plus the macro area over
+the core area, 52% at the floorplan. The sixteen tables are 20.33 by
+166.6 um (54,192 um2 in all) and the four rings 8.36 by 33.6 um (1,124 um2).
+With the standard-cell area of the synthesized netlist (about 12,500 um2,
+run 003) the core comes to about 130,400 um2, which at 1.5 to 1 gives
+445.068 by 297.000 um (1,100 rows of 0.27 um). The outline is fixed at RTL
+freeze from the frozen netlist's area.
+
+The tables stand in one row along the north edge of the core, flush with
+its north, west and east edges. Pair k is bid table k at R180 (pins facing
+east), a channel, and ask table k at MX (pins facing west), and the pairs
+abut back to back. The tables' address, enable and clock pins then face the
+band below. Each channel is
+
+.. code-block:: text
+
+   channel = floor(((core width - 16 x 20.33 um) / 8) / 0.054 um) x 0.054 um
+           = floor((445.068 - 325.28) / 8 / 0.054) x 0.054 = 14.958 um
+
+and the last channel takes the remainder (15.082 um). Channels of 14 um and
+more get their taps from the tap command; the floorplan script places the
+taps itself in a narrower channel.
+
+The band below the row is about 130 um high. The rings stand near the south
+edge above their lanes' pins. The south edge holds lane 0, lane 1, lane 2,
+lane 3, record 0 and record 1 from west to east (564 pins), each interface
+in bus order (handshake, framing, then data from bit 0 up), and the west
+edge holds the AHB-Lite port, the clocks, the resets and the scan ports.
+
+Power and clock
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the core, macro grids
+that join the tables' and rings' M4 pins to M5, and an M7 landing for a
+mesh of M8 and M9 that carries power only. Signals use M2 to M7. Static IR
+drop is held to 3% of the supply on each rail, with 3.5 mW on each table
+and 1.2 mW on each ring, and the analysis feeds each rail at points on its
+M9 straps 50 um apart, VDD and VSS interleaved.
+
+``feed_clk`` enters at the west edge and runs on a trunk to a root near the
+middle of its sinks. The tables' clock pins are taken off before the tree
+is built and joined to the register tree afterwards. The tree uses LVT
+``BUFx12`` and ``BUFx8`` cells and is estimated with M5's resistance. Skew
+is held to 30 ps and insertion delay to 300 ps at the slow corner, measured
+by the project's clock report over the registers and the 20 macro clock
+pins. ``fabric_clk`` gets its own small tree at the west end.
+
+Timing budgets
+--------------
+
+Each long path of the plan, at SS with 5% OCV and 28 ps of setup
+uncertainty, against the 943 ps period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Placed (run 004, EXTRACTORS = 6)
+   * - result, select, 32-bit add, result
+     - 450 ps
+     - at least +73.6 ps (the run's worst slack)
+   * - descriptor, 128-bit shift, mask, field
+     - 520 ps
+     - at least +73.6 ps (the run's worst slack)
+   * - ring head, pair arbiter, about 550 um of wire, table input
+     - 690 ps
+     - +83 ps of slack (run 001)
+   * - table clock to data (218 ps plus 10%), SEC-DED correction
+     - 560 ps
+     - at least +73.6 ps (the run's worst slack)
+   * - result, return mux, about 510 um of wire, record register
+     - 520 ps
+     - at least +73.6 ps (the run's worst slack)
+   * - scale lookup, first multiplier stage
+     - 600 ps
+     - +70.8 ps of slack (run 001), the worst path

@@ -12,7 +12,7 @@ space := $(empty) $(empty)
 # Reference without the scan outputs, which the RTL ties low
 $(EQUIV_DIR)/in/ref.v: design.json $(RTL_SOURCES)
 	@mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top mazurka_ofd $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top mazurka_ofd $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) --remove-port scan_out \
 	  -o $@ --findings $(EQUIV_DIR)/ref_findings.txt $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 

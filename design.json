@@ -78,7 +78,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -1,0 +1,7 @@
+# Layer settings as the technology set-up writes them
+set signal_layers M2-M7
+set clock_layers M4-M7
+proc apply_tech_settings {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -453,8 +453,11 @@ def run_r4():
                 descriptor(127, 1, ROLE_ABSOLUTE)]
     assert not case.set_layout(11, layout_word(accepted))
     for w in range(4):
-        case.read(LAYOUT + 16 * 11 + 4 * w)
         case.read(STAGE + 4 * w)
+
+    # A commit writes only its own type's layout
+    for addr in range(LAYOUT, LAYOUT + 256, 4):
+        case.read(addr)
     messages = [random_message(rng, t, (lane << 12) | rng.getrandbits(12))
                 for lane in range(4) for t in (T_QUOTE, T_BID, T_ASK, T_STATUS)]
     case.send({lane: beats_of(rng, packets_of(rng, messages[4 * lane:4 * lane + 4], (1, 2)))
@@ -585,6 +588,41 @@ def run_r10():
         case.window_read(*key)
     case.read_counters()
     case.latency(0)
+
+    # Every table gets a single error on one side of a word and a double error on the
+    # other, so that a table that loses its read flags changes the record.
+    used = {word for _, word in plants}
+    words = [w for w in rng.sample(range(0x400, 0x800), 40) if w not in used][:6]
+    singles = {}
+    for pair in range(8):
+        for k in range(4):
+            series = bank_series(pair, words[k])
+            single, double = (pair, 8 + pair) if k % 2 == 0 else (8 + pair, pair)
+            bit = rng.randrange(32) if k < 2 else 32 + rng.randrange(7)
+            first, second = rng.sample(range(39), 2)
+            case.window_write(single, series >> 3, encode(rng.getrandbits(32)) ^ (1 << bit))
+            case.window_write(double, series >> 3, encode(rng.getrandbits(32)) ^ (1 << first) ^ (1 << second))
+            singles[(pair, k)] = series
+    for series in singles.values():
+        case.window_read(series & 7, series >> 3)
+        case.window_read(8 + (series & 7), series >> 3)
+
+    # Each planted word is granted three cycles before a forwarded update of another word,
+    # so the forwarded update meets the planted word's write-back. The bank pairs take turns
+    # to keep every table read clear of a write-back slot.
+    messages = []
+    for k in range(4):
+        for pair in range(8):
+            near = bank_series(pair, words[4])
+            hot = bank_series(pair, words[5])
+            order = [singles[(pair, k)], near, hot, hot] if k < 2 else [singles[(pair, k)], hot, near, hot]
+            messages += [random_message(rng, T_QUOTE, series) for series in order]
+    case.send({0: one_per_beat(rng, messages, 16)})
+    case.drain()
+    for series in singles.values():
+        case.window_read(series & 7, series >> 3)
+        case.window_read(8 + (series & 7), series >> 3)
+    case.read_counters()
     case.end()
     return case
 
@@ -667,6 +705,21 @@ def run_malformed():
     case.send({lane: beats_of(rng, packets_of(rng, quotes(lane, 40), (1, 4)), lambda: rng.choice([0, 0, 0, 1]))
                for lane in range(4)})
     case.drain()
+    case.ready(3, READY_ALWAYS)
+    case.read_counters()
+
+    # Malformed messages met with a full buffer: two lanes share each port, so every lane
+    # is held half the time, and the rest of the packet is several words long.
+    def spoiled(lane):
+        bad = bytes([rng.choice([0, 1, rng.randint(17, 255)]), T_QUOTE])
+        tail = bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 48)))
+        return b"".join(quotes(lane, rng.randint(1, 6))) + bad + tail
+
+    for percent in (100, 60):
+        case.ready(3, READY_RANDOM, percent)
+        case.send({lane: beats_of(rng, [spoiled(lane) if k % 2 == 0 else b"".join(quotes(lane, 3))
+                                        for k in range(16)]) for lane in range(4)})
+        case.drain()
     case.ready(3, READY_ALWAYS)
     case.read_counters()
     case.end()
@@ -772,10 +825,78 @@ def run_sweep():
     return case
 
 
+def width_sweep(rng):
+    """Layouts that between them put every field width at every descriptor index.
+
+    A field that fills a gap is unsigned, because its top bit then differs from its
+    extension. Every layout carries all seven roles, and its absolute field sits past
+    the header, where the messages set it, so that no record depends on the grant order.
+    """
+    roles = [ROLE_SERIES, ROLE_CODE, ROLE_BID, ROLE_ASK, ROLE_BID_SIZE, ROLE_ASK_SIZE, ROLE_ABSOLUTE, 0]
+    widest = {ROLE_SERIES: 14, ROLE_CODE: 4, ROLE_BID: 32, ROLE_ASK: 32, ROLE_BID_SIZE: 20,
+              ROLE_ASK_SIZE: 20, ROLE_ABSOLUTE: 1, 0: 32}
+    unsigned_missing = {(j, width) for j in range(8) for width in range(1, 33)}
+    signed_missing = set(unsigned_missing)
+    layouts = []
+    while unsigned_missing:
+        n = len(layouts)
+        descriptors = []
+        absolute_bit = None
+        for j in range(8):
+            role = roles[(j + n) % 8]
+            fits = range(1, widest[role] + 1)
+            gaps = [width for width in fits if (j, width) in unsigned_missing]
+            signed_gaps = [width for width in fits if (j, width) in signed_missing]
+            if role and gaps:
+                width, signed = max(gaps), False
+            elif role and signed_gaps and role != ROLE_ABSOLUTE:
+                width, signed = max(signed_gaps), True
+            else:
+                width, signed = rng.choice(fits), role != ROLE_ABSOLUTE and rng.random() < 0.5
+            if role == ROLE_ABSOLUTE:
+                offset = absolute_bit = rng.randrange(12, 128)
+            else:
+                offset = rng.randrange(0, 129 - width)
+            if role:
+                (signed_missing if signed else unsigned_missing).discard((j, width))
+            descriptors.append(descriptor(offset, width, role, signed))
+        layouts.append((layout_word(descriptors), absolute_bit))
+    return layouts
+
+
+def sweep_messages(rng, mtype, absolute_bit):
+    """A random message and its complement, so that every field bit is seen at 0 and at 1."""
+    window = rng.getrandbits(128)
+    messages = []
+    for bits in (window, ~window):
+        bits = (bits | (1 << absolute_bit)) & ((1 << 128) - 1)
+        bits = (bits & ~0xFFF) | 16 | (mtype << 8)
+        messages.append(bits.to_bytes(16, "little"))
+    return messages
+
+
 def run_r9():
     case = Case("r9", 1010)
     startup(case)
     rng = case.rng
+
+    # Every field width at every descriptor index, on every lane
+    case.write(TYPE_ENABLE, 0xFFFF)
+    layouts = width_sweep(rng)
+    for first in range(0, len(layouts), 16):
+        chosen = layouts[first:first + 16]
+        for mtype, (word, _) in enumerate(chosen):
+            case.set_layout(mtype, word)
+        lanes = {}
+        for lane in range(4):
+            messages = [m for mtype, (_, bit) in enumerate(chosen) for m in sweep_messages(rng, mtype, bit)]
+            rng.shuffle(messages)
+            lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 8)))
+        case.send(lanes)
+        case.drain()
+    case.read_counters()
+
+    # Layout commits while messages are in flight
     versions = [
         [descriptor(16, 14, ROLE_SERIES), descriptor(30, 2, ROLE_CODE), descriptor(32, 16, ROLE_BID),
          descriptor(48, 16, ROLE_ASK), descriptor(12, 1, ROLE_ABSOLUTE)],

@@ -42,3 +42,6 @@ sim:
 define run_equiv
 $(EQUIV_TOOL) --config $(1) > $(2) 2>&1
 endef
+
+# Options of the layout tool's own, which the flow's repair stages add where they are set
+export LAYOUT_OPTIONS ?= tools/layout_options.tcl

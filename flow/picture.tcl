@@ -9,10 +9,18 @@ read_lef $platform/lef/fakeram7_2048x39.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, without wires and the grid
+# Cells and macros, without the grid. A routed picture adds the signal wires on M2 to M7.
+set layers {M1}
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+  set layers {M1 M2 M3 M4 M5 M6 M7}
+}
+set options {}
+foreach layer $layers {
+  lappend options -display_option [list Layers/$layer true]
+}
 save_image -width 2000 \
   -display_option {Layers/* false} \
-  -display_option {Layers/M1 true} \
+  {*}$options \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

@@ -1,11 +1,15 @@
-# Stage reports: slow-corner timing in functional mode, cell classes and utilization
+# Stage reports: timing in functional mode, cell classes and utilization
 
-proc report_stage {stage} {
+# Parasitics are estimated from the placement unless the stage names global_routing,
+# or none where it has read extracted ones.
+proc report_stage {stage {parasitics placement}} {
   set out $::env(PNR_DIR)/$stage
   set block [ord::get_db_block]
 
   # Timing
-  estimate_parasitics -placement
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
   report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out.setup.rpt
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $out.hold.rpt
   set table_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "direction == input"]
@@ -68,10 +72,12 @@ proc report_stage {stage} {
 
   # Summary
   set summary [open $out.summary.txt w]
-  puts $summary "Stage $stage, slow corner, functional mode, 5% OCV and 28 ps setup uncertainty"
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set corners [expr {$built ? "slow and fast corners" : "slow corner"}]
+  puts $summary "Stage $stage, $corners, functional mode, 5% OCV and 28 ps setup uncertainty"
   puts $summary [format "worst setup slack  %8.1f ps" [worst_slack -max]]
   puts $summary [format "total negative     %8.1f ps" [total_negative_slack -max]]
-  puts $summary [format "worst hold slack   %8.1f ps (slow corner, before the tree)" [worst_slack -min]]
+  puts $summary [format "worst hold slack   %8.1f ps (%s)" [worst_slack -min] [expr {$built ? "propagated clocks" : "slow corner, before the tree"}]]
   puts $summary [format "placed cells       %8d (logic %d, hold buffers %d, repeaters %d, tree %d)" $placed \
     [dict get $classes logic] [dict get $classes hold] [dict get $classes repeater] [dict get $classes tree]]
   puts $summary [format "scan flops         %8d" [dict get $classes scan_flops]]

@@ -91,13 +91,56 @@ the kit's typical-only SRAM views and is an estimate.
      - not routed
      - 14,824
      - 130,460
+   * - 005 at the clock tree
+     - 6_cts
+     - +8.8
+     - 0
+     - +5.1
+     - 0.099
+     - not routed
+     - 15,748
+     - 130,460
+   * - 006 at the clock tree
+     - 6_cts
+     - +5.6
+     - 0
+     - -0.0
+     - 0.099
+     - not routed
+     - 15,311
+     - 130,460
+   * - 006 at global routing
+     - 7_grt
+     - +26.7
+     - 0
+     - +0.4
+     - 0
+     - not routed
+     - 15,345
+     - 130,460
+   * - 006
+     - 9_eco, extracted
+     - +13.0
+     - 0
+     - +0.1
+     - 0
+     - 125
+     - 15,346
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
-by the RTL and not by the flow. Overflow is the global placer's final density overflow. Records of the runs
+by the RTL and not by the flow. Overflow is the global placer's final density overflow up to detailed
+placement, and the global router's overflow from global routing on. From the
+clock tree on, slack is read at the slow and fast corners together. Records of the runs
 that decided something:
 
 - ``001-first-full-size.rst``: first synthesis of the full RTL and its first
   placement, with the cell count by unit.
 - ``004-extractors.rst``: EXTRACTORS at 4 and 6, placed cells, workload and
   the lane rate, and why 6 stays.
+- ``005-first-clock-tree.rst``: the first tree and hold repair, which went over
+  the cell ceiling, and the hold, slew and macro-branch fixes that followed.
+- ``006-first-routed.rst``: the first routed layout and GDS, its router
+  violations at lane 1's ring, the clock targets that it misses and a partial
+  sign-off.

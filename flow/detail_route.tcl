@@ -1,0 +1,51 @@
+# Detailed routing and extraction
+
+source $::env(TECH_TCL)
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $::env(PNR_DIR)/7_grt.odb
+apply_tech_settings
+
+# Extraction options of the layout tool, if it names any
+set extraction_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Route
+detailed_route -output_drc $::env(PNR_DIR)/8_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $::env(PNR_DIR)/8_route.odb
+write_def $::env(PNR_DIR)/8_route.def
+
+# Violations left
+set violations 0
+if {[file exists $::env(PNR_DIR)/8_route.drc.rpt]} {
+  set report [open $::env(PNR_DIR)/8_route.drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+set wire_length 0
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    set wire_length [expr {$wire_length + [$wire getLength]}]
+  }
+}
+set summary [open $::env(PNR_DIR)/8_route.drc.txt w]
+puts $summary "router violations  $violations"
+puts $summary [format "signal wire        %.0f um" [ord::dbu_to_microns $wire_length]]
+close $summary
+
+# Extraction for the ECO stage
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
+write_spef $::env(PNR_DIR)/8_route.spef

@@ -1,0 +1,86 @@
+# ECO on the routed layout, against extracted parasitics
+
+source $::env(TECH_TCL)
+source flow/reports.tcl
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $::env(PNR_DIR)/8_route.odb
+apply_tech_settings
+
+# Repair and extraction options of the layout tool, if it names any
+set hold_repair_options {}
+set extraction_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The kit has one set of extraction rules, so both corners read the same file.
+read_spef -corner slow $::env(PNR_DIR)/8_route.spef
+read_spef -corner fast $::env(PNR_DIR)/8_route.spef
+
+proc eco_line {label} {
+  return [format "%-8s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, slew %d, capacitance %d" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Before
+set before [eco_line before]
+puts $before
+set failing [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 ||
+  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+
+if {$failing} {
+  # Repair on the extracted wires, then route what changed
+  global_route -start_incremental
+  repair_design -case_ports
+  repair_timing -setup -setup_margin $setup_margin(drt)
+  hold_slvt_cap
+
+  set plain_buffers [get_lib_cells */BUF*]
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use $hold_buffer_cells
+  set_dont_use $plain_buffers
+  repair_timing -hold -hold_margin 0 {*}$hold_repair_options
+  unset_dont_use $plain_buffers
+  set_dont_use $dont_use_cells
+  set_case_analysis 0 [get_ports scan_en]
+  hold_slvt_cap
+
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(PNR_DIR)/9_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+
+# The database goes out before extraction, which drops the router's patches.
+write_db $::env(PNR_DIR)/9_eco.odb
+
+# After
+if {$failing} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
+  write_spef $::env(PNR_DIR)/9_eco.spef
+  read_spef -corner slow $::env(PNR_DIR)/9_eco.spef
+  read_spef -corner fast $::env(PNR_DIR)/9_eco.spef
+  set after [eco_line after]
+} else {
+  file copy -force $::env(PNR_DIR)/8_route.spef $::env(PNR_DIR)/9_eco.spef
+  set after "after    nothing failed, so nothing was changed"
+}
+puts $after
+
+report_stage 9_eco none
+set summary [open $::env(PNR_DIR)/9_eco.summary.txt a]
+puts $summary ""
+puts $summary "ECO on extracted parasitics, both corners"
+puts $summary $before
+puts $summary $after
+close $summary

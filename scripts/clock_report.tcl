@@ -1,0 +1,172 @@
+# feed_clk skew, insertion delay and clock slew of a placed or routed DEF, run by openroad
+
+source $::env(TECH_TCL)
+foreach lef [concat $tech_lefs $macro_lefs] {
+  read_lef $lef
+}
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set libs [dict get [dict create slow $slow_libs fast $fast_libs] $corner]
+foreach lib $libs {
+  read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+apply_tech_settings
+
+set skew_target $::env(CLOCK_SKEW_TARGET)
+set insertion_target $::env(CLOCK_INSERTION_TARGET)
+set modes {func constraints/func.sdc shift constraints/shift.sdc}
+set block [ord::get_db_block]
+set lines {}
+set failed 0
+
+proc figure {text pass} {
+  upvar lines lines failed failed
+  lappend lines [format "%-60s %s" $text [expr {$pass ? "PASS" : "FAIL"}]]
+  if {!$pass} {
+    set failed 1
+  }
+}
+
+# Parasitics
+# A routed DEF is extracted with the kit's rules, a placed one estimated from the placement.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(CLOCK_OUT).spef
+  read_spef $::env(CLOCK_OUT).spef
+  file delete $::env(CLOCK_OUT).spef
+  set parasitics extracted
+} else {
+  set parasitics "estimated from the placement"
+}
+
+# Clock network of a port
+# Walks forward from the port through buffers, inverters and clock gates. Returns the pins
+# of the network and the clock pins of its registers and macros.
+proc clock_network {port} {
+  set block [ord::get_db_block]
+  set tree_pins {}
+  set sinks {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set name "[$inst getName]/[[$term getMTerm] getName]"
+      lappend tree_pins $name
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [list $name [[$inst getMaster] isBlock]]
+      }
+    }
+  }
+  return [list $tree_pins $sinks]
+}
+
+lassign [clock_network feed_clk] tree_pins sinks
+lassign [clock_network fabric_clk] fabric_pins fabric_sinks
+set tree_pins [concat $tree_pins $fabric_pins]
+
+# Skew and insertion delay at the slow corner, functional mode
+# The figures are those of the tree itself, without the OCV derates of the constraints.
+set ::clock_tree_built 1
+read_sdc [dict get $modes func]
+set_propagated_clock [all_clocks]
+if {!$routed} {
+  estimate_parasitics -placement
+}
+if {$corner eq "slow"} {
+  unset_timing_derate
+  set registers 0
+  set macros 0
+  set latest -1e30
+  set earliest 1e30
+  foreach sink $sinks {
+    lassign $sink name is_macro
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      error "no clock arrival at $name"
+    }
+    if {$is_macro} {
+      incr macros
+    } else {
+      incr registers
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $name
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $name
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  lappend lines "feed_clk sinks: $registers register clock pins, $macros macro clock pins ($parasitics)"
+  lappend lines "earliest $earliest_pin [format %.1f $earliest] ps, latest $latest_pin [format %.1f $latest] ps"
+  figure [format "feed_clk skew %.1f ps (target %g ps)" $skew $skew_target] [expr {$skew <= $skew_target}]
+  figure [format "feed_clk insertion delay %.1f ps (target %g ps)" $latest $insertion_target] \
+    [expr {$latest <= $insertion_target}]
+}
+
+# Clock slew
+# Every pin of both clock networks is held to a clock-path transition limit where a mode's
+# constraints set one. The worst slew is printed either way.
+foreach {mode sdc} $modes {
+  set text [read [set handle [open $sdc]]]
+  close $handle
+  set limit ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s+(?:-clock_path\s+)?} $line -> value]
+        && [string match *-clock_path* $line]} {
+      set limit $value
+    }
+  }
+  if {$mode ne "func"} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach name $tree_pins {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+  }
+  if {$limit eq ""} {
+    lappend lines [format "clock slew, %s mode, %s corner: worst %.1f ps at %s, %d pins (no clock-path limit in %s)" \
+      $mode $corner $worst $worst_pin [llength $tree_pins] $sdc]
+  } else {
+    figure [format "clock slew, %s mode, %s corner: worst %.1f ps (limit %g ps)" $mode $corner $worst $limit] \
+      [expr {$worst <= $limit}]
+  }
+}
+
+set out [open $::env(CLOCK_OUT) w]
+foreach line $lines {
+  puts $out $line
+}
+close $out
+puts [join $lines \n]
+if {$failed} {
+  puts "clock report: a target is missed"
+  exit 1
+}

@@ -128,3 +128,20 @@ test-checks:
 	  echo "$$def with $$sdc: $$(grep -m1 "^FAIL $$check/" $$log)"; \
 	done
 	@echo "test-checks: every bad case was caught"
+
+# Whole sign-off of the level: the layout through GDS, the command, and the project's own checks
+# Every step runs even after a failure, so one pass lists all that is open; the target then fails.
+SIGNOFF_JOBS ?= 4
+FINAL_DEF     = $(or $(FINAL_DIR),build/final)/mazurka_ofd.def
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) clocks || status=1; \
+	$(MAKE) check-floorplan PLACED_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) scan-sim SCAN_DB=$(PNR_DIR)/10_final.odb || status=1; \
+	$(MAKE) reset-check || status=1; \
+	$(MAKE) slvt-share SLVT_DEF=$(FINAL_DEF) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: open items remain"; fi; exit $$status

@@ -1,11 +1,10 @@
 include = "signoff/mazurka_ofd.limits.toml"
 design = "design.json"
 
-# Layout under judgement: the detailed placement until the block is routed. The routed block
-# is judged with -D def=build/final/mazurka_ofd.def.
+# Layout under judgement: the final routed DEF and its GDS from make gds
 [vars]
 synth = "build/synth/mazurka_ofd.v"
-def = "build/pnr/5_detail_place.def"
+def = "build/final/mazurka_ofd.def"
 gds = "build/final/mazurka_ofd.gds"
 
 [files]

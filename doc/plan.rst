@@ -700,10 +700,17 @@ Floorplan
 Utilization is the synthesized standard-cell area plus the macro area over
 the core area, 52% at the floorplan. The sixteen tables are 20.33 by
 166.6 um (54,192 um2 in all) and the four rings 8.36 by 33.6 um (1,124 um2).
-With the standard-cell area of the synthesized netlist (about 12,500 um2,
-run 003) the core comes to about 130,400 um2, which at 1.5 to 1 gives
-445.068 by 297.000 um (1,100 rows of 0.27 um). The outline is fixed at RTL
-freeze from the frozen netlist's area.
+The outline is derived from the frozen netlist (RTL freeze, see the README),
+whose 83,427 standard cells take 12,570 um2:
+
+.. code-block:: text
+
+   core area = (12,570 + 55,315) um2 / 0.52 = 130,548 um2
+   core      = 442.476 by 294.840 um = 130,460 um2 on the row and site grid
+               (width over height 1.501)
+   die       = 446.796 by 299.160 um
+
+The floorplan check in CI measures these figures on every placed layout.
 
 The tables stand in one row along the north edge of the core, flush with
 its north, west and east edges. Pair k is bid table k at R180 (pins facing
@@ -714,9 +721,9 @@ band below. Each channel is
 .. code-block:: text
 
    channel = floor(((core width - 16 x 20.33 um) / 8) / 0.054 um) x 0.054 um
-           = floor((445.068 - 325.28) / 8 / 0.054) x 0.054 = 14.958 um
+           = floor((442.476 - 325.28) / 8 / 0.054) x 0.054 = 14.634 um
 
-and the last channel takes the remainder (15.082 um). Channels of 14 um and
+and the last channel takes the remainder. Channels of 14 um and
 more get their taps from the tap command; the floorplan script places the
 taps itself in a narrower channel.
 

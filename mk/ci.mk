@@ -16,8 +16,8 @@ GPLACE_DEF    ?= $(PNR_DIR)/4_scan_stitch.def
 PLACED_DEF    ?= $(PNR_DIR)/5_detail_place.def
 FLOORPLAN_SETTINGS ?= $(TECH_TCL) flow/floorplan.tcl
 
-# The bench passes, so its mutants run too.
-BENCH_CHECKS ?= lock,design,bench,mutants
+# The bench passes and the RTL is frozen, so its mutants and coverage run too.
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci bench early eqcheck check-placed check-floorplan test-checks FORCE
 

@@ -1,31 +1,43 @@
 # Mazurka-OFD
 
-Mazurka-OFD is the options quote-feed decoder of the feed-handler ASIC: four lanes cut packets into messages, extract and scale their fields, update the last bid and ask of 16,384 series in sixteen SEC-DED tables, and send one 128-bit record per message out on two record ports.
-It is built in ASAP7 as one flat block, `mazurka_ofd`, of about 50,000 placed cells and 20 SRAM macros, clocked at 1.06 GHz (943 ps) at the slow corner.
+Mazurka-OFD is the options quote-feed decoder of the feed-handler ASIC. Four lanes cut packets into messages, extract and scale their fields by each type's layout, update the last bid and ask of 16,384 series in sixteen SEC-DED tables, and send one 128-bit record per message on two record ports, with the layouts, scales, counters and a table window behind an AHB-Lite port.
+It is built in ASAP7 as one flat block, `mazurka_ofd`, with 20 SRAM macros, clocked at 1.06 GHz (943 ps) at the slow corner.
 
-![Placed layout](doc/figures/placed.png)
+![Routed layout](doc/figures/routed.png)
 
-The picture is made by `make figures` from the detailed placement and is not committed until the flow has placed the full design.
+The picture is the first routed layout (run 006), drawn by `make figures`.
+
+**The block is not signed off.** The open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-The figures come from the runs recorded in `runs/`. A figure that is not measured yet says so.
+Figures come from the runs in `runs/`, on the RTL frozen at commit 98975e5, and name their run. Timing from the flow is at SS with 5% OCV and the specification's uncertainty; table and ring timing rests on the kit's typical-only SRAM views and is an estimate.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Feed clock at SS, 0.63 V, 100 C | 943 ps, setup and hold met | not measured yet |
-| Hold at FF | met | not measured yet |
-| Fabric clock | 2.5 ns | not measured yet |
-| Scan shift clock | 10 ns | not measured yet |
-| Sustained workload | 1.8 messages per cycle | not measured yet |
-| Latency without contention | 14 cycles at most (11 planned) | not measured yet |
-| Placed cells | about 50,000 (100,000 at most) | not measured yet |
-| Utilization at the floorplan | 52% | not measured yet |
-| Outline | about 1.5 wide to 1 tall | not measured yet |
-| SLVT share | 28% of instances at most | not measured yet |
-| Static IR drop | 3% per rail | not measured yet |
-| Scan chains | 16 on `feed_clk`, 1 on `fabric_clk` | not measured yet |
-| DRC and LVS | clean | not measured yet |
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Feed clock setup at SS | 943 ps, met | met, +13.0 ps (flow's extraction) | run 006 |
+| Hold at SS and FF | met | FF hold -1.8 ps on 18 scan-in ends | sign-off slack on run 006 |
+| Fabric clock, scan shift clock | 2.5 ns, 10 ns | both met at setup | sign-off slack on run 006 |
+| Sustained workload | 1.8 messages per cycle | 2.000 (500 records on each port in 375 cycles) | bench run `workload` |
+| Latency without contention | 14 cycles at most | 11 cycles | bench run `r2` |
+| Placed cells | about 50,000 | 91,170 placed, 95,076 routed | runs 004 and 006 |
+| Utilization at the floorplan | 52% | 52.0% | floorplan check in CI |
+| Outline | about 1.5 wide to 1 tall | core 442.476 by 294.840 um (1.501) | floorplan check in CI |
+| SLVT share | 28% of instances at most | 8.7% | run 006 |
+| Feed clock skew, insertion delay | 30 ps, 300 ps | 81.1 ps, 402.2 ps | clock report on run 006 |
+| Static IR drop | 3% per rail | see `signoff/pending` | sign-off run 007 |
+| Scan chains | 16 on `feed_clk`, 1 on `fabric_clk` | 16 and 1, 17,076 flops, shift simulation passes | run 006 placement |
+| DRC, LVS | no class beyond a stock block's, no short | 2 supply shorts at lane 1's ring | sign-off run 007 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | CI |
+| Wire-capacitance and slack correlation | 15% for 90% of nets; 30 ps | not measured yet | |
+
+## Status
+
+RTL freeze is declared at commit 98975e5: from there on an RTL change needs a reason from a report, a review or a failing test, and CI holds the bench to the coverage bars. The outline in `doc/plan.rst` is derived from that netlist.
+
+Closed: the specification and plan with their review table, the RTL, the reference model and the testbench with all twelve runs passing, EXTRACTORS chosen (6, `runs/004-extractors.rst`), placement at 0.943 ns with +73.6 ps of slack, the equivalence proof of the placed netlist, the early sign-off, the floorplan and scan checks, and a first routed GDS through a whole sign-off run.
+
+Open: the cell count (1.8 times the plan), clock skew and insertion delay, fast-corner hold on scan paths, the slew misses and port buffers that sign-off's extraction shows, the supply shorts at lane 1's ring, the correlation figures and every other row of `signoff/pending`.
 
 ## Testing
 
@@ -35,16 +47,18 @@ The test command is:
 make ci
 ```
 
-It runs the sign-off checks of the sources and the testbench, the flow through global placement with the scan chains stitched, the equivalence proof of that netlist against the RTL, the early sign-off of the placed layout, and the project's own checks of constraints, macros, supplies, floorplan and scan. `make test-checks` runs those checks on the bad inputs in `tests/cases/` and expects each to fail. `.ci/run` prepares a fresh machine and calls `make ci`.
+It runs the sign-off checks of the sources and the testbench (bench, mutants and coverage), the flow through global placement with the scan chains stitched, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off and the floorplan and scan check. `make test-checks` and `make test-own-checks` run the project's checks on their bad inputs and expect each to fail. `.ci/run` prepares a fresh machine and calls `make ci`; it took about 15 minutes here.
 
-A whole sign-off run is `signoff run signoff/mazurka_ofd.toml` from the repository root. It judges the detailed placement until the flow routes the block, and a routed layout is named with `-D def=... -D gds=...`. Items that are not met yet are listed in `signoff/pending` with their figures or reasons.
+`make signoff` builds the layout from the sources through GDS, runs the whole sign-off (`signoff run signoff/mazurka_ofd.toml`) and the project's own checks (clock report, floorplan and scan check, scan shift simulation, four-state reset check, SLVT share), and fails while any of them does. `make handoff` writes the views for chip integration (see `doc/integration.rst`).
+
+## Documents
+
+- `doc/interface.rst`: ports, registers, formats and behaviour, the specification that the model and the bench are written from.
+- `doc/plan.rst`: the plan, with pipeline, units, floorplan, clocking and the derived sizes and budgets.
+- `doc/design_review.rst`: the review table.
+- `runs/README.rst`: the table of runs and the records of the runs that decided something.
+- `tb/README.rst`: the testbench runs.
 
 ## Tools
 
-The sign-off command `signoff` judges the block, configured by `signoff/mazurka_ofd.toml` with the locked limits in `signoff/mazurka_ofd.limits.toml`. OpenROAD draws the pictures and runs the project's own layout checks, and KLayout merges the GDS. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are given in [tools/README.rst](tools/README.rst). The flow needs `FLOW_HOME` and `PDK_ROOT` to point at the installed flow scripts and process kits.
-
-## Status
-
-The block is not signed off. The specification, the plan with its design review, the RTL, the reference model and the testbench are in place. On the global placement, the bench, the equivalence proof, the early sign-off and the project's floorplan and constraint checks pass.
-
-Open are the routed layout and its sign-off run, the mutant score of the bench, and every other item of `signoff/pending`.
+The sign-off command `signoff` judges the block, configured by `signoff/mazurka_ofd.toml` with the locked limits in `signoff/mazurka_ofd.limits.toml`; the project needs it installed. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are given in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures and runs the project's own layout checks, KLayout merges the GDS, and Verilator runs the testbench. The flow needs `FLOW_HOME` and `PDK_ROOT` to point at the installed flow scripts and process kits.

@@ -25,6 +25,7 @@ all: gds clocks
 include tools/tools.mk
 -include mk/ci.mk
 -include mk/checks.mk
+-include mk/handoff.mk
 
 # Content stamps
 # A stage reruns only when the hash of its inputs changes: $(1) stamp, $(2) files, $(3) settings.

@@ -1,0 +1,261 @@
+Mazurka-OFD integration notes
+=============================
+
+Mazurka-OFD is hardened in ASAP7 as one flat block, ``mazurka_ofd``, with a
+die of 446.796 by 299.160 um. It contains the sixteen SEC-DED tables
+(``fakeram7_2048x39``) and the four lane rings (``fakeregfile_128x64``).
+The chip top places it as one hard macro from the views below. Its ports
+and registers are specified in ``interface.rst``.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``. It builds the
+final layout first if any stage of the flow is out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mazurka_ofd.gds``
+     - the final layout, a copy of ``build/final/mazurka_ofd.gds``
+   * - ``mazurka_ofd.lef``
+     - abstract of the final layout, with the pins and a blockage of every
+       layer from M1 to M9 over the whole outline
+   * - ``mazurka_ofd.v``
+     - the final scan-inserted netlist, without fillers and taps
+   * - ``mazurka_ofd_SS.lib``, ``mazurka_ofd_TT.lib``, ``mazurka_ofd_FF.lib``
+     - timing views in functional mode, one corner each
+   * - ``mazurka_ofd_SS.spef``, ``mazurka_ofd_FF.spef``
+     - extracted parasitics of the final layout
+   * - ``mazurka_ofd_func.sdc``, ``mazurka_ofd_shift.sdc``
+     - copies of the block's constraints in ``constraints/``
+
+The tables and rings have no layout in the kit, so the GDS holds them as
+empty cells, and DRC and LVS treat them as black boxes by their LEF. Their
+timing rests on the kit's typical-only views, which the block's constraints
+derate by 10%.
+
+Each timing view is written in a session of its own with only that corner
+loaded. With several corners loaded, every view would get the slow corner's
+clock-to-output, which would hide hold misses at the top. The views are
+written from a copy of ``func.sdc`` without its ``set_driving_cell`` line,
+because the model would otherwise count the driver of the clock port into
+every arc. The top gives its own drivers. The views carry the block's clock
+insertion delay as clock tree path arcs, so the top's tree can be balanced
+against them. Path
+exceptions given with ``-to`` are not carried into the model. In this block
+those are only the crossing bounds of the AHB-Lite bridge, which lie
+between registers inside the block.
+
+The kit's extraction rules hold a single model, so the SS and FF parasitics
+are the same, and the TT view is written from the SS file.
+
+Both SDC files source the sign-off command's ``sdc.tcl`` to find the mean
+clock arrival at the block's registers. They find it through
+``SIGNOFF_HOME`` or through ``signoff`` on the ``PATH``.
+
+Clocks
+------
+
+The two clocks are asynchronous in both modes. Each enters the block on
+the west edge and has its own tree inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Uncertainty (setup, hold)
+     - Drives
+   * - ``feed_clk``
+     - 943 ps
+     - 10 ns
+     - 28 ps, 8 ps
+     - everything but the AHB-Lite slave and the fabric side of the bridge
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - 28 ps, 8 ps
+     - AHB-Lite slave and the fabric side of the bridge
+
+Resets
+------
+
+``feed_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the
+port. Each is synchronized by two stages inside the block and used as a
+synchronous reset, so both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``feed_rst_n``
+     - 16 ``feed_clk`` cycles and 4 ``fabric_clk`` cycles
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles and 8 ``feed_clk`` cycles
+
+The AHB-Lite master must present its first address phase no earlier than
+the fourth rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises. The
+count includes one edge for a synchronizer stage that resolves late. A
+master that leaves reset together with the block and starts at once would
+reach a slave still in reset. After a feed reset, a transfer is served once
+its address phase falls at least 4 ``fabric_clk`` cycles after the third
+``feed_clk`` edge that follows the rise of ``feed_rst_n``. An earlier one
+may end with ERROR.
+
+The tables are cleared after every feed reset, which takes 2,048
+``feed_clk`` cycles and a few more. The lanes stay not ready until then,
+and the packet engine can present a beat in the first cycle in which
+``lane{i}_ready`` is 1.
+
+Port budgets
+------------
+
+Each budget is the external delay that the block allows at its port in
+functional mode. It counts from the mean arrival of the clock at the
+block's own registers, not from the edge at the clock port. For example, a
+lane input may change up to 380 ps after ``feed_clk`` reaches the block's
+registers. The minimum delay is 0 on every port. In shift mode every port
+has half of the 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``lane{i}_valid``, ``_start``, ``_end``, ``_byte_valid``, ``_data``
+     - ``feed_clk``
+     - 380 ps
+     -
+   * - ``lane{i}_ready``
+     - ``feed_clk``
+     -
+     - 420 ps
+   * - ``rec{p}_ready``
+     - ``feed_clk``
+     - 380 ps
+     -
+   * - ``rec{p}_valid``, ``rec{p}_data``
+     - ``feed_clk``
+     -
+     - 420 ps
+   * - AHB-Lite (``ahb_*``)
+     - ``fabric_clk``
+     - 1.25 ns
+     - 1.25 ns
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``feed_clk``
+     - 50% of the period
+     - 50% of the period
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``fabric_clk``
+     - 50% of the period
+     - 50% of the period
+
+The block is judged with every input driven by a ``BUFx4_ASAP7_75t_L`` and
+a load of 5 fF on every output. The timing views take the top's real
+drivers and loads, but a weaker driver or a heavier load is outside what
+the block's own checks cover.
+
+``feed_rst_n`` and ``fabric_rst_n`` reach only the first stage of their
+synchronizers. Their wire inside the block is bounded to 943 ps, and they
+have no hold check.
+
+Pins
+----
+
+Every pin is on the south or the west edge. The north edge is taken by the
+row of tables, and the east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - south
+     - M5
+     - 564
+     - from west to east: lane 0, lane 1, lane 2, lane 3, record port 0,
+       record port 1, spread evenly over the core width
+   * - west
+     - M4
+     - 125
+     - from south to north: AHB-Lite, clocks, resets, scan, in the band
+       below the table row
+
+Each interface is in bus order, with the handshake first, then framing,
+then data from bit 0 up. A lane is ``valid``, ``ready``, ``start``,
+``end``, ``byte_valid[0]`` to ``[7]`` and ``data[0]`` to ``[63]``, and a
+record port is ``valid``, ``ready`` and ``data[0]`` to ``[127]``. The west
+edge holds, from the south:
+
+#. ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+   ``ahb_hready``, ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``
+#. ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+#. ``fabric_clk``, ``feed_clk``, ``fabric_rst_n``, ``feed_rst_n``
+#. ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+
+Each bus is placed from bit 0 up.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Its grid has M1 and M2 rails, M5
+and M6 straps, an M7 landing and a mesh of M8 and M9 that carries power
+only. Signals inside the block use M2 to M7. The supply pins are the M9
+straps, which run north to south, 1.6 um wide, with one VDD and one VSS
+strap in every 10.8 um. The abstract blocks every layer over the block, so
+the top routes no signal across it.
+
+The block's static IR drop is held to 3% of the supply on each rail, with
+3.5 mW on each table and 1.2 mW on each ring. That figure assumes that each
+rail is fed at points on its M9 straps 50 um apart, with VDD and VSS
+interleaved (VSS points offset by 25 um in x and y), as from the chip's
+bumps. The feed points are listed under ``[power]`` in
+``signoff/mazurka_ofd.toml``. Drops of the levels add, so the 3% is this
+level's share, and the chip's own drop down to these points comes on top
+of it.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 15
+     - ``feed_clk``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - 16
+     - ``fabric_clk``
+     - ``scan_in[16]``, ``scan_out[16]``
+
+``scan_en`` must be 0 in functional operation. While it is 1, every chain
+shifts on the rising edge of its clock and every clock gate is held open.
+No chain mixes clocks. The chains are stitched by location in the layout,
+so only the final netlist shifts. The RTL ties ``scan_out`` low, and a
+chip-level simulation of the RTL sees 0 there.
+
+Every scan flop of the kit drives the chain from its QN output, so a chain
+with an odd number of flops inverts between ``scan_in`` and ``scan_out``.
+The stitch stage lists each chain's clock and length in
+``build/pnr/4_scan_stitch.chains.txt``, which gives the polarity of each
+chain.
+
+Status
+------
+
+The block is not signed off yet. The views come from the best routed
+layout and must be built again once sign-off passes. The open items are
+listed with their figures or reasons in ``signoff/pending``, and the status
+is summed up in the README.

@@ -58,6 +58,7 @@ It runs the sign-off checks of the sources and the testbench (bench, mutants and
 - `doc/design_review.rst`: the review table.
 - `runs/README.rst`: the table of runs and the records of the runs that decided something.
 - `tb/README.rst`: the testbench runs.
+- `doc/integration.rst`: notes for chip integration and the hand-off views.
 
 ## Tools
 

@@ -74,8 +74,11 @@ report_cts -out_file $::env(PNR_DIR)/6_cts.tree.rpt
 # from the ungated tree net whose arrival plus the new branch comes closest to the arrival
 # at the registers around the macro. Up to two more passes correct each branch by its
 # timed error.
+# A tap more than 40 um away feeds the branch through a repeater every 40 um. In run 006
+# tables 7 and 9 hung on one long unbuffered wire, which took 470 ps of slew and came 50 ps
+# late. With repeaters an earlier tap further off can be taken instead.
 set branch_reach 40.0
-set tap_reach 80.0
+set repeater_span 40.0
 set branch_delay 35.0
 set wire_delay 0.25
 
@@ -138,34 +141,74 @@ while {[llength $nets]} {
 }
 puts "Ungated tree buffers: [llength $taps], register clock pins: [llength $registers]"
 
-# The tap whose arrival, with the branch, comes nearest the aim
+proc repeater_count {distance} {
+  global repeater_span
+  expr {max(0, int(ceil($distance / $repeater_span)) - 1)}
+}
+
+# The tap whose arrival, with the branch and its repeaters, comes nearest the aim
 # Each macro already on a tap counts as 10 ps against it, so that one net does not carry
-# several branches. Without a tap in reach the best one anywhere is taken.
+# several branches.
 proc best_tap {taps x y aim} {
-  global branch_delay wire_delay tap_reach tap_loads
+  global branch_delay wire_delay tap_loads
   set best NULL
   set best_error 1e30
-  set anywhere NULL
-  set anywhere_error 1e30
   foreach tap $taps {
     lassign $tap inst tap_x tap_y tap_arrival
     set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set stages [expr {1 + [repeater_count $distance]}]
     set loads [expr {[dict exists $tap_loads [$inst getName]] ? [dict get $tap_loads [$inst getName]] : 0}]
-    set error [expr {abs($tap_arrival + $branch_delay + $wire_delay * $distance - $aim) + 10.0 * $loads}]
-    if {$error < $anywhere_error} {
-      set anywhere_error $error
-      set anywhere $inst
-    }
-    if {$distance <= $tap_reach && $error < $best_error} {
+    set error [expr {abs($tap_arrival + $stages * $branch_delay + $wire_delay * $distance - $aim) + 10.0 * $loads}]
+    if {$error < $best_error} {
       set best_error $error
       set best $inst
     }
   }
-  set chosen [expr {$best ne "NULL" ? $best : $anywhere}]
-  dict incr tap_loads [$chosen getName]
-  return $chosen
+  dict incr tap_loads [$best getName]
+  return $best
 }
 set tap_loads [dict create]
+
+# Hangs a branch buffer on a tap, through evenly spaced repeaters where the tap is far.
+# Repeaters of an earlier choice are removed first.
+set branch_repeaters [dict create]
+set branch_taps [dict create]
+proc hang_branch {branch buffer tap} {
+  global block buffer_master branch_repeaters branch_taps
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  if {[dict exists $branch_repeaters $branch]} {
+    foreach repeater [dict get $branch_repeaters $branch] {
+      set net [[$repeater findITerm Y] getNet]
+      odb::dbInst_destroy $repeater
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  lassign [$tap getLocation] tap_x tap_y
+  lassign [$buffer getLocation] x y
+  set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+  set count [repeater_count $distance]
+  set net [[$tap findITerm Y] getNet]
+  set repeaters {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set repeater [odb::dbInst_create $block $buffer_master macro_clock_repeater_${branch}_$index]
+    $repeater setLocation [expr {round($tap_x + $share * ($x - $tap_x))}] [expr {round($tap_y + $share * ($y - $tap_y))}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block macro_clock_${branch}_feed_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend repeaters $repeater
+  }
+  $input connect $net
+  dict set branch_repeaters $branch $repeaters
+  dict set branch_taps $branch $tap
+}
 
 set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 set branches {}
@@ -209,12 +252,12 @@ dict for {name pins} $macro_clocks {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block macro_clock_$branch]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   foreach term $terms {
     $term connect $net
   }
-  lappend branches [list $name $buffer $buffer_x $pin_y $aim [lindex $pins 0]]
+  hang_branch $branch $buffer $tap
+  lappend branches [list $branch $name $buffer $buffer_x $pin_y $aim [lindex $pins 0]]
   incr branch
 }
 global_connect
@@ -225,19 +268,18 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set moved 0
   foreach entry $branches {
-    lassign $entry name buffer x y aim pin
+    lassign $entry branch name buffer x y aim pin
     set error [expr {[arrival [$block findInst $name] $pin] - $aim}]
     if {abs($error) <= 8.0} {
       continue
     }
     set correction [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
     dict set corrections $name [expr {$correction + $error}]
+    set old_tap [dict get $branch_taps $branch]
+    dict incr tap_loads [$old_tap getName] -1
     set tap [best_tap $taps $x $y [expr {$aim - [dict get $corrections $name]}]]
-    set input [$buffer findITerm A]
-    dict incr tap_loads [[clock_driver [$input getNet]] getName] -1
-    if {[$input getNet] ne [[$tap findITerm Y] getNet]} {
-      $input disconnect
-      $input connect [[$tap findITerm Y] getNet]
+    if {$tap ne $old_tap} {
+      hang_branch $branch $buffer $tap
       incr moved
     }
   }
@@ -247,10 +289,10 @@ for {set round 0} {$round < 2} {incr round} {
 }
 estimate_parasitics -placement
 foreach entry $branches {
-  lassign $entry name buffer x y aim pin
+  lassign $entry branch name buffer x y aim pin
   set time [arrival [$block findInst $name] $pin]
-  puts [format "%s: clock %.1f ps against %.1f ps at the registers near it, from %s" $name $time $aim \
-    [[clock_driver [[$buffer findITerm A] getNet]] getName]]
+  puts [format "%s: clock %.1f ps against %.1f ps at the registers near it, from %s through %d repeaters" $name $time $aim \
+    [[dict get $branch_taps $branch] getName] [llength [dict get $branch_repeaters $branch]]]
 }
 
 # Timing with the built tree
@@ -260,9 +302,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Electrical repair
-# scan_en is held by case analysis, so its net is buffered only with -case_ports.
-repair_design -case_ports
+# Electrical repair, with the scan enable free as at placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 hold_slvt_cap
 
 # Setup repair

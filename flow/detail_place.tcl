@@ -10,9 +10,12 @@ apply_tech_settings
 read_sdc $::env(SDC_FILE)
 
 # Electrical repair
-# scan_en is held by case analysis in this mode, so its net is buffered only with -case_ports.
+# Under case analysis the timer gives the scan enable's tree no slew at all, where sign-off
+# read up to 389 ps on it in run 006. The enable is therefore left free while repair runs.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 hold_slvt_cap
 
 # Setup repair against the placement margin

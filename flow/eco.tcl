@@ -26,22 +26,40 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(PNR_DIR)/8_route.spef
 read_spef -corner fast $::env(PNR_DIR)/8_route.spef
 
-proc eco_line {label} {
-  return [format "%-8s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, slew %d, capacitance %d" $label \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+# Slew is read with the scan enable free, because under case analysis its tree shows none.
+proc slew_figures {} {
+  unset_case_analysis [get_ports scan_en]
+  set figures [list [sta::max_slew_violation_count] [expr {100.0 * [sta::max_slew_check_slack_limit]}]]
+  set_case_analysis 0 [get_ports scan_en]
+  return $figures
 }
+
+proc eco_line {label} {
+  lassign [slew_figures] slew_violations slew_headroom
+  return [format "%-8s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, slew %d (headroom %.0f%%), capacitance %d" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+    $slew_violations $slew_headroom [sta::max_capacitance_violation_count]]
+}
+
+# Margins
+# Sign-off's extraction reads somewhat slower edges and earlier hold than ours on the same
+# wires. In run 006 it put 18 scan SI ends 1.9 ps short of the hold slack that we read, so
+# the ECO keeps hold 2 ps clear and slew 15% under each limit, as at global routing.
+set slew_margin 15
+set hold_margin 2
 
 # Before
 set before [eco_line before]
 puts $before
-set failing [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 ||
-  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+set failing [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin ||
+  [lindex [slew_figures] 1] < $slew_margin || [sta::max_capacitance_violation_count] > 0}]
 
 if {$failing} {
   # Repair on the extracted wires, then route what changed
   global_route -start_incremental
-  repair_design -case_ports
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin(drt)
   hold_slvt_cap
 
@@ -49,7 +67,7 @@ if {$failing} {
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $hold_buffer_cells
   set_dont_use $plain_buffers
-  repair_timing -hold -hold_margin 0 {*}$hold_repair_options
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   unset_dont_use $plain_buffers
   set_dont_use $dont_use_cells
   set_case_analysis 0 [get_ports scan_en]

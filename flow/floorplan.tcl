@@ -113,18 +113,29 @@ puts [format "Tables: channel %.3f um, last channel %.3f um" $channel \
 
 # Rings
 # Each ring sits above the middle of its lane's pins, a few rows up from the south edge.
+# Its west edge is then snapped to 140 nm past a multiple of 144 nm, the common period of
+# the M3 (36 nm) and M5 (48 nm) tracks, where rings 0 and 3 stood in run 006. An M3 track
+# then runs 13 nm and an M5 track 16 nm inside the edge, both through the 24 nm M4 pins.
+# With either one outside a pin the router reaches it from a via beyond the pin's end,
+# next to the ring's own M4 supply pins, which left shorts to VDD and VSS at lane 1 in
+# run 006 (M3 off) and at lane 2 in run 008 (M5 off).
 set ring_master [[ord::get_db] findMaster fakeregfile_128x64]
 set ring_width [ord::dbu_to_microns [$ring_master getWidth]]
 set ring_y [expr {0.048 * ceil(($margin + 8.1) / 0.048)}]
+set ring_period_nm 144
+set ring_phase_nm 140
 foreach inst $rings {
   if {![regexp {\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
     error "cannot tell the lane of ring [$inst getName]"
   }
   set first [ord::dbu_to_microns [[[$block findBTerm lane${lane}_valid] getBBox] xMin]]
   set last [ord::dbu_to_microns [[[$block findBTerm "lane${lane}_data\[63\]"] getBBox] xMin]]
-  set ring_x [expr {round(1000 * (($first + $last) / 2 - $ring_width / 2)) / 1000.0}]
+  set centred_nm [expr {round(1000 * (($first + $last) / 2 - $ring_width / 2))}]
+  set ring_nm [expr {$ring_phase_nm + $ring_period_nm * round(double($centred_nm - $ring_phase_nm) / $ring_period_nm)}]
+  set ring_x [expr {$ring_nm / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $ring_x $ring_y] -orientation R0
   $inst setPlacementStatus FIRM
+  puts [format "Ring %d at %.3f um (M3 phase %d nm, M5 phase %d nm)" $lane $ring_x [expr {$ring_nm % 36}] [expr {$ring_nm % 48}]]
 }
 
 # Keep-outs and taps

@@ -9,6 +9,12 @@ read_db $::env(PNR_DIR)/2_scan_swap.odb
 apply_tech_settings
 read_sdc $::env(SDC_FILE)
 
+# Port buffers
+# Every port that switches gets its own buffer, placed with the rest, so that no port pin
+# meets logic directly. The scan enable is held by case analysis and is buffered as a tree
+# in repair instead, and the clocks get their trees.
+buffer_ports -inputs -outputs
+
 # The free area is mostly empty, so a moderate density keeps each unit close to its pins
 # and tables without crowding the channel mouths.
 global_placement -timing_driven -density 0.6

@@ -31,8 +31,13 @@ global_route -congestion_report_file $::env(PNR_DIR)/7_grt.congestion.rpt -conge
 estimate_parasitics -global_routing
 
 # Repair on the global routes
+# Slew is kept 15% under each limit, because sign-off's extraction gives slower edges than
+# ours. The scan enable is free for this, as at placement.
 global_route -start_incremental
-repair_design -case_ports
+set slew_margin 15
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin(grt)
 hold_slvt_cap
 

@@ -127,6 +127,24 @@ the kit's typical-only SRAM views and is an estimate.
      - 125
      - 15,346
      - 130,460
+   * - 008 at the clock tree
+     - 6_cts
+     - +6.6
+     - 0
+     - -0.1
+     - 0.099
+     - not routed
+     - 15,263
+     - 130,460
+   * - 008
+     - 9_eco, extracted
+     - +40.6
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 15,321
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -144,3 +162,7 @@ that decided something:
 - ``006-first-routed.rst``: the first routed layout and GDS, its router
   violations at lane 1's ring, the clock targets that it misses and a partial
   sign-off.
+- ``008-clean-route.rst``: the rings snapped to the common M3 and M5 track
+  period, which routes clean, port buffers, slew repair with the scan enable
+  free, a 2 ps hold margin in the ECO, and repeaters on the macro clock
+  branches.

@@ -26,6 +26,7 @@ include tools/tools.mk
 -include mk/ci.mk
 -include mk/checks.mk
 -include mk/handoff.mk
+-include mk/correlate.mk
 
 # Content stamps
 # A stage reruns only when the hash of its inputs changes: $(1) stamp, $(2) files, $(3) settings.

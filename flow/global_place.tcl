@@ -15,6 +15,9 @@ read_sdc $::env(SDC_FILE)
 # in repair instead, and the clocks get their trees.
 buffer_ports -inputs -outputs
 
+# Later repairs removed three of these buffers in run 008, so they are kept as placed.
+set_dont_touch [get_cells {input* output*}]
+
 # The free area is mostly empty, so a moderate density keeps each unit close to its pins
 # and tables without crowding the channel mouths.
 global_placement -timing_driven -density 0.6

@@ -145,6 +145,15 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 15,321
      - 130,460
+   * - 010
+     - 9_eco, extracted
+     - +40.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 15,416
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -166,3 +175,7 @@ that decided something:
   period, which routes clean, port buffers, slew repair with the scan enable
   free, a 2 ps hold margin in the ECO, and repeaters on the macro clock
   branches.
+- ``007-first-signoff.rst``: the first whole sign-off run, on the GDS of run
+  006, and the misses that run 008 fixed.
+- ``009-signoff-margins.rst``: the whole sign-off of run 008, the port buffers
+  and hold margin of run 010, and its partial sign-off.

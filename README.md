@@ -5,39 +5,40 @@ It is built in ASAP7 as one flat block, `mazurka_ofd`, with 20 SRAM macros, cloc
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the first routed layout (run 006), drawn by `make figures`.
+The picture is the routed layout of run 010, drawn by `make figures`.
 
 **The block is not signed off.** The open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, on the RTL frozen at commit 98975e5, and name their run. Timing from the flow is at SS with 5% OCV and the specification's uncertainty; table and ring timing rests on the kit's typical-only SRAM views and is an estimate.
+Figures come from the runs in `runs/`, on the RTL frozen at commit 98975e5 and the flow of commit 708eb24, and name their run. Timing from the flow is at SS with 5% OCV and the specification's uncertainty; table and ring timing rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Feed clock setup at SS | 943 ps, met | met, +13.0 ps (flow's extraction) | run 006 |
-| Hold at SS and FF | met | FF hold -1.8 ps on 18 scan-in ends | sign-off slack on run 006 |
-| Fabric clock, scan shift clock | 2.5 ns, 10 ns | both met at setup | sign-off slack on run 006 |
+| Feed clock setup at SS | 943 ps, met | met, +40.4 ps by the flow's extraction | run 010, sign-off slack passes |
+| Hold at SS and FF | met | met at every corner and mode | sign-off slack on run 010 |
+| Fabric clock, scan shift clock | 2.5 ns, 10 ns | met | sign-off slack on run 010 |
 | Sustained workload | 1.8 messages per cycle | 2.000 (500 records on each port in 375 cycles) | bench run `workload` |
 | Latency without contention | 14 cycles at most | 11 cycles | bench run `r2` |
-| Placed cells | about 50,000 | 91,170 placed, 95,076 routed | runs 004 and 006 |
+| Placed cells | about 50,000 | 91,438 placed, 96,142 after the ECO | run 010 |
 | Utilization at the floorplan | 52% | 52.0% | floorplan check in CI |
 | Outline | about 1.5 wide to 1 tall | core 442.476 by 294.840 um (1.501) | floorplan check in CI |
-| SLVT share | 28% of instances at most | 8.7% | run 006 |
-| Feed clock skew, insertion delay | 30 ps, 300 ps | 81.1 ps, 402.2 ps | clock report on run 006 |
-| Static IR drop | 3% per rail | see `signoff/pending` | sign-off run 007 |
-| Scan chains | 16 on `feed_clk`, 1 on `fabric_clk` | 16 and 1, 17,076 flops, shift simulation passes | run 006 placement |
-| DRC, LVS | no class beyond a stock block's, no short | 2 supply shorts at lane 1's ring | sign-off run 007 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | CI |
-| Wire-capacitance and slack correlation | 15% for 90% of nets; 30 ps | not measured yet | |
+| SLVT share | 28% of instances at most | 21.4% | SLVT script on run 010 |
+| Feed clock skew, insertion delay | 30 ps, 300 ps | 46.5 ps, 368.9 ps | clock report on run 010 |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV) | sign-off run 007, on the layout of run 006 |
+| Scan chains | 16 on `feed_clk`, 1 on `fabric_clk` | 16 and 1, 17,076 flops, shift simulation passes | floorplan check and scan shift run |
+| DRC, LVS, routing | no class beyond a stock block's, no short | DRC clean (run 007); LVS and routing clean | sign-off runs 007 and 010 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 19 of 20; coverage passes | CI |
+| Wire-capacitance correlation | 90% of nets over 20 um within 15% | 52.2% | correlation script on run 010 |
+| Stage slack correlation | within 30 ps of extracted | clock tree 60.0 ps, global route 33.1 ps off | correlation script on run 010 |
 
 ## Status
 
 RTL freeze is declared at commit 98975e5: from there on an RTL change needs a reason from a report, a review or a failing test, and CI holds the bench to the coverage bars. The outline in `doc/plan.rst` is derived from that netlist.
 
-Closed: the specification and plan with their review table, the RTL, the reference model and the testbench with all twelve runs passing, EXTRACTORS chosen (6, `runs/004-extractors.rst`), placement at 0.943 ns with +73.6 ps of slack, the equivalence proof of the placed netlist, the early sign-off, the floorplan and scan checks, and a first routed GDS through a whole sign-off run.
+Closed: the specification and plan with their review table, the RTL, the reference model and the testbench with all twelve runs passing, EXTRACTORS chosen (6, `runs/004-extractors.rst`), placement at 0.943 ns, the equivalence proof of the placed netlist, the early sign-off, the floorplan and scan checks, two whole sign-off runs of routed layouts (007 and 009), and a final layout (run 010) whose timing, electrical, routing and LVS checks pass.
 
-Open: the cell count (1.8 times the plan), clock skew and insertion delay, fast-corner hold on scan paths, the slew misses and port buffers that sign-off's extraction shows, the supply shorts at lane 1's ring, the correlation figures and every other row of `signoff/pending`.
+Open: the cell count (1.8 times the plan), clock skew and insertion delay, both correlation figures, and a whole sign-off run of the final layout with its record (`signoff/pending`). Run 010 has not been through DRC, IR drop and power in this session; those figures come from run 007.
 
 ## Testing
 

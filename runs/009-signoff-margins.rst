@@ -57,6 +57,15 @@ workload, and a clean DRC with no marker beyond the stock blocks' classes on
 270 of the die's 1,350 windows. Those checks were not repeated on run 010 in
 this session, so the final layout has not been through a whole run.
 
+The project's own checks on run 010 give::
+
+    FLOORPLAN PASS                       (scripts/check_floorplan.py on the final DEF)
+    PASS scan_shift: 17 chains, 17076 flops, 1259 shift cycles at 10 ns
+    PASS reset_check: 4 resets, 8 control outputs
+    PASS slvt_share: 20543 of 96142 cells are SLVT (21.4%, limit 28%)
+    feed_clk skew 46.5 ps (target 30 ps)                         FAIL
+    feed_clk insertion delay 368.9 ps (target 300 ps)            FAIL
+
 Still open: the clock skew and insertion delay, both correlation figures,
 the cell count, and the record of a whole run of the final layout
 (``signoff/pending``).

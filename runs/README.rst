@@ -154,6 +154,15 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 15,416
      - 130,460
+   * - 011 (sign-off of 010)
+     - whole sign-off run
+     - +45.6
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 14,957
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -179,3 +188,5 @@ that decided something:
   006, and the misses that run 008 fixed.
 - ``009-signoff-margins.rst``: the whole sign-off of run 008, the port buffers
   and hold margin of run 010, and its partial sign-off.
+- ``011-whole-signoff.rst``: the whole sign-off of the final layout, 28
+  checks passed; ``runs/signoff.csv`` is the record that it wrote.

@@ -15,9 +15,9 @@ Figures come from the runs in `runs/`, on the RTL frozen at commit 98975e5 and t
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Feed clock setup at SS | 943 ps, met | met, +40.4 ps by the flow's extraction | run 010, sign-off slack passes |
-| Hold at SS and FF | met | met at every corner and mode | sign-off slack on run 010 |
-| Fabric clock, scan shift clock | 2.5 ns, 10 ns | met | sign-off slack on run 010 |
+| Feed clock setup at SS | 943 ps, met | met, +45.6 ps | sign-off run 011 on run 010 |
+| Hold at SS and FF | met | met at every corner and mode, worst +0.03 ps | sign-off run 011 |
+| Fabric clock, scan shift clock | 2.5 ns, 10 ns | met | sign-off run 011 |
 | Sustained workload | 1.8 messages per cycle | 2.000 (500 records on each port in 375 cycles) | bench run `workload` |
 | Latency without contention | 14 cycles at most | 11 cycles | bench run `r2` |
 | Placed cells | about 50,000 | 91,438 placed, 96,142 after the ECO | run 010 |
@@ -25,9 +25,9 @@ Figures come from the runs in `runs/`, on the RTL frozen at commit 98975e5 and t
 | Outline | about 1.5 wide to 1 tall | core 442.476 by 294.840 um (1.501) | floorplan check in CI |
 | SLVT share | 28% of instances at most | 21.4% | SLVT script on run 010 |
 | Feed clock skew, insertion delay | 30 ps, 300 ps | 46.5 ps, 368.9 ps | clock report on run 010 |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV) | sign-off run 007, on the layout of run 006 |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV) at 142.8 mW | sign-off run 011 |
 | Scan chains | 16 on `feed_clk`, 1 on `fabric_clk` | 16 and 1, 17,076 flops, shift simulation passes | floorplan check and scan shift run |
-| DRC, LVS, routing | no class beyond a stock block's, no short | DRC clean (run 007); LVS and routing clean | sign-off runs 007 and 010 |
+| DRC, LVS, routing | no class beyond a stock block's, no short | clean | sign-off run 011 |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 19 of 20; coverage passes | CI |
 | Wire-capacitance correlation | 90% of nets over 20 um within 15% | 52.2% | correlation script on run 010 |
 | Stage slack correlation | within 30 ps of extracted | clock tree 60.0 ps, global route 33.1 ps off | correlation script on run 010 |
@@ -36,9 +36,11 @@ Figures come from the runs in `runs/`, on the RTL frozen at commit 98975e5 and t
 
 RTL freeze is declared at commit 98975e5: from there on an RTL change needs a reason from a report, a review or a failing test, and CI holds the bench to the coverage bars. The outline in `doc/plan.rst` is derived from that netlist.
 
-Closed: the specification and plan with their review table, the RTL, the reference model and the testbench with all twelve runs passing, EXTRACTORS chosen (6, `runs/004-extractors.rst`), placement at 0.943 ns, the equivalence proof of the placed netlist, the early sign-off, the floorplan and scan checks, two whole sign-off runs of routed layouts (007 and 009), and a final layout (run 010) whose timing, electrical, routing and LVS checks pass.
+The whole sign-off run 011 on the final layout (run 010) passed 28 checks; its one failure was the pending row for the run record, which that same run wrote with `--record` and which is now removed. No run has printed SIGNOFF PASS yet, and the project's own clock and correlation figures are missed, so the block is not signed off.
 
-Open: the cell count (1.8 times the plan), clock skew and insertion delay, both correlation figures, and a whole sign-off run of the final layout with its record (`signoff/pending`). Run 010 has not been through DRC, IR drop and power in this session; those figures come from run 007.
+Closed: the specification and plan with their review table, the RTL, the reference model and the testbench with all twelve runs passing, EXTRACTORS chosen (6, `runs/004-extractors.rst`), placement at 0.943 ns, the equivalence proof of the placed netlist, the early sign-off, the floorplan and scan checks, and whole sign-off runs of routed layouts (007, 009 and 011).
+
+Open: the cell count (1.8 times the plan), the feed clock's skew and insertion delay by the project's clock report (which counts the 20 macro clock pins that the sign-off figures leave out), and both correlation figures (`signoff/pending`).
 
 ## Testing
 

@@ -74,3 +74,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_messages_per_cycle"
 min = 1.8
+
+# outline at the 52% starting utilization of the frozen netlist (core 442.476 by 294.840 um,
+# 2.16 um margin), rounded up
+[[goal]]
+figure = "die_area_um2"
+max = 134000

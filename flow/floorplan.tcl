@@ -64,6 +64,17 @@ for {set step 0} {$step < 8} {incr step} {
     break
   }
 }
+set derived_width $core_width
+set derived_rows $rows
+
+# The RTL is frozen, so the outline is frozen with it: the core derived once from the frozen
+# netlist in doc/plan.rst. A netlist whose area derives another outline stops the floorplan.
+set core_width 442.476
+set rows 1092
+if {abs($derived_width - $core_width) > 1e-6 || $derived_rows != $rows} {
+  error [format "the netlist derives a core of %.3f um by %d rows, not the frozen %.3f um by %d rows" \
+    $derived_width $derived_rows $core_width $rows]
+}
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

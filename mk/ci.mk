@@ -19,7 +19,7 @@ FLOORPLAN_SETTINGS ?= $(TECH_TCL) flow/floorplan.tcl
 # The bench passes and the RTL is frozen, so its mutants and coverage run too.
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci bench early eqcheck check-placed check-floorplan test-checks FORCE
+.PHONY: ci bench early equiv check-placed check-floorplan test-checks FORCE
 
 # The whole CI sequence, stopping at the first failure
 ci:
@@ -27,7 +27,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) gplace
 	$(MAKE) -j2 check-placed PLACED_DEF=$(GPLACE_DEF)
-	$(MAKE) eqcheck PLACED_DEF=$(GPLACE_DEF)
+	$(MAKE) equiv PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) early PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) check-floorplan PLACED_DEF=$(GPLACE_DEF) FLOORPLAN_OPTIONS=--global-placement
 
@@ -44,10 +44,10 @@ EQUIV_LIBS  = $(CELL_LIBS)
 EQUIV_MACRO_LIBS = $(MACRO_LIBS)
 EQUIV_NETLIST = $(CI_DIR)/placed_netlist.v
 
-include tools/eqcheck.mk
+include tools/equiv.mk
 
-eqcheck: $(EQUIV_DIR)/in/ref.v
-	@test -f $(PLACED_DEF) || { echo "eqcheck: no placed DEF at $(PLACED_DEF)"; exit 1; }
+equiv: $(EQUIV_DIR)/in/ref.v
+	@test -f $(PLACED_DEF) || { echo "equiv: no placed DEF at $(PLACED_DEF)"; exit 1; }
 	@mkdir -p $(CI_DIR)
 	NETLIST_DEF=$(PLACED_DEF) NETLIST_LEFS="$(PLACED_LEFS)" NETLIST_OUT=$(EQUIV_NETLIST) \
 	  $(OPENROAD_CHECK) scripts/write_netlist.tcl > $(CI_DIR)/write_netlist.log 2>&1 \

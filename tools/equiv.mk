@@ -1,4 +1,4 @@
-# Equivalence proof of a placed netlist against the RTL, included by mk/ci.mk
+# Equivalence proof of a placed netlist against the RTL with the equivalence tool, included by mk/ci.mk
 
 # The tool refuses paths through links and inputs in its own folder, so it runs in the
 # real folder and reads every input from in/ below it.

@@ -415,6 +415,27 @@ Without contention and with the record port ready, a record is valid on its
 port 11 cycles after the edge that captured the last beat of its message,
 and at most 14.
 
+Order between lanes
+~~~~~~~~~~~~~~~~~~~
+
+Each lane's records leave in its message order, but records of different
+lanes have no order among them, also when they carry one series. Each port
+waits for its own ``rec{p}_ready``, and the two lanes of a port take turns,
+so a record can leave before the record of an older update from another
+lane. For example, lanes 0 and 2 update one series, lane 0 first, while
+``rec0_ready`` is low. Lane 0's record waits on port 0, and lane 2's record,
+whose prices already include lane 0's update, leaves on port 1 first.
+
+Of two records of one series, the newer is the one whose update was granted
+later (see Update order), and nothing in a record shows which that is. Its
+128 bits are the flags, lane, type, series, prices and sizes of the record
+table above, with no sequence number or time stamp. The lane field gives no
+order between lanes, and a new price that adds a delta does not show which
+updates came before it. The newest value of a series can be known in two
+ways only. When every message of the series arrives on one lane, that lane's
+last record carries it. Otherwise a table window read gives it, because the
+read sees every update granted before it (see Table window).
+
 AHB-Lite port
 -------------
 

@@ -67,7 +67,8 @@
       "+test=r9",
       "+test=starvation",
       "+test=window",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

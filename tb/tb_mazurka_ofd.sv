@@ -7,7 +7,7 @@ module tb_mazurka_ofd;
   localparam int OP_WRITE = 1, OP_READ = 2, OP_SEND = 3, OP_DRAIN = 4, OP_WAIT = 5;
   localparam int OP_READY = 6, OP_RESET = 7, OP_LATENCY = 8, OP_MEASURE = 9;
   localparam int OP_BLOCKED = 10, OP_SWEEP = 11, OP_RANDOM = 12, OP_ORDER = 13;
-  localparam int OP_VERSIONS = 14, OP_END = 15, OP_IDLE = 16;
+  localparam int OP_VERSIONS = 14, OP_END = 15, OP_IDLE = 16, OP_OVERTAKEN = 17;
 
   localparam int RESET_FEED = 1, RESET_FABRIC = 2;
   localparam int LOSSY = 1, CLEARING = 2, ALIGN = 8;
@@ -179,6 +179,8 @@ module tb_mazurka_ofd;
   int of_count = 0;
   logic [127:0] of_record [MAX_RECS];
   int of_message [MAX_RECS];
+  longint of_cycle [MAX_RECS];
+  int overtaken = 0;
   int win_count = 0;
   bit win_is_read [1024];
   logic [14:0] win_addr [1024];
@@ -441,6 +443,7 @@ module tb_mazurka_ofd;
     if (order_free) begin
       of_record[of_count] = data;
       of_message[of_count] = message;
+      of_cycle[of_count] = feed_cycle;
       of_count++;
     end
     latency = int'(since - capture_cycle[lane][int'(rec_mem[msg_first[message]][143:128])]);
@@ -964,8 +967,24 @@ module tb_mazurka_ofd;
             else $display("  window %s %h = %h", win_is_read[items[slot][k]] ? "read" : "write",
                           win_addr[items[slot][k]], win_value[items[slot][k]]);
       end else begin
+        int granted [$];
+        int seen [5] = '{0, 0, 0, 0, 0};
+        int passed = 0;
         shadow[bid_key(series)] = bid_raw;
         shadow[ask_key(series)] = ask_raw;
+
+        // Pairs of records that left in the opposite order to their grants
+        foreach (stack_slot[k]) begin
+          if (stack_slot[k] < 4) granted.push_back(items[stack_slot[k]][seen[stack_slot[k]]]);
+          seen[stack_slot[k]]++;
+        end
+        for (int later = 1; later < granted.size(); later++)
+          for (int earlier = 0; earlier < later; earlier++)
+            if (of_cycle[granted[later]] < of_cycle[granted[earlier]]) passed++;
+        if (passed != 0)
+          $display("series %0d: pairs of records that left in the opposite order to their grants: %0d",
+                   series, passed);
+        overtaken += passed;
         if (length[4] != 0 && total != length[4]) begin
           string placed = "";
           int updates = 0;
@@ -1075,6 +1094,12 @@ module tb_mazurka_ofd;
             fail($sformatf("layout versions seen %b, expected %b", versions_seen, a[7:0]));
         end
         OP_IDLE: ahb_idle_transfer(a[11:0], flags[1], flags[0]);
+        OP_OVERTAKEN: begin
+          if (overtaken < int'(a))
+            fail($sformatf("%0d pairs of records left in the opposite order to their grants, expected at least %0d",
+                           overtaken, a));
+          overtaken = 0;
+        end
         OP_END: begin
           $display("run %s: %0d records, longest latency %0d cycles (lanes %0d %0d %0d %0d)", test_name,
                    total_records, max_latency, lane_max_latency[0], lane_max_latency[1], lane_max_latency[2],

@@ -185,3 +185,16 @@ Second review
      - A length below 2, above 16 or past the packet's end drops the rest
        of the packet and is counted; decoding resumes at the next start.
      - bench run ``malformed``
+   * - S5
+     - Lanes 0 and 2 update one series, lane 0 first, while ``rec0_ready``
+       is low. Lane 2's record, which holds the newer prices, leaves on
+       port 1 before lane 0's, and no field of either record shows which
+       is newer, so a consumer that keeps the last record it sees keeps the
+       older prices.
+     - serious
+     - None in the design, because the ports are independent. The interface
+       states that records of different lanes have no order and that no
+       record field shows the newer one. The integration notes require
+       every message of a series on one lane, or a table window read for
+       the newest value.
+     - bench run ``order``

@@ -7,13 +7,15 @@ HANDOFF_WORK := $(BUILD_DIR)/handoff-work
 export HANDOFF_DIR
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), \
-  .gds .v .lef _SS.lib _TT.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+  .gds .v .lef _SS.lib _TT.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc _scan_chains.txt)
 
 .PHONY: handoff
 
 # The views depend on the final layout, so make handoff first reruns every stage whose inputs
 # have changed. To take the views of an existing layout as it stands, name its final DEF and
 # GDS with -o (make handoff -o build/final/mazurka_ofd.def -o build/final/mazurka_ofd.gds).
+# A layout copied into another BUILD_DIR also needs its pnr/10_final.odb, which the abstract,
+# parasitics and timing views read, and its pnr/4_scan_stitch.chains.txt.
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $^
 
@@ -40,6 +42,15 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc
 $(HANDOFF_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).def flow/handoff_lef.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call handoff_layout,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log)
+
+# Scan chains, traced in the final DEF and held to the stitch report
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+HANDOFF_CELL_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)
+
+$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(FINAL_DIR)/$(TOP).def scripts/trace_scan_chains.py scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/trace_scan_chains.py --def $< --lef $(HANDOFF_CELL_LEFS) \
+	  --stitch-report $(PNR_DIR)/4_scan_stitch.chains.txt --out $@
 
 # Parasitics, one session a corner
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).def flow/handoff_spef.tcl $(LAYOUT_OPTIONS)

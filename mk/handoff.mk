@@ -8,16 +8,17 @@ export HANDOFF_DIR
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), \
   .gds .v .lef _SS.lib _TT.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc _scan_chains.txt)
+HANDOFF_CHECKS := $(HANDOFF_WORK)/lef_check.txt
 
-.PHONY: handoff
+.PHONY: handoff lef-check
 
 # The views depend on the final layout, so make handoff first reruns every stage whose inputs
 # have changed. To take the views of an existing layout as it stands, name its final DEF and
 # GDS with -o (make handoff -o build/final/mazurka_ofd.def -o build/final/mazurka_ofd.gds).
 # A layout copied into another BUILD_DIR also needs its pnr/10_final.odb, which the abstract,
 # parasitics and timing views read, and its pnr/4_scan_stitch.chains.txt.
-handoff: $(HANDOFF_VIEWS)
-	@ls -l $^
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@ls -l $(HANDOFF_VIEWS)
 
 # $(1) script, $(2) log
 define handoff_layout
@@ -42,6 +43,14 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc
 $(HANDOFF_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).def flow/handoff_lef.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call handoff_layout,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log)
+
+# Abstract against the final DEF
+lef-check: $(HANDOFF_WORK)/lef_check.txt
+
+$(HANDOFF_WORK)/lef_check.txt: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def scripts/check_lef.py signoff/$(TOP).limits.toml
+	@mkdir -p $(@D)
+	python3 scripts/check_lef.py --lef $< --def $(FINAL_DIR)/$(TOP).def --limits signoff/$(TOP).limits.toml \
+	  > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
 
 # Scan chains, traced in the final DEF and held to the stitch report
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

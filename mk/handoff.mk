@@ -62,7 +62,7 @@ $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(FINAL_DIR)/$(TOP).def scripts/trace_sca
 	  --stitch-report $(PNR_DIR)/4_scan_stitch.chains.txt --out $@
 
 # Parasitics, one session a corner
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).def flow/handoff_spef.tcl $(LAYOUT_OPTIONS)
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).def flow/handoff_spef.tcl $(LAYOUT_OPTIONS) | $(TECH_TCL)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	HANDOFF_CORNER=$* $(call handoff_layout,flow/handoff_spef.tcl,$(HANDOFF_WORK)/spef_$*.log)
 
@@ -80,7 +80,7 @@ $(HANDOFF_SDC): $(SDC_FILE)
 # The TT view reads the SS parasitics, because the kit has one extraction model.
 # $(1) corner, $(2) corner of its parasitics
 define timing_view
-$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_SDC) flow/handoff_timing.tcl
+$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_SDC) flow/handoff_timing.tcl | $(TECH_TCL)
 	HANDOFF_CORNER=$(1) HANDOFF_SPEF=$$< HANDOFF_SDC=$(HANDOFF_SDC) \
 	  $$(call handoff_layout,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(1).log)
 	@grep '^$(1):' $(HANDOFF_WORK)/timing_$(1).log

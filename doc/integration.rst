@@ -5,37 +5,83 @@ Mazurka-OFD is hardened in ASAP7 as one flat block, ``mazurka_ofd``, with a
 die of 446.796 by 299.160 um. It contains the sixteen SEC-DED tables
 (``fakeram7_2048x39``) and the four lane rings (``fakeregfile_128x64``).
 The chip top places it as one hard macro from the views below. Its ports
-and registers are specified in ``interface.rst``.
+and registers are specified in the *Mazurka-OFD interface* document.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/``. It builds the
-final layout first if any stage of the flow is out of date.
+final layout first if any stage of the flow is out of date. The corners are
+the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and
+0 C.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Corner
+     - Mode
    * - ``mazurka_ofd.gds``
      - the final layout, a copy of ``build/final/mazurka_ofd.gds``
+     -
+     -
    * - ``mazurka_ofd.lef``
      - abstract of the final layout, with the pins and a blockage of every
        layer from M1 to M9 over the whole outline
+     -
+     -
    * - ``mazurka_ofd.v``
      - the final scan-inserted netlist, without fillers and taps
-   * - ``mazurka_ofd_SS.lib``, ``mazurka_ofd_TT.lib``, ``mazurka_ofd_FF.lib``
-     - timing views in functional mode, one corner each
-   * - ``mazurka_ofd_SS.spef``, ``mazurka_ofd_FF.spef``
+     -
+     - ``func`` and ``shift``
+   * - ``mazurka_ofd_SS.lib``
+     - timing view, an estimate (see below)
+     - SS
+     - ``func``
+   * - ``mazurka_ofd_TT.lib``
+     - timing view on the SS parasitics, an estimate
+     - TT
+     - ``func``
+   * - ``mazurka_ofd_FF.lib``
+     - timing view, an estimate
+     - FF
+     - ``func``
+   * - ``mazurka_ofd_SS.spef``
      - extracted parasitics of the final layout
-   * - ``mazurka_ofd_func.sdc``, ``mazurka_ofd_shift.sdc``
-     - copies of the block's constraints in ``constraints/``
+     - SS
+     - every mode
+   * - ``mazurka_ofd_FF.spef``
+     - extracted parasitics of the final layout
+     - FF
+     - every mode
+   * - ``mazurka_ofd_func.sdc``
+     - a copy of ``constraints/func.sdc``
+     - every corner
+     - ``func``
+   * - ``mazurka_ofd_shift.sdc``
+     - a copy of ``constraints/shift.sdc``
+     - every corner
+     - ``shift``
+   * - ``mazurka_ofd_scan_chains.txt``
+     - the scan chains, traced in the final DEF (see Scan)
+     -
+     - ``shift``
 
 The tables and rings have no layout in the kit, so the GDS holds them as
-empty cells, and DRC and LVS treat them as black boxes by their LEF. Their
-timing rests on the kit's typical-only views, which the block's constraints
-derate by 10%.
+empty cells, and DRC and LVS treat them as black boxes by their LEF. The
+kit models them at the typical corner only (0.7 V, 25 C), and the block's
+constraints derate their cell delays by 10%. Every timing view therefore
+rests on typical-only SRAM models and is an estimate, the SS and FF views
+included.
+
+``make handoff`` also checks two views against the final DEF and stops on
+any mismatch. ``scripts/check_lef.py`` holds the abstract to the layout.
+Every port must be a LEF pin with the same direction, layer, die edge and
+shapes, the macro must be the size of the die, the blockages must cover M1
+to M7 over the whole die, and VDD and VSS must be M9 pins as in the layout.
+``scripts/trace_scan_chains.py`` holds the chain list to the chain report of
+the scan stitch. On the layout of run 010 both pass.
 
 Each timing view is written in a session of its own with only that corner
 loaded. With several corners loaded, every view would get the slow corner's
@@ -111,6 +157,17 @@ The tables are cleared after every feed reset, which takes 2,048
 ``feed_clk`` cycles and a few more. The lanes stay not ready until then,
 and the packet engine can present a beat in the first cycle in which
 ``lane{i}_ready`` is 1.
+
+Record order
+------------
+
+Record port p carries the records of lanes 2p and 2p+1. Each lane's records
+leave in its message order. Records of different lanes have no mutual
+order, also when they carry one series, and nothing in a record shows which
+of two is newer. All messages of one series must therefore arrive on one
+lane, so that the lane's last record carries the newest value, or software
+must read the table window for the newest value. The interface document
+gives the rule and an example under Records, in Order between lanes.
 
 Port budgets
 ------------
@@ -212,17 +269,33 @@ The block has one supply, VDD and VSS. Its grid has M1 and M2 rails, M5
 and M6 straps, an M7 landing and a mesh of M8 and M9 that carries power
 only. Signals inside the block use M2 to M7. The supply pins are the M9
 straps, which run north to south, 1.6 um wide, with one VDD and one VSS
-strap in every 10.8 um. The abstract blocks every layer over the block, so
-the top routes no signal across it.
+strap in every 10.8 um (41 of each). The abstract blocks every layer over
+the block, so the top routes no signal across it.
 
-The block's static IR drop is held to 3% of the supply on each rail, with
-3.5 mW on each table and 1.2 mW on each ring. That figure assumes that each
-rail is fed at points on its M9 straps 50 um apart, with VDD and VSS
-interleaved (VSS points offset by 25 um in x and y), as from the chip's
-bumps. The feed points are listed under ``[power]`` in
-``signoff/mazurka_ofd.toml``. Drops of the levels add, so the 3% is this
-level's share, and the chip's own drop down to these points comes on top
-of it.
+The chip feeds each rail at points on its M9 straps, as from the chip's
+bumps. Sign-off run 011 fed each rail at 54 points, in 9 columns and 6 rows
+about 50 um apart. Each point sits on the strap nearest its place on the
+50 um grid, so the columns are 43.2 um to 54 um apart. VDD starts at x
+7.36 um, y 12.08 um. The VSS grid is shifted by 25 um in x and y before its
+points move to the nearest VSS strap, and starts at x 36.56 um, y 37.08 um.
+The full list stands under ``[power]`` in ``signoff/mazurka_ofd.toml``, and
+``make ir-sources`` writes it from the layout again when the outline moves.
+
+Drops of the levels add, so the chip's IR budget is shared out between
+them. This block takes 3% of the supply on each rail, which is 21 mV at the
+typical 0.70 V, measured from its feed points. Its analysis assumes 3.5 mW
+on each table and 1.2 mW on each ring. The chip's own drop down to the feed
+points comes on top of the block's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off run 011, layout of run 010
+   * - Static IR drop, worst rail
+     - 2.13% (14.9 mV), against 3%
+   * - Power on the workload
+     - 142.8 mW
 
 Scan
 ----
@@ -246,11 +319,27 @@ No chain mixes clocks. The chains are stitched by location in the layout,
 so only the final netlist shifts. The RTL ties ``scan_out`` low, and a
 chip-level simulation of the RTL sees 0 there.
 
-Every scan flop of the kit drives the chain from its QN output, so a chain
-with an odd number of flops inverts between ``scan_in`` and ``scan_out``.
-The stitch stage lists each chain's clock and length in
-``build/pnr/4_scan_stitch.chains.txt``, which gives the polarity of each
-chain.
+Every scan flop of the kit drives the chain from its QN output, so the
+chain inverts at each flop. ``mazurka_ofd_scan_chains.txt`` gives every
+chain as a chain line followed by one line for each flop, from ``scan_in``
+to ``scan_out``. It is traced through the nets of the final DEF, so it
+follows the buffers that repair added. Lines that start with ``#`` are
+comments. The chain line holds the chain, the scan-in port, the scan-out
+port, the shift clock, the scan enable, the number of flops and a 1 when
+``scan_out`` gives the complement of the bit that entered at ``scan_in``.
+A flop line holds the position (1 next to ``scan_in``), the instance, the
+cell, a 1 where the chain inverts between this flop and the next, and a 1
+where the flop holds the complement of the bit that entered at ``scan_in``.
+In the netlist view the same instance names are escaped identifiers, with
+a leading backslash. For example, in the layout of run 010::
+
+   chain 0 scan_in[0] scan_out[0] feed_clk scan_en 1059 1
+     1 g_lane[1].u_framer.in_data[33]$_DFF_P_ SDFHx1_ASAP7_75t_L 1 0
+     2 g_lane[1].u_framer.in_data[34]$_DFF_P_ SDFHx1_ASAP7_75t_L 1 1
+
+In that layout the 16 chains on ``feed_clk`` hold 1,059 flops each and
+invert, and chain 16 holds 132 flops and does not invert (17,076 flops in
+all).
 
 Status
 ------

@@ -67,8 +67,7 @@
       "+test=r9",
       "+test=starvation",
       "+test=window",
-      "+test=sweep",
-      "+test=order"
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -197,4 +197,4 @@ Second review
        record field shows the newer one. The integration notes require
        every message of a series on one lane, or a table window read for
        the newest value.
-     - bench run ``order``
+     - bench run ``r1`` (its phases with a held record port)

@@ -349,6 +349,61 @@ def run_workload():
     return case
 
 
+def grant_orders(tables, results):
+    """Counts the merges of the lanes' updates that give exactly their records."""
+    lanes = sorted(results)
+    sequence = [lane for lane in lanes for _ in results[lane]]
+    count = 0
+    for order in set(itertools.permutations(sequence)):
+        trial = dict(tables)
+        position = dict.fromkeys(lanes, 0)
+        for lane in order:
+            update, record = results[lane][position[lane]]
+            position[lane] += 1
+            if apply_update(trial, update) != record:
+                break
+        else:
+            count += 1
+    return count
+
+
+def held_port_phases(case):
+    """One series from two lanes of different ports, with the older lane's port held."""
+    rng = case.rng
+
+    def quote(series):
+        values = {ROLE_SERIES: series, ROLE_CODE: rng.randrange(4), ROLE_BID: rng.randrange(1, 256),
+                  ROLE_ASK: rng.randrange(1, 256), ROLE_BID_SIZE: rng.getrandbits(20),
+                  ROLE_ASK_SIZE: rng.getrandbits(20)}
+        return build_message(rng, T_QUOTE, values)
+
+    # The older lane's records wait on their held port while the newer lane's leave on the
+    # other one. The newer lane starts 60 cycles later, past the 31-cycle bound of a record,
+    # so every older update is granted first.
+    for older, newer, series in ((0, 2, bank_series(5, 0x2C9)), (3, 1, bank_series(2, 0x613))):
+        held = 1 << (older >> 1)
+        gaps = iter([60, 0, 0])
+        tables = dict(case.model.tables)
+        case.set_order_free(True)
+        case.ready(held, READY_NEVER)
+        results = case.send({older: one_per_beat(rng, [quote(series) for _ in range(3)], 3),
+                             newer: one_per_beat(rng, [quote(series) for _ in range(3)], 3, lambda: next(gaps))},
+                            order=[older, newer])
+        case.wait(150)
+        case.ready(held, READY_ALWAYS)
+        case.drain()
+        case.cmd(OP_OVERTAKEN, 0, len(results[older]) * len(results[newer]))
+        assert grant_orders(tables, results) == 1
+
+        # The tables hold the prices of the newer lane's last record
+        newest = results[newer][-1][1]
+        assert case.model.tables[(series & 7, series >> 3)] & MASK32 == (newest >> 24) & MASK32
+        assert case.model.tables[(8 + (series & 7), series >> 3)] & MASK32 == (newest >> 56) & MASK32
+        case.set_order_free(False)
+        case.window_read(series & 7, series >> 3)
+        case.window_read(8 + (series & 7), series >> 3)
+
+
 def run_r1():
     case = Case("r1", 202)
     startup(case)
@@ -373,6 +428,7 @@ def run_r1():
         case.window_read(series & 7, series >> 3)
         case.window_read(8 + (series & 7), series >> 3)
     case.drain()
+    held_port_phases(case)
     case.read_counters()
     case.end()
     return case
@@ -1002,67 +1058,8 @@ def run_window():
     return case
 
 
-def grant_orders(tables, results):
-    """Counts the merges of the lanes' updates that give exactly their records."""
-    lanes = sorted(results)
-    sequence = [lane for lane in lanes for _ in results[lane]]
-    count = 0
-    for order in set(itertools.permutations(sequence)):
-        trial = dict(tables)
-        position = dict.fromkeys(lanes, 0)
-        for lane in order:
-            update, record = results[lane][position[lane]]
-            position[lane] += 1
-            if apply_update(trial, update) != record:
-                break
-        else:
-            count += 1
-    return count
-
-
-def run_order():
-    case = Case("order", 1313)
-    startup(case)
-    rng = case.rng
-
-    def quote(series):
-        values = {ROLE_SERIES: series, ROLE_CODE: rng.randrange(4), ROLE_BID: rng.randrange(1, 256),
-                  ROLE_ASK: rng.randrange(1, 256), ROLE_BID_SIZE: rng.getrandbits(20),
-                  ROLE_ASK_SIZE: rng.getrandbits(20)}
-        return build_message(rng, T_QUOTE, values)
-
-    # The older lane's records wait on their held port while the newer lane's leave on the
-    # other one. The newer lane starts 60 cycles later, past the 31-cycle bound of a record,
-    # so every older update is granted first.
-    for older, newer, series in ((0, 2, bank_series(5, 0x2C9)), (3, 1, bank_series(2, 0x613))):
-        held = 1 << (older >> 1)
-        gaps = iter([60, 0, 0])
-        tables = dict(case.model.tables)
-        case.set_order_free(True)
-        case.ready(held, READY_NEVER)
-        results = case.send({older: one_per_beat(rng, [quote(series) for _ in range(3)], 3),
-                             newer: one_per_beat(rng, [quote(series) for _ in range(3)], 3, lambda: next(gaps))},
-                            order=[older, newer])
-        case.wait(150)
-        case.ready(held, READY_ALWAYS)
-        case.drain()
-        case.cmd(OP_OVERTAKEN, 0, len(results[older]) * len(results[newer]))
-        assert grant_orders(tables, results) == 1
-
-        # The tables hold the prices of the newer lane's last record
-        newest = results[newer][-1][1]
-        assert case.model.tables[(series & 7, series >> 3)] & MASK32 == (newest >> 24) & MASK32
-        assert case.model.tables[(8 + (series & 7), series >> 3)] & MASK32 == (newest >> 56) & MASK32
-        case.set_order_free(False)
-        case.window_read(series & 7, series >> 3)
-        case.window_read(8 + (series & 7), series >> 3)
-    case.read_counters()
-    case.end()
-    return case
-
-
 RUNS = [run_workload, run_r1, run_r2, run_r3, run_r4, run_r10, run_malformed, run_resets,
-        run_r9, run_starvation, run_window, run_sweep, run_order]
+        run_r9, run_starvation, run_window, run_sweep]
 
 
 def main():

@@ -1008,6 +1008,7 @@ module tb_mazurka_ofd;
     for (int m = 0; m < msg_count; m++)
       if (int'(rec_mem[msg_first[m]][151:144]) == phase) expect_queue[int'(rec_mem[msg_first[m]][155:154])].push_back(m);
     phase_records = 0;
+    overtaken = 0;
     port_records = '{0, 0};
     measure_first = -1;
     measure_last = -1;
@@ -1098,7 +1099,6 @@ module tb_mazurka_ofd;
           if (overtaken < int'(a))
             fail($sformatf("%0d pairs of records left in the opposite order to their grants, expected at least %0d",
                            overtaken, a));
-          overtaken = 0;
         end
         OP_END: begin
           $display("run %s: %0d records, longest latency %0d cycles (lanes %0d %0d %0d %0d)", test_name,

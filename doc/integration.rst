@@ -83,17 +83,16 @@ to M7 over the whole die, and VDD and VSS must be M9 pins as in the layout.
 ``scripts/trace_scan_chains.py`` holds the chain list to the chain report of
 the scan stitch. On the layout of run 010 both pass.
 
-Each timing view is written in a session of its own with only that corner
+Each timing view is written in a run of its own, with only that corner
 loaded. With several corners loaded, every view would get the slow corner's
 clock-to-output, which would hide hold misses at the top. The views are
 written from a copy of ``func.sdc`` without its ``set_driving_cell`` line,
 because the model would otherwise count the driver of the clock port into
 every arc. The top gives its own drivers. The views carry the block's clock
 insertion delay as clock tree path arcs, so the top's tree can be balanced
-against them. Path
-exceptions given with ``-to`` are not carried into the model. In this block
-those are only the crossing bounds of the AHB-Lite bridge, which lie
-between registers inside the block.
+against them. Path exceptions given with ``-to`` are not carried into the
+model. In this block those are only the crossing bounds of the AHB-Lite
+bridge, which lie between registers inside the block.
 
 The kit's extraction rules hold a single model, so the SS and FF parasitics
 are the same, and the TT view is written from the SS file.
@@ -281,7 +280,7 @@ points move to the nearest VSS strap, and starts at x 36.56 um, y 37.08 um.
 The full list stands under ``[power]`` in ``signoff/mazurka_ofd.toml``, and
 ``make ir-sources`` writes it from the layout again when the outline moves.
 
-Drops of the levels add, so the chip's IR budget is shared out between
+Drops of the levels add, so the chip's IR budget is divided between
 them. This block takes 3% of the supply on each rail, which is 21 mV at the
 typical 0.70 V, measured from its feed points. Its analysis assumes 3.5 mW
 on each table and 1.2 mW on each ring. The chip's own drop down to the feed

@@ -61,7 +61,7 @@ $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(FINAL_DIR)/$(TOP).def scripts/trace_sca
 	python3 scripts/trace_scan_chains.py --def $< --lef $(HANDOFF_CELL_LEFS) \
 	  --stitch-report $(PNR_DIR)/4_scan_stitch.chains.txt --out $@
 
-# Parasitics, one session a corner
+# Parasitics, one run a corner
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).def flow/handoff_spef.tcl $(LAYOUT_OPTIONS) | $(TECH_TCL)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	HANDOFF_CORNER=$* $(call handoff_layout,flow/handoff_spef.tcl,$(HANDOFF_WORK)/spef_$*.log)
@@ -75,7 +75,7 @@ $(HANDOFF_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-# Each view is written in a session with only its own corner loaded. With several corners
+# Each view is written in a run with only its own corner loaded. With several corners
 # loaded, every view gets the slow clock-to-output, which hides hold misses at the top.
 # The TT view reads the SS parasitics, because the kit has one extraction model.
 # $(1) corner, $(2) corner of its parasitics

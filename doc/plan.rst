@@ -7,7 +7,9 @@ each message's fields by its type's layout and scale its prices. Sixteen
 table banks then update the last bid and ask of each series, and a merger
 sends the decoded quotes out on two record ports. The block runs on the
 feed clock at 1.06 GHz (943 ps) in ASAP7 and is hardened as one flat level,
-``mazurka_ofd``, of about 50,000 placed cells and 20 SRAM macros. It is not
+``mazurka_ofd``, of 20 SRAM macros and about 96,000 placed cells (96,142
+after the ECO of run 010). That is 1.9 times the first estimate of 50,000,
+and the size section below shows where the difference lies. The block is not
 partitioned, because the lanes share the crossbar and the tables, and a
 partition edge would cut the longest paths.
 
@@ -681,13 +683,213 @@ Crossings
 Size
 ----
 
-The first full synthesis of every unit gave 84,843 cells against the 47,500
-of the first estimate, and after the queue rework 83,447 (run 001 and
-``runs/004-extractors.rst``). The extractors (5,200 cells a lane at
-EXTRACTORS = 6), the merger's rings and the two multipliers of each lane are
-each about twice their estimate. Placement adds about 9,000 repeaters, so
-the block places at 91,170 cells before the clock tree and hold repair,
-against the 50,000 planned and the ceiling of 100,000. This is open.
+The frozen RTL, with EXTRACTORS = 6, synthesizes to 83,427 standard cells
+and the 20 macros. Placement brings the block to 91,438 cells, and the clock
+tree, hold repair and the ECO to 96,142 (run 010, on the netlist of run 004).
+We therefore plan on about 96,000 placed cells, 1.9 times the first
+estimate of about 50,000. That estimate gave 47,500 cells of logic as a
+count per copy of each unit (run 001), which left 2,500 of the 50,000 for
+all that layout adds. The RTL is frozen, so the corrected plan is what
+every unit holds, with nothing cut and nothing added.
+
+The first estimate had no breakdown within a unit, so the third column names
+the parts that hold the excess, with their measured size. The measured
+columns count the cells whose instance names lie in each unit. The
+corrected plan also gives each unit the top-level cells on its own paths,
+which are explained below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (copies)
+     - First estimate
+     - Left out of the first estimate
+     - Corrected plan
+     - Synthesis cells
+     - Registers
+     - Area (um2)
+   * - framer (4)
+     - 6,000
+     - the four 64-bit staging slots of each lane and the byte aligner of
+       the 128-bit window, 1,556 registers and 5,628 logic cells that feed
+       the window register (2,842 of them shared with other parts)
+     - 9,308
+     - 9,308
+     - 2,344
+     - 1,441
+   * - extractor (4)
+     - 8,800
+     - the field muxes (six 128-to-32-bit shifters per lane with mask, sign
+       extension and role routing), 13,905 cells, and the layout lookup,
+       which synthesis moved from the configuration into the descriptor
+       registers' logic, 4,346 cells
+     - 20,665
+     - 20,665
+     - 1,572
+     - 2,618
+   * - price scaler (4)
+     - 4,800
+     - the two multipliers of each lane (a price by the 16-bit scale, as 32
+       by 8 and 24 by 8 bits) with the scale lookup, 9,730 cells, of which
+       1,223 are adder cells
+     - 12,069
+     - 12,069
+     - 1,200
+     - 1,627
+   * - crossbar (1)
+     - 3,000
+     - the request path at the top level, with each bank's AND-OR of the
+       four lanes' prices, the pair arbiters and the merger's ring head
+       selects merged into it, and the return selects, 5,346 cells
+     - 6,121
+     - 775
+     - 376
+     - 148
+   * - update unit (16)
+     - 10,400
+     - the SEC-DED correction (3,793 cells into the correction stage) and
+       the forwarding selects and add (2,731 cells into the result and hold
+       registers)
+     - 13,748
+     - 13,748
+     - 3,328
+     - 2,191
+   * - merger (1)
+     - 5,000
+     - the four rings of 9 slots by 126 bits, 4,536 registers and 2,842
+       cells of write selects, and the record selects, 2,630 cells into the
+       record registers
+     - 12,882
+     - 12,607
+     - 4,948
+     - 2,389
+   * - configuration, AHB-Lite slave and bridge (1)
+     - 9,500
+     - nothing, it comes in under the estimate because its layout and scale
+       lookups sit in the extractors and price scalers
+     - 8,347
+     - 8,050
+     - 3,304
+     - 1,489
+   * - reset synchronizers (2)
+     - 0
+     - the two synchronizers
+     - 6
+     - 6
+     - 4
+     - 1
+   * - between the lane units
+     - 0
+     - inverters on the field and window signals, and 5 other cells
+     - 281
+     -
+     -
+     -
+   * - top level as synthesized
+     -
+     -
+     -
+     - 6,199
+     - 0
+     - 666
+   * - synthesis
+     - 47,500
+     -
+     - 83,427
+     - 83,427
+     - 17,076
+     - 12,570
+   * - scan
+     - 0
+     - every register becomes a scan flop in place, which adds no cell and
+       1,245 um2 (13,815 um2 with scan flops)
+     - 0
+     - 17,076 scan flops (run 010)
+     -
+     -
+   * - placement repair
+     - 0
+     - the logic that timing repair rebuilds, 82,047 logic cells after the
+       ECO (run 010)
+     - -1,380
+     - -1,380
+     -
+     -
+   * - repeaters, clock tree and hold buffers
+     - 2,500
+     - 9,411 repeaters, 1,554 tree cells and 3,130 hold buffers after the ECO
+       (run 010)
+     - 14,095
+     - 14,095
+     -
+     -
+   * - placed cells after the ECO
+     - 50,000
+     -
+     - 96,142
+     - 96,142 (run 010)
+     -
+     -
+
+The synthesis figures are counted from the flat netlist of the frozen RTL
+by ``scripts/size_by_unit.py``, which also takes each cell's area from the
+kit's LEF. Synthesis leaves 6,199 cells outside every unit after optimizing
+across the unit borders. The script puts each of them on a path by the units
+that its inputs come from and its outputs go to, and the corrected plan
+gives each path to the unit that owns it in the RTL (the crossbar gets both
+of its paths, the merger its record outputs and the configuration its own).
+A synthesis of ``ofd_xbar`` alone gave 5,198 cells (see Size and throughput
+above), so most of the request path is indeed the crossbar's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top-level cells on the path
+     - Cells
+     - Area (um2)
+   * - crossbar request path (ring heads, pair arbiters, bank selects)
+     - 5,288
+     - 616
+   * - configuration, lookups and table window
+     - 297
+     - 16
+   * - fields and window signals between lane units
+     - 276
+     - 14
+   * - record port outputs of the merger
+     - 275
+     - 17
+   * - crossbar return path (result selects)
+     - 58
+     - 3
+   * - other
+     - 5
+     - 0
+   * - total
+     - 6,199
+     - 666
+
+The parts named in the table come from the same script with ``--parts``. It
+gives a logic cell to a part when every register of its own unit that the
+cell reaches is in that part, so a cell of an extractor that feeds only the
+``fld_*`` registers counts as a field mux. The placement figures are the
+stage summaries of run 010. The areas are those of the synthesized netlist,
+without taps or fill.
+
+Synthesis keeps every register (17,076 kept and none merged or removed, by
+its register record), so each unit's flip-flops must equal the register bits
+that its RTL declares. They do in every unit. For example, an extractor
+holds 393, which is the 132-bit window register, eight 16-bit descriptors
+(six for the field units and two for the upper ones), 130 bits of fields and
+3 of control. The merger holds 4,948, which is 4 x 9 x 126 = 4,536 in the
+rings, 258 in the record registers and 154 in pointers and counts. An update
+unit holds 208, which is five 32-bit words (read delta, corrected value, its
+delta, result and hold value), three 11-bit words and 15 flags.
+
+The sign-off's size check holds the synthesized count to 1.5 times the
+100,000 cells of the specification's limits. It counts 82,688 cells without
+buffers and ties and passes (sign-off run 011). The flow reports the placed
+count at every stage but holds it to no figure.
 
 EXTRACTORS stays at 6. At 4 and 5 the workload still reaches 2.0 records
 per cycle, because the record ports cap it there, but a six-field two-sided

@@ -20,7 +20,7 @@ Figures come from the runs in `runs/`, on the RTL frozen at commit 98975e5 and t
 | Fabric clock, scan shift clock | 2.5 ns, 10 ns | met | sign-off run 011 |
 | Sustained workload | 1.8 messages per cycle | 2.000 (500 records on each port in 375 cycles) | bench run `workload` |
 | Latency without contention | 14 cycles at most | 11 cycles | bench run `r2` |
-| Placed cells | about 50,000 | 91,438 placed, 96,142 after the ECO | run 010 |
+| Placed cells | about 50,000 first estimated, about 96,000 in the corrected plan | 83,427 cells and 20 macros at synthesis, 91,438 placed, 96,142 after the ECO | runs 004 and 010 |
 | Utilization at the floorplan | 52% | 52.0% | floorplan check in CI |
 | Outline | about 1.5 wide to 1 tall | core 442.476 by 294.840 um (1.501) | floorplan check in CI |
 | SLVT share | 28% of instances at most | 21.4% | SLVT script on run 010 |

@@ -712,7 +712,7 @@ which are explained below the table.
      - 6,000
      - the four 64-bit staging slots of each lane and the byte aligner of
        the 128-bit window, 1,556 registers and 5,628 logic cells that feed
-       the window register (2,842 of them shared with other parts)
+       the window register (2,842 of them also feed other parts)
      - 9,308
      - 9,308
      - 2,344

@@ -306,7 +306,7 @@ def trace_parts(design):
         if len(inside) == 1:
             parts[index] = inside.pop()
         elif inside:
-            parts[index] = "shared by parts"
+            parts[index] = "several parts"
         else:
             parts[index] = "to other units"
     return parts
@@ -379,7 +379,7 @@ def part_table(design, parts):
         else:
             logic[key] += 1
         area[key] += design.masters[design.instances[index][0]]["size"]
-    order = {unit: [part for part, _ in PARTS.get(unit, [])] + ["control", "shared by parts", "to other units"]
+    order = {unit: [part for part, _ in PARTS.get(unit, [])] + ["control", "several parts", "to other units"]
              for unit, _ in area}
     rows = []
     for unit, part in sorted(area, key=lambda key: (key[0], order[key[0]].index(key[1]))):

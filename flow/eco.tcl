@@ -2,6 +2,7 @@
 
 source $::env(TECH_TCL)
 source flow/reports.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 define_corners slow fast
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
@@ -28,9 +29,9 @@ read_spef -corner fast $::env(PNR_DIR)/8_route.spef
 
 # Slew is read with the scan enable free, because under case analysis its tree shows none.
 proc slew_figures {} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports $::scan_enable_port]
   set figures [list [sta::max_slew_violation_count] [expr {100.0 * [sta::max_slew_check_slack_limit]}]]
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports $::scan_enable_port]
   return $figures
 }
 
@@ -41,13 +42,8 @@ proc eco_line {label} {
     $slew_violations $slew_headroom [sta::max_capacitance_violation_count]]
 }
 
-# Margins
-# Sign-off's extraction reads somewhat slower edges and earlier hold than ours on the same
-# wires. In run 006 it put 18 scan SI ends 1.9 ps short of the hold slack that we read, and in
-# run 008, repaired to 2 ps, three ring inputs 0.35 ps short, so the ECO keeps hold 5 ps clear
-# and slew 15% under each limit, as at global routing.
-set slew_margin 15
-set hold_margin 5
+# Margins of the block's ECO, and any change of its own
+source $::env(BLOCK_DIR)/eco.tcl
 
 # Before
 set before [eco_line before]
@@ -58,20 +54,20 @@ set failing [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin |
 if {$failing} {
   # Repair on the extracted wires, then route what changed
   global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $slew_margin
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports $scan_enable_port]
   repair_timing -setup -setup_margin $setup_margin(drt)
   hold_slvt_cap
 
   set plain_buffers [get_lib_cells */BUF*]
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports $scan_enable_port]
   unset_dont_use $hold_buffer_cells
   set_dont_use $plain_buffers
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   unset_dont_use $plain_buffers
   set_dont_use $dont_use_cells
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports $scan_enable_port]
   hold_slvt_cap
 
   detailed_placement

@@ -7,6 +7,7 @@ foreach lib $slow_libs {
 }
 read_db $::env(PNR_DIR)/2_scan_swap.odb
 apply_tech_settings
+source $::env(BLOCK_DIR)/setup.tcl
 read_sdc $::env(SDC_FILE)
 
 # Port buffers
@@ -18,9 +19,7 @@ buffer_ports -inputs -outputs
 # Later repairs removed three of these buffers in run 008, so they are kept as placed.
 set_dont_touch [get_cells {input* output*}]
 
-# The free area is mostly empty, so a moderate density keeps each unit close to its pins
-# and tables without crowding the channel mouths.
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -density $placement_density
 hold_slvt_cap
 
 report_stage 3_global_place

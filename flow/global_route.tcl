@@ -11,6 +11,7 @@ foreach lib $fast_libs {
 }
 read_db $::env(PNR_DIR)/6_cts.odb
 apply_tech_settings
+source $::env(BLOCK_DIR)/setup.tcl
 
 # Repair options of the layout tool, if it names any
 set hold_repair_options {}
@@ -35,21 +36,21 @@ estimate_parasitics -global_routing
 # ours. The scan enable is free for this, as at placement.
 global_route -start_incremental
 set slew_margin 15
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin(grt)
 hold_slvt_cap
 
 # Hold repair, with the scan enable free and the HB delay cells only, as after the tree
 set plain_buffers [get_lib_cells */BUF*]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $scan_enable_port]
 unset_dont_use $hold_buffer_cells
 set_dont_use $plain_buffers
 repair_timing -hold -hold_margin 0 {*}$hold_repair_options
 unset_dont_use $plain_buffers
 set_dont_use $dont_use_cells
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $scan_enable_port]
 hold_slvt_cap
 
 detailed_placement

@@ -28,9 +28,9 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.092
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
-# The tables and rings have their supply on M4 across their whole width, so M5 straps over
+# The kit's memories have their supply on M4 across their whole width, so M5 straps over
 # each macro join those pins to the M6 straps above.
-foreach cell {fakeram7_2048x39 fakeregfile_128x64} {
+foreach cell $macro_cells {
   define_pdn_grid -name grid_$cell -macro -cells $cell -voltage_domains CORE -halo 0.54
   add_pdn_stripe -grid grid_$cell -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
   add_pdn_connect -grid grid_$cell -layers {M4 M5}

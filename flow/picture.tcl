@@ -1,12 +1,9 @@
-# Picture of a placed layout, run by openroad
+# Picture of a placed or routed layout, run by openroad
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+source $::env(TECH_TCL)
+foreach lef [concat $tech_lefs $macro_lefs] {
+  read_lef $lef
 }
-read_lef $platform/lef/fakeram7_2048x39.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros, without the grid. A routed picture adds the signal wires on M2 to M7.

@@ -12,8 +12,13 @@ proc report_stage {stage {parasitics placement}} {
   }
   report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out.setup.rpt
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $out.hold.rpt
-  set table_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "direction == input"]
-  report_checks -path_delay max -to $table_inputs -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out.request.rpt
+  set request_inputs {}
+  foreach master $::request_masters {
+    lappend request_inputs {*}[get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "direction == input"]
+  }
+  if {[llength $request_inputs]} {
+    report_checks -path_delay max -to $request_inputs -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out.request.rpt
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.limits.rpt
 
   # Cell classes

@@ -6,6 +6,7 @@ foreach lib $slow_libs {
 }
 read_db $::env(PNR_DIR)/3_global_place.odb
 apply_tech_settings
+source $::env(BLOCK_DIR)/setup.tcl
 
 set block [ord::get_db_block]
 
@@ -68,8 +69,9 @@ proc first_stage {flop clock} {
 }
 
 # Flops by clock
-set flops(feed_clk) {}
-set flops(fabric_clk) {}
+foreach {clock count} $scan_chains {
+  set flops($clock) {}
+}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -84,7 +86,8 @@ foreach inst [$block getInsts] {
 
 # Order
 # Each chain takes a band of flops by height, runs east along its lower half and back
-# west along its upper half, so both of its ends lie near the scan pins on the west edge.
+# west along its upper half, so both of its ends lie at the west edge, where the scan pins
+# belong.
 proc serpentine {band} {
   set by_height [lsort -integer -index 1 $band]
   set half [expr {[llength $by_height] / 2}]
@@ -92,15 +95,19 @@ proc serpentine {band} {
   set upper [lsort -integer -decreasing -index 0 [lrange $by_height $half end]]
   return [lmap entry [concat $lower $upper] {lindex $entry 2}]
 }
+
 set chains {}
-set feed_sorted [lsort -integer -index 1 $flops(feed_clk)]
-set feed_count [llength $feed_sorted]
-for {set chain 0} {$chain < 16} {incr chain} {
-  set first [expr {$chain * $feed_count / 16}]
-  set last [expr {($chain + 1) * $feed_count / 16 - 1}]
-  lappend chains [list $chain feed_clk [serpentine [lrange $feed_sorted $first $last]]]
+set chain 0
+foreach {clock count} $scan_chains {
+  set sorted [lsort -integer -index 1 $flops($clock)]
+  set total [llength $sorted]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    lappend chains [list $chain $clock [serpentine [lrange $sorted $first $last]]]
+    incr chain
+  }
 }
-lappend chains [list 16 fabric_clk [serpentine $flops(fabric_clk)]]
 
 # Stitch
 set report [open $::env(PNR_DIR)/4_scan_stitch.chains.txt w]
@@ -123,11 +130,11 @@ foreach entry $chains {
     lappend members $keep
   }
 
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
+  set chain_input [$block findBTerm "$scan_in_port\[$chain\]"]
+  set net [$chain_input getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
+    set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+    $chain_input connect $net
   }
   foreach flop $members {
     [$flop findITerm SI] connect $net
@@ -140,9 +147,9 @@ foreach entry $chains {
   }
 
   # The port was tied low until now; its tie cell goes with the old net.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$scan_out getNet]
-  $scan_out connect $net
+  set chain_output [$block findBTerm "$scan_out_port\[$chain\]"]
+  set tied [$chain_output getNet]
+  $chain_output connect $net
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     foreach term [$tied getITerms] {
@@ -161,7 +168,8 @@ foreach entry $chains {
   puts $report [format "%-6d %-11s %7d  %s" $chain $clock [llength $members] [[lindex $members end] getName]]
 }
 close $report
-puts "Scan stitch: [llength $chains] chains, $feed_count flops on feed_clk, [llength $flops(fabric_clk)] on fabric_clk"
+set counts [lmap {clock count} $scan_chains {format "%d flops on %s" [llength $flops($clock)] $clock}]
+puts "Scan stitch: [llength $chains] chains, [join $counts {, }]"
 
 write_db $::env(PNR_DIR)/4_scan_stitch.odb
 write_def $::env(PNR_DIR)/4_scan_stitch.def

@@ -6,13 +6,14 @@ foreach lib $slow_libs {
 }
 read_db $::env(PNR_DIR)/1_floorplan.odb
 apply_tech_settings
+source $::env(BLOCK_DIR)/setup.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 if {$scan_enable eq "NULL"} {
-  error "scan_en drives nothing in the netlist"
+  error "$scan_enable_port drives nothing in the netlist"
 }
 
 # Flops

@@ -1,23 +1,23 @@
 #!/usr/bin/env python3
-"""Technology set-up of Mazurka-OFD, generated from the installed ASAP7 kit."""
+"""Technology set-up of a block, generated from the installed ASAP7 kit and the block's design.json."""
 
 import argparse
 import fnmatch
 import gzip
+import json
 import os
 import re
 import sys
 from pathlib import Path
 
-PERIOD_PS = 943.0
 VTS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 SLVT_CAP_PCT = 28
 
-# Setup margin of each stage, as a share of the feed period. Each figure is the
-# slack that we expect the later stages to take away, so a stage that meets its
-# margin should meet the extracted result: the tree and its skew after placement,
-# detour and coupling after global routing, and the extractor's own spread at
-# the end.
+# Setup margin of each stage, as a share of the block's shortest clock period.
+# Each figure is the slack that we expect the later stages to take away, so a
+# stage that meets its margin should meet the extracted result: the tree and its
+# skew after placement, detour and coupling after global routing, and the
+# extractor's own spread at the end.
 STAGE_MARGIN_PCT = {
     "synth": 8.0,
     "place": 5.0,
@@ -47,7 +47,6 @@ EXTRA_DONT_USE = [
 CLOCK_BUFFERS = ["BUFx12_ASAP7_75t_L", "BUFx8_ASAP7_75t_L"]
 CLOCK_GATES = "ICGx[0-9]_ASAP7_75t_L"
 HOLD_BUFFERS = "HB*_ASAP7_75t_L"
-MACROS = ["fakeram7_2048x39", "fakeregfile_128x64"]
 
 SIGNAL_LAYERS = ("M2", "M7")
 CLOCK_LAYERS = ("M4", "M7")
@@ -134,12 +133,25 @@ def site_height(tech_lef, site):
     return None
 
 
+def design_settings(path):
+    """Macro masters and the shortest clock period in ps, from the block's design.json."""
+    try:
+        design = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the design description {path}: {error}")
+    periods = [clock["period_ns"] for clock in design.get("clocks", []) if clock.get("period_ns")]
+    if not periods:
+        fail(f"{path} gives no clock period")
+    return design.get("macros", []), round(min(periods) * 1000.0, 3)
+
+
 def tcl_list(names):
     return "{" + " ".join(names) + "}"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", default="build/tech")
     parser.add_argument("--platform", default=None)
     arguments = parser.parse_args()
@@ -149,15 +161,16 @@ def main():
     if not (platform / "config.mk").is_file():
         fail(f"no ASAP7 platform at {platform}; set FLOW_HOME")
     pdk_root = os.environ.get("PDK_ROOT", "")
+    macros, period_ps = design_settings(arguments.design)
 
     variables = make_variables(platform / "config.mk")
     slow_libs = liberty_files(platform, variables, "WC")
     fast_libs = liberty_files(platform, variables, "BC")
     typical_libs = liberty_files(platform, variables, "TC")
-    macro_libs = [platform / "lib" / "NLDM" / f"{name}.lib" for name in MACROS]
+    macro_libs = [platform / "lib" / "NLDM" / f"{name}.lib" for name in macros]
     lefs = [platform / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += [platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in VTS]
-    macro_lefs = [platform / "lef" / f"{name}.lef" for name in MACROS]
+    macro_lefs = [platform / "lef" / f"{name}.lef" for name in macros]
     for path in macro_libs + lefs + macro_lefs:
         if not path.is_file():
             fail(f"missing kit file {path}")
@@ -194,7 +207,7 @@ def main():
         if layer not in rc:
             rc[layer] = ("layer", {"resistance": extraction_resistance(rules, level)})
 
-    margins = {stage: round(PERIOD_PS * share / 100.0) for stage, share in STAGE_MARGIN_PCT.items()}
+    margins = {stage: round(period_ps * share / 100.0) for stage, share in STAGE_MARGIN_PCT.items()}
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -206,6 +219,7 @@ def main():
         "# Views",
         f"set tech_lefs {tcl_list(map(str, lefs))}",
         f"set macro_lefs {tcl_list(map(str, macro_lefs))}",
+        f"set macro_cells {tcl_list(macros)}",
         f"set slow_libs {tcl_list(map(str, slow_libs + macro_libs))}",
         f"set fast_libs {tcl_list(map(str, fast_libs + macro_libs))}",
         f"set typical_libs {tcl_list(map(str, typical_libs + macro_libs))}",
@@ -303,11 +317,12 @@ def main():
         "",
         f"set slow_libs {tcl_list(map(str, slow_libs))}",
         f"set macro_libs {tcl_list(map(str, macro_libs))}",
+        f"set macro_cells {tcl_list(macros)}",
         f"set tech_lefs {tcl_list(map(str, lefs + macro_lefs))}",
         f"set dont_use_cells {tcl_list(dont_use)}",
         f"set tie_cells {tcl_list(['TIELOx1_ASAP7_75t_L', 'L', 'TIEHIx1_ASAP7_75t_L', 'H'])}",
         f"set setup_margin {margins['synth']}",
-        f"set period {PERIOD_PS:g}",
+        f"set period {period_ps:g}",
         f"set wire_resistance {signal_resistance:.6g}",
         f"set wire_capacitance {signal_capacitance:.6g}",
         "",
@@ -316,8 +331,9 @@ def main():
 
     # Summary
     summary = [
-        "Mazurka-OFD technology set-up",
+        "Technology set-up",
         f"platform            {platform}",
+        f"design              {arguments.design}, period {period_ps:g} ps",
         f"PDK root            {pdk_root or '(unset)'}",
         f"slow Liberty        {len(slow_libs)} files ({', '.join(VTS.values())}), plus {len(macro_libs)} macros",
         f"cells at SS         {len(cells)}",

@@ -14,7 +14,7 @@ TECH_TCL      ?= build/tech/tech.tcl
 SYNTH_NETLIST ?= $(SYNTH_DIR)/mazurka_ofd.v
 GPLACE_DEF    ?= $(PNR_DIR)/4_scan_stitch.def
 PLACED_DEF    ?= $(PNR_DIR)/5_detail_place.def
-FLOORPLAN_SETTINGS ?= $(TECH_TCL) flow/floorplan.tcl
+FLOORPLAN_SETTINGS ?= $(TECH_TCL) $(BLOCK_DIR)/floorplan.tcl
 
 # The bench passes and the RTL is frozen, so its mutants and coverage run too.
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage

@@ -1,0 +1,47 @@
+# Settings of mazurka_ofd, sourced by the layout stages
+
+# Macros
+set table_master fakeram7_2048x39
+set table_count 16
+set ring_master fakeregfile_128x64
+set ring_count 4
+
+# The stage reports list the worst paths into the tables.
+set request_masters [list $table_master]
+
+# Scan
+# Chains are numbered in this order, 16 on feed_clk and then one on fabric_clk.
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {feed_clk 16 fabric_clk 1}
+
+# Placement
+# The free area is mostly empty, so a moderate density keeps each unit close to its pins
+# and tables without crowding the channel mouths.
+set placement_density 0.6
+
+# Pins
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# South edge, west to east
+set south_pins {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend south_pins lane${lane}_valid lane${lane}_ready lane${lane}_start lane${lane}_end
+  lappend south_pins {*}[bus lane${lane}_byte_valid 8] {*}[bus lane${lane}_data 64]
+}
+for {set port 0} {$port < 2} {incr port} {
+  lappend south_pins rec${port}_valid rec${port}_ready {*}[bus rec${port}_data 128]
+}
+
+# West edge, south to north
+set west_pins [list ahb_hsel {*}[bus ahb_htrans 2] ahb_hwrite {*}[bus ahb_hsize 3] ahb_hready]
+lappend west_pins {*}[bus ahb_haddr 12] {*}[bus ahb_hwdata 32] ahb_hreadyout ahb_hresp {*}[bus ahb_hrdata 32]
+lappend west_pins fabric_clk feed_clk fabric_rst_n feed_rst_n
+lappend west_pins $scan_enable_port {*}[bus $scan_in_port 17] {*}[bus $scan_out_port 17]

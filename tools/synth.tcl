@@ -1,4 +1,4 @@
-# Synthesis of mazurka_ofd with gatesyn, run as: gatesyn tools/synth.tcl
+# Synthesis of the block with gatesyn, run as: gatesyn tools/synth.tcl
 
 set top $::env(TOP)
 set out_dir $::env(SYNTH_DIR)
@@ -56,9 +56,10 @@ write_register_record -flat $out_dir/registers.tsv
 # Cells by unit
 # The flat netlist keeps each cell's unit in its name, such as g_lane[2].u_framer.
 set units [dict create]
+set cell_line [string map [list MACROS [join $macro_cells |]] {^\s+(\S+_ASAP7_75t_\S+|MACROS)\s+\\?(\S+)\s+\(}]
 set netlist [open $out_dir/$top.v]
 while {[gets $netlist line] >= 0} {
-  if {![regexp {^\s+(\S+_ASAP7_75t_\S+|fakeram7_2048x39|fakeregfile_128x64)\s+\\?(\S+)\s+\(} $line -> cell name]} {
+  if {![regexp $cell_line $line -> cell name]} {
     continue
   }
   set path [split [string map {\\ {}} $name] .]

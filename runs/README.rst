@@ -163,6 +163,15 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 14,957
      - 130,460
+   * - 012 (split flow, DEF of 010)
+     - 9_eco, extracted
+     - +40.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 15,416
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ

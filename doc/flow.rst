@@ -11,8 +11,7 @@ block. Everything that names the synthesis and layout tools stays in
 ``tools/``, and the stage scripts use OpenROAD's commands only.
 
 The library was brought up on Mazurka-OFD, so the reasons given in its
-comments cite that block's runs. The flow's own files for Mazurka-OFD are in
-``block/``.
+comments cite that block's runs. Mazurka-OFD's own files are in ``block/``.
 
 Stages
 ------
@@ -139,7 +138,7 @@ The library reads these fields of the description:
      - macro masters, whose LEF and Liberty come from the platform
      - ``fakeram7_2048x39``, ``fakeregfile_128x64``
    * - ``flow.sdc``
-     - the first entry is the functional SDC, which every stage reads
+     - the first entry is the functional SDC, which the timing stages read
      - ``constraints/func.sdc``
 
 The functional SDC must hold the scan enable at 0 with ``set_case_analysis``.
@@ -178,9 +177,9 @@ then places every pin and every macro (as FIRM) and sets ``halo``, the
 keep-out in um around each macro that the tap command cuts the rows by. The
 library then adds the taps, a tap in every narrow row that has none, and the
 power grid, with M5 straps over each macro of the description that join its
-M4 supply pins to the M6 straps.
-Mazurka-OFD's floorplan check (``make check-floorplan``) also reads
-``utilization``, ``aspect`` and ``halo`` from this file.
+M4 supply pins to the M6 straps. Mazurka-OFD's floorplan check
+(``make check-floorplan``) also reads ``utilization``, ``aspect`` and
+``halo`` from this file.
 
 ``clock.tcl`` is sourced on the detailed placement with the constraints read
 and ideal clocks. It must build the trees (``clock_tree_synthesis``), and it
@@ -190,8 +189,9 @@ propagates the clocks and repairs.
 
 ``eco.tcl`` is sourced on the routed database with its extracted parasitics,
 before the ECO decides whether anything fails. It must set ``slew_margin``
-(percent under each limit) and ``hold_margin`` (ps), and it is where a
-block's own change to the routed database goes.
+(percent under each limit) and ``hold_margin`` (ps). The ECO repairs and
+reroutes only when a figure misses these margins, so a change that the block
+makes here must be routed by the block itself.
 
 Technology set-up
 -----------------
@@ -235,8 +235,8 @@ against the kit's cells.
 RC table
 --------
 
-These are the values that the set-up writes today (resistance in kohm/um,
-capacitance in fF/um). The platform's ``setRC.tcl`` states that its values
+These are the values that the set-up writes today, with resistance in
+kohm/um (kohm per cut for vias) and capacitance in fF/um. The platform's ``setRC.tcl`` states that its values
 come from its own correlation on aes, cva6, ibex and riscv32i. We compared
 them with the extracted layout of run 010 (``make correlate``), where 52.2%
 of the 15,106 nets over 20 um came within 15% of the extracted capacitance,

@@ -42,7 +42,7 @@ proc eco_line {label} {
     $slew_violations $slew_headroom [sta::max_capacitance_violation_count]]
 }
 
-# Margins of the block's ECO, and any change of its own
+# Margins of the block's ECO
 source $::env(BLOCK_DIR)/eco.tcl
 
 # Before

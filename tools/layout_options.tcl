@@ -5,6 +5,7 @@
 # one failing end.
 set hold_repair_options {-hold_missed_only}
 
-# Extraction keeps its result where the router left shorts, so that timing can still be
-# read. The router's own count of those shorts stands in the stage's report.
-set extraction_options {-allow_connection_faults}
+# Keeps the named nets on a range of routing layers, in the router and in repair.
+proc route_nets_on {names layers} {
+  set_net_routing -layers $layers {*}$names
+}

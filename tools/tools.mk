@@ -45,3 +45,7 @@ endef
 
 # Options of the layout tool's own, which the flow's repair stages add where they are set
 export LAYOUT_OPTIONS ?= tools/layout_options.tcl
+
+# Synthesis's worst setup slack in ps with clock trees, from its own estimate of the layout
+# in its log, for the stage-slack correlation. Empty when the log gives none.
+SYNTH_SLACK_PS ?= $(shell sed -n 's/.*with their trees the slack comes to \(-\{0,1\}[0-9.]*\) ps.*/\1/p' $(SYNTH_DIR)/synth.log 2>/dev/null)

@@ -24,8 +24,9 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/merge_gds.py
 	@tail -2 $(FINAL_DIR)/merge_gds.log
 
 # Clock skew, insertion delay and clock slew, after the tree and on the final layout
-# Skew and insertion delay are read at the slow corner and slew at both. The report fails when
-# a target is missed. SKEW_TARGET_PS and INSERTION_TARGET_PS override the plan's targets.
+# Skew and insertion delay are judged at the slow corner and reported at both, and slew is read
+# at both. The report fails when a target is missed. SKEW_TARGET_PS and INSERTION_TARGET_PS
+# override the plan's targets.
 SKEW_TARGET_PS ?= 30
 INSERTION_TARGET_PS ?= 300
 

@@ -49,6 +49,111 @@ set_cts_config -buf_list $clock_buffer_cells -root_buf $clock_root_buffer
 clock_tree_synthesis -max_skew $max_tree_skew -max_slew $max_clock_slew
 report_cts -out_file $::env(PNR_DIR)/6_cts.tree.rpt
 
+# Trunk
+# The tree builder buffers the way from the west pin to the root with its own cells, which
+# took about 160 ps of the 369 ps insertion delay in run 010. That chain is replaced by the
+# kit's largest buffers on a straight line from the pin, one beside the pin so that the
+# port's driver sees no long wire, and the rest every trunk_span um, which keeps each stage
+# near its least delay per um. The trunk nets keep to the upper layers with double spacing.
+set trunk_span 120.0
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+# The chain is every buffer from the port that drives one load alone. The tree builder may
+# have renamed, copied or replaced the root, so the first buffer that drives more than one
+# load is taken as the root, with any copies beside it.
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+set old_trunk {}
+set net $feed_net
+while {1} {
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} {
+    break
+  }
+  set inst [[lindex $loads 0] getInst]
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+      [llength [net_loads [$output getNet]]] != 1} {
+    break
+  }
+  lappend old_trunk $inst
+  set net [$output getNet]
+}
+set roots [lmap term $loads { $term getInst }]
+foreach inst $old_trunk {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set sum_x 0
+set sum_y 0
+foreach inst $roots {
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set root_x [ord::dbu_to_microns [expr {$sum_x / [llength $roots]}]]
+set root_y [ord::dbu_to_microns [expr {$sum_y / [llength $roots]}]]
+
+set pin_box [[lindex [[$block findBTerm feed_clk] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [$pin_box xMax]]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+set stages [expr {1 + int(ceil($length / $trunk_span))}]
+set trunk_nets [list $feed_net]
+set driver_net $feed_net
+for {set index 0} {$index < $stages} {incr index} {
+  # The first buffer stands beside the pin, the others evenly along the way, the last at the root.
+  set along [expr {$index == 0 ? 1.0 : $index * $length / ($stages - 1)}]
+  if {$along <= abs($root_x - $pin_x)} {
+    set x [expr {$pin_x + $along * ($root_x > $pin_x ? 1 : -1)}]
+    set y $pin_y
+  } else {
+    set x $root_x
+    set y [expr {$pin_y + ($along - abs($root_x - $pin_x)) * ($root_y > $pin_y ? 1 : -1)}]
+  }
+  set buffer [odb::dbInst_create $block $trunk_master feed_clock_trunk_$index]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block feed_clock_trunk_net_$index]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $out
+  lappend trunk_nets $out
+  set driver_net $out
+}
+# The roots' loads hang on the last trunk buffer, which saves a level.
+foreach inst $roots {
+  set root_net [[$inst findITerm Y] getNet]
+  foreach term [$root_net getITerms] {
+    if {![$term isOutputSignal]} {
+      $term disconnect
+      $term connect $driver_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $root_net
+}
+set roots {}
+global_connect
+create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+if {[info commands route_nets_on] ne ""} {
+  route_nets_on [lmap net $trunk_nets { $net getName }] $clock_trunk_layers
+}
+set_dont_touch [concat [lmap net $trunk_nets { get_nets [$net getName] }]]
+set_dont_touch [get_cells feed_clock_trunk_*]
+puts [format "feed_clk trunk: %d %s from %.1f %.1f to the root at %.1f %.1f um (%s), replacing %d tree buffers" \
+  $stages $clock_trunk_buffer $pin_x $pin_y $root_x $root_y [join [lmap inst $roots { $inst getName }]] [llength $old_trunk]]
+
 # Macro branches
 # Nearly every register beside a table sits behind a clock gate, and those gates lie far
 # from some tables. Each macro therefore gets one tree buffer beside its clock pins, fed

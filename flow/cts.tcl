@@ -37,7 +37,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 hold_slvt_cap
 
 # Setup repair
-repair_timing -setup -setup_margin $setup_margin(cts)
+repair_timing -setup -setup_margin $repair_margin(cts)
 hold_slvt_cap
 
 # Hold repair

@@ -20,7 +20,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 hold_slvt_cap
 
 # Setup repair against the placement margin
-repair_timing -setup -setup_margin $setup_margin(place)
+repair_timing -setup -setup_margin $repair_margin(place)
 hold_slvt_cap
 
 # Legalization

@@ -1,17 +1,13 @@
 # Detailed routing and extraction
 
 source $::env(TECH_TCL)
+source flow/reports.tcl
 foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $::env(PNR_DIR)/7_grt.odb
 apply_tech_settings
 
-# Extraction options of the layout tool, if it names any
-set extraction_options {}
-if {[info exists ::env(LAYOUT_OPTIONS)]} {
-  source $::env(LAYOUT_OPTIONS)
-}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -47,5 +43,4 @@ puts $summary [format "signal wire        %.0f um" [ord::dbu_to_microns $wire_le
 close $summary
 
 # Extraction for the ECO stage
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
-write_spef $::env(PNR_DIR)/8_route.spef
+extract_as_signoff $::env(PNR_DIR)/8_route.def $::env(PNR_DIR)/8_route.spef

@@ -13,9 +13,8 @@ foreach lib $fast_libs {
 read_db $::env(PNR_DIR)/8_route.odb
 apply_tech_settings
 
-# Repair and extraction options of the layout tool, if it names any
+# Repair options of the layout tool, if it names any
 set hold_repair_options {}
-set extraction_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }
@@ -45,19 +44,19 @@ proc eco_line {label} {
 # Margins of the block's ECO
 source $::env(BLOCK_DIR)/eco.tcl
 
-# Before
-set before [eco_line before]
-puts $before
-set failing [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin ||
-  [lindex [slew_figures] 1] < $slew_margin || [sta::max_capacitance_violation_count] > 0}]
+proc eco_failing {} {
+  expr {[worst_slack -max] < 0 || [worst_slack -min] < $::hold_margin ||
+    [lindex [slew_figures] 1] < $::slew_margin || [sta::max_capacitance_violation_count] > 0}
+}
 
-if {$failing} {
-  # Repair on the extracted wires, then route what changed
+# One round: repair on the extracted wires, route what changed, and extract again
+proc eco_round {} {
+  global scan_enable_port slew_margin hold_margin repair_margin hold_buffer_cells dont_use_cells hold_repair_options
   global_route -start_incremental
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $slew_margin
   set_case_analysis 0 [get_ports $scan_enable_port]
-  repair_timing -setup -setup_margin $setup_margin(drt)
+  repair_timing -setup -setup_margin $repair_margin(drt)
   hold_slvt_cap
 
   set plain_buffers [get_lib_cells */BUF*]
@@ -74,21 +73,34 @@ if {$failing} {
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(PNR_DIR)/9_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-}
 
-# The database goes out before extraction, which drops the router's patches.
-write_db $::env(PNR_DIR)/9_eco.odb
-
-# After
-if {$failing} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
-  write_spef $::env(PNR_DIR)/9_eco.spef
+  write_def $::env(PNR_DIR)/9_eco.def
+  extract_as_signoff $::env(PNR_DIR)/9_eco.def $::env(PNR_DIR)/9_eco.spef
   read_spef -corner slow $::env(PNR_DIR)/9_eco.spef
   read_spef -corner fast $::env(PNR_DIR)/9_eco.spef
-  set after [eco_line after]
-} else {
+}
+
+# Before
+set before [eco_line before]
+puts $before
+
+# Rounds
+# A round that leaves a miss on its new wires is followed by another, three rounds at most.
+set rounds {}
+set round 0
+while {$round < 3 && [eco_failing]} {
+  eco_round
+  incr round
+  lappend rounds [eco_line "round $round"]
+  puts [lindex $rounds end]
+}
+write_db $::env(PNR_DIR)/9_eco.odb
+if {$round == 0} {
+  write_def $::env(PNR_DIR)/9_eco.def
   file copy -force $::env(PNR_DIR)/8_route.spef $::env(PNR_DIR)/9_eco.spef
   set after "after    nothing failed, so nothing was changed"
+} else {
+  set after [eco_line after]
 }
 puts $after
 
@@ -97,5 +109,8 @@ set summary [open $::env(PNR_DIR)/9_eco.summary.txt a]
 puts $summary ""
 puts $summary "ECO on extracted parasitics, both corners"
 puts $summary $before
+foreach line $rounds {
+  puts $summary $line
+}
 puts $summary $after
 close $summary

@@ -138,7 +138,7 @@ $(PNR_DIR)/7_grt.odb: $(PNR_DIR)/7_grt.sha
 route: $(PNR_DIR)/8_route.odb
 
 $(PNR_DIR)/8_route.sha: $(PNR_DIR)/7_grt.odb FORCE
-	$(call update_stamp,$@,$(PNR_DIR)/7_grt.odb $(TECH_TCL) flow/detail_route.tcl $(LAYOUT_OPTIONS),)
+	$(call update_stamp,$@,$(PNR_DIR)/7_grt.odb $(TECH_TCL) $(SDC_FILE) flow/detail_route.tcl flow/reports.tcl flow/extract.tcl $(LAYOUT_OPTIONS),)
 
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/8_route.sha
 	$(call run_layout,flow/detail_route.tcl,$(PNR_DIR)/8_route.log)
@@ -148,7 +148,7 @@ $(PNR_DIR)/8_route.odb: $(PNR_DIR)/8_route.sha
 eco: $(PNR_DIR)/9_eco.odb
 
 $(PNR_DIR)/9_eco.sha: $(PNR_DIR)/8_route.odb $(BLOCK_SETUP) $(BLOCK_ECO) FORCE
-	$(call update_stamp,$@,$(PNR_DIR)/8_route.odb $(TECH_TCL) $(SDC_FILE) flow/eco.tcl flow/reports.tcl $(LAYOUT_OPTIONS) $(BLOCK_SETUP) $(BLOCK_ECO),)
+	$(call update_stamp,$@,$(PNR_DIR)/8_route.odb $(TECH_TCL) $(SDC_FILE) flow/eco.tcl flow/reports.tcl flow/extract.tcl $(LAYOUT_OPTIONS) $(BLOCK_SETUP) $(BLOCK_ECO),)
 
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_eco.sha
 	$(call run_layout,flow/eco.tcl,$(PNR_DIR)/9_eco.log)

@@ -39,7 +39,7 @@ set slew_margin 15
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup -setup_margin $setup_margin(grt)
+repair_timing -setup -setup_margin $repair_margin(grt)
 hold_slvt_cap
 
 # Hold repair, with the scan enable free and the HB delay cells only, as after the tree

@@ -94,3 +94,12 @@ proc report_stage {stage {parasitics placement}} {
   puts $summary [format "utilization        %8.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   close $summary
 }
+
+# The layout tool's own extraction reads about 8% more wire capacitance than sign-off's on
+# the same routed DEF (run 010: median 1.078, p10 1.011, p90 1.131), which hid 5 ps of hold.
+# Routed stages therefore extract with openroad, exactly as sign-off does.
+proc extract_as_signoff {def spef} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -threads $::env(THREADS) -no_init -no_splash -exit flow/extract.tcl > $spef.log 2>@1
+}

@@ -13,17 +13,43 @@ from pathlib import Path
 VTS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 SLVT_CAP_PCT = 28
 
-# Setup margin of each stage, as a share of the block's shortest clock period.
-# Each figure is the slack that we expect the later stages to take away, so a
-# stage that meets its margin should meet the extracted result: the tree and its
-# skew after placement, detour and coupling after global routing, and the
-# extractor's own spread at the end.
-STAGE_MARGIN_PCT = {
-    "synth": 8.0,
-    "place": 5.0,
-    "cts": 3.0,
-    "grt": 2.0,
-    "drt": 1.0,
+# Setup margin of each stage in ps: the slack by which the stage's worst setup slack read
+# above the extracted result of the routed layout (doc/plan.rst, stage margins). A negative
+# margin is a stage that reads slower than the extracted layout. Each stage's setup repair
+# aims at its margin plus a reserve, which is then the slack expected at the end.
+# Synthesis aims at 75 ps (8% of the period), with which the frozen netlist was made, and
+# keeps that aim while the netlist stays frozen.
+REPAIR_RESERVE_PS = 10
+SYNTH_AIM_PS = 75
+STAGE_MARGIN_PS = {
+    "synth": 43,
+    "place": 79,
+    "cts": -15,
+    "grt": -10,
+    "drt": 5,
+}
+
+# Neighbour spacing in um that routed signal wires see on average on each layer, fitted to
+# sign-off's extraction of runs 010 and 013 (doc/plan.rst, wire capacitance). The estimates
+# take each layer's capacitance from the kit's extraction rules at this spacing.
+NEIGHBOUR_SPACING_UM = {
+    "M2": 0.024,
+    "M3": 0.204,
+    "M4": 0.038,
+    "M5": 0.064,
+    "M6": 0.068,
+    "M7": 0.133,
+}
+
+# Share of the routed signal wire on each layer, which weighs the one wire value that
+# estimates on the placement use
+WIRE_SHARE = {
+    "M2": 0.076,
+    "M3": 0.145,
+    "M4": 0.208,
+    "M5": 0.207,
+    "M6": 0.254,
+    "M7": 0.110,
 }
 
 # Cells that we bar on top of the platform's own list. Flops, latches and clock
@@ -44,7 +70,11 @@ EXTRA_DONT_USE = [
     "ICG*_ASAP7_75t_SL",
 ]
 
-CLOCK_BUFFERS = ["BUFx12_ASAP7_75t_L", "BUFx8_ASAP7_75t_L"]
+# The clock tree and its trunk are SLVT, which cut the feed clock's insertion delay at SS by
+# about 40 ps against LVT on the same placement (runs/013). Clock gates stay LVT.
+CLOCK_BUFFERS = ["BUFx12_ASAP7_75t_SL", "BUFx8_ASAP7_75t_SL"]
+CLOCK_TRUNK_BUFFERS = ["BUFx16f_ASAP7_75t_SL", "BUFx12f_ASAP7_75t_SL"]
+CLOCK_TRUNK_LAYERS = ("M6", "M7")
 CLOCK_GATES = "ICGx[0-9]_ASAP7_75t_L"
 HOLD_BUFFERS = "HB*_ASAP7_75t_L"
 
@@ -125,6 +155,38 @@ def extraction_resistance(rules, level):
     fail(f"no resistance for metal {level} in {rules}")
 
 
+def rules_pattern(lines, name):
+    """Rows of distance, coupling and fringe of one pattern of the extraction rules."""
+    for index, line in enumerate(lines):
+        if line.strip() == name:
+            rows = []
+            for row in lines[index + 2:]:
+                if row.startswith("END"):
+                    break
+                rows.append([float(word) for word in row.split()[:3]])
+            if rows:
+                return rows
+    fail(f"no pattern {name} in the extraction rules")
+
+
+def extraction_capacitance(rules, level, spacing):
+    """fF per um of a minimum-width wire with a neighbour on each side at the spacing: the mean
+    of the rules' patterns over the layer below and under the layer above."""
+    lines = rules.read_text().splitlines()
+    values = []
+    for name in (f"Metal {level} OVER {level - 1}", f"Metal {level} UNDER {level + 1}"):
+        rows = rules_pattern(lines, name)
+        spacing = min(max(spacing, rows[0][0]), rows[-1][0])
+        for low, high in zip(rows, rows[1:]):
+            if low[0] <= spacing <= high[0]:
+                share = (spacing - low[0]) / (high[0] - low[0])
+                coupling = low[1] + share * (high[1] - low[1])
+                fringe = low[2] + share * (high[2] - low[2])
+                values.append(2000.0 * (coupling + fringe))
+                break
+    return sum(values) / len(values)
+
+
 def site_height(tech_lef, site):
     text = Path(tech_lef).read_text()
     match = re.search(rf"SITE\s+{site}\b.*?SIZE\s+(\S+)\s+BY\s+(\S+)", text, re.S)
@@ -183,7 +245,7 @@ def main():
         fail("config.mk gives no DONT_USE_CELLS")
     patterns = platform_bars + EXTRA_DONT_USE
     dont_use = sorted({cell for cell in cells for pattern in patterns if fnmatch.fnmatchcase(cell, pattern)})
-    missing = [cell for cell in CLOCK_BUFFERS if cell not in cells]
+    missing = [cell for cell in CLOCK_BUFFERS + CLOCK_TRUNK_BUFFERS if cell not in cells]
     if missing:
         fail(f"clock buffers not in the kit: {missing}")
     clock_gates = sorted(cell for cell in cells if fnmatch.fnmatchcase(cell, CLOCK_GATES))
@@ -207,7 +269,20 @@ def main():
         if layer not in rc:
             rc[layer] = ("layer", {"resistance": extraction_resistance(rules, level)})
 
-    margins = {stage: round(period_ps * share / 100.0) for stage, share in STAGE_MARGIN_PCT.items()}
+    # The platform's signal layers come from a regression over other designs, so they are
+    # replaced by the kit's extraction rules at this block's wire spacing.
+    for layer, spacing in NEIGHBOUR_SPACING_UM.items():
+        level = int(layer[1:])
+        rc[layer] = ("layer", {
+            "resistance": extraction_resistance(rules, level),
+            "capacitance": extraction_capacitance(rules, level, spacing),
+        })
+    if abs(sum(WIRE_SHARE.values()) - 1.0) > 0.01:
+        fail("the wire shares do not add up to 1")
+    estimate_resistance = sum(share * rc[layer][1]["resistance"] for layer, share in WIRE_SHARE.items())
+    estimate_capacitance = sum(share * rc[layer][1]["capacitance"] for layer, share in WIRE_SHARE.items())
+
+    margins = dict(STAGE_MARGIN_PS)
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -237,6 +312,9 @@ def main():
         f"set dont_use_cells {tcl_list(dont_use)}",
         f"set clock_buffer_cells {tcl_list(CLOCK_BUFFERS)}",
         f"set clock_root_buffer {CLOCK_BUFFERS[0]}",
+        f"set clock_trunk_cells {tcl_list(CLOCK_TRUNK_BUFFERS)}",
+        f"set clock_trunk_buffer {CLOCK_TRUNK_BUFFERS[0]}",
+        f"set clock_trunk_layers {CLOCK_TRUNK_LAYERS[0]}-{CLOCK_TRUNK_LAYERS[1]}",
         f"set clock_gate_cells {tcl_list(clock_gates)}",
         "",
         "# The kit's HB delay cells stay barred until hold repair, which frees exactly these.",
@@ -248,9 +326,14 @@ def main():
         f"set pin_only_layer {PIN_LAYER}",
         f"set power_only_layers {tcl_list(POWER_ONLY_LAYERS)}",
         "",
+        "# Cut resistance in ohms, for the extraction that sign-off also runs",
+        "set cut_resistance {" + " ".join(f"{name} {1000.0 * values['resistance']:.4g}" for name, (kind, values) in rc.items() if kind == "via") + "}",
+        "",
         "# Setup margins in ps",
     ]
     lines += [f"set setup_margin({stage}) {value}" for stage, value in margins.items()]
+    lines += ["", "# Setup targets of the stages' repairs in ps: the margin and a reserve for the end"]
+    lines += [f"set repair_margin({stage}) {value + REPAIR_RESERVE_PS}" for stage, value in margins.items() if stage != "synth"]
     lines += [
         "",
         "# Threshold voltage cap",
@@ -265,7 +348,7 @@ def main():
         words = " ".join(f"-{key} {value:.6g}" for key, value in values.items())
         lines.append(f"  set_layer_rc -{kind} {name} {words}")
     lines += [
-        f"  set_wire_rc -signal -resistance {signal_resistance:.6g} -capacitance {signal_capacitance:.6g}",
+        f"  set_wire_rc -signal -resistance {estimate_resistance:.6g} -capacitance {estimate_capacitance:.6g}",
         "  # Clock wires are estimated on M5, where the tree runs, not with the platform's mean.",
         "  set_wire_rc -clock -layer M5",
         "}",
@@ -275,15 +358,22 @@ def main():
         "proc hold_slvt_cap {} {",
         "  global slvt_cap_pct",
         "  set slvt {}",
+        "  set clock_slvt 0",
         "  set counted 0",
         "  foreach inst [[ord::get_db_block] getInsts] {",
         "    set master [$inst getMaster]",
         "    if {[$master isBlock] || [$master getType] eq \"CORE_WELLTAP\"} { continue }",
         "    incr counted",
-        "    if {[string match *_ASAP7_75t_SL [$master getName]]} { lappend slvt $inst }",
+        "    if {![string match *_ASAP7_75t_SL [$master getName]]} { continue }",
+        "    # Clock buffers count towards the cap, but are never swapped.",
+        "    set clock 0",
+        "    foreach term [$inst getITerms] {",
+        "      if {[$term isOutputSignal] && [$term getNet] ne \"NULL\" && [[$term getNet] getSigType] eq \"CLOCK\"} { set clock 1 }",
+        "    }",
+        "    if {$clock} { incr clock_slvt } else { lappend slvt $inst }",
         "  }",
         "  set allowed [expr {int(floor($counted * $slvt_cap_pct / 100.0))}]",
-        "  set surplus [expr {[llength $slvt] - $allowed}]",
+        "  set surplus [expr {[llength $slvt] + $clock_slvt - $allowed}]",
         "  if {$surplus > 0} {",
         "    set ranked {}",
         "    foreach inst $slvt {",
@@ -300,7 +390,7 @@ def main():
         "      replace_cell [get_cells [$inst getName]] [get_lib_cells $twin]",
         "    }",
         "  }",
-        "  set final [expr {min([llength $slvt], $allowed)}]",
+        "  set final [expr {min([llength $slvt] + $clock_slvt, $allowed)}]",
         "  if {$final >= $allowed} {",
         f"    set_dont_use {tcl_list(slvt_cells)}",
         "  }",
@@ -321,7 +411,7 @@ def main():
         f"set tech_lefs {tcl_list(map(str, lefs + macro_lefs))}",
         f"set dont_use_cells {tcl_list(dont_use)}",
         f"set tie_cells {tcl_list(['TIELOx1_ASAP7_75t_L', 'L', 'TIEHIx1_ASAP7_75t_L', 'H'])}",
-        f"set setup_margin {margins['synth']}",
+        f"set setup_margin {SYNTH_AIM_PS}",
         f"set period {period_ps:g}",
         f"set wire_resistance {signal_resistance:.6g}",
         f"set wire_capacitance {signal_capacitance:.6g}",
@@ -339,6 +429,7 @@ def main():
         f"cells at SS         {len(cells)}",
         f"barred cells        {len(dont_use)} (platform: {' '.join(platform_bars)})",
         f"clock buffers       {' '.join(CLOCK_BUFFERS)}",
+        f"clock trunk buffers {' '.join(CLOCK_TRUNK_BUFFERS)} on {CLOCK_TRUNK_LAYERS[0]} to {CLOCK_TRUNK_LAYERS[1]}",
         f"clock gates         {' '.join(clock_gates)}",
         f"hold buffers        {' '.join(hold_buffers)} (barred until hold repair)",
         f"SLVT cap            {SLVT_CAP_PCT}% of instances ({len(slvt_cells)} SLVT cells in the kit)",

@@ -133,15 +133,22 @@ test-checks:
 # Every step runs even after a failure, so one pass lists all that is open; the target then fails.
 SIGNOFF_JOBS ?= 4
 FINAL_DEF     = $(or $(FINAL_DIR),build/final)/mazurka_ofd.def
+SIGNOFF_OUT   = $(BUILD_DIR)/signoff/mazurka_ofd
+
+# SIGNOFF_RECORD=1 has the run write its line into runs/signoff.csv.
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) clocks || status=1; \
+	$(MAKE) correlate CORRELATE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  SIGNOFF_SETUP=$(SIGNOFF_OUT)/timing/func/SS/setup.rpt || status=1; \
 	$(MAKE) check-floorplan PLACED_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) scan-sim SCAN_DB=$(PNR_DIR)/10_final.odb || status=1; \
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) slvt-share SLVT_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) ir-sources IR_DEF=$(FINAL_DEF) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: open items remain"; fi; exit $$status

@@ -6,10 +6,10 @@ CORRELATE_SPEF ?= $(PNR_DIR)/9_eco.spef
 CORRELATE_TECH ?= $(TECH_TCL)
 SIGNOFF_SETUP  ?=
 
-# Synthesis reports its slack with ideal clocks and fan-out wires, before any repair, and only
-# in its own report. The stage is left out unless SYNTH_SLACK_PS gives that figure.
+# Synthesis gives its slack only in its own log, which the tool rules read. Without that
+# figure the stage has no slack, and the check fails.
 SYNTH_SLACK_PS ?=
-CORRELATE_SYNTH = $(if $(SYNTH_SLACK_PS),--stage synth=$(SYNTH_SLACK_PS),--skip synth)
+CORRELATE_SYNTH = $(if $(SYNTH_SLACK_PS),--stage synth=$(SYNTH_SLACK_PS))
 
 WIRES_CHECK = python3 scripts/correlate_wires.py --tech $(CORRELATE_TECH)
 SLACK_CHECK = python3 scripts/correlate_slack.py --tech $(CORRELATE_TECH)

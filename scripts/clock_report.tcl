@@ -37,6 +37,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(CLOCK_OUT).spef
@@ -83,46 +86,56 @@ lassign [clock_network feed_clk] tree_pins sinks
 lassign [clock_network fabric_clk] fabric_pins fabric_sinks
 set tree_pins [concat $tree_pins $fabric_pins]
 
-# Skew and insertion delay at the slow corner, functional mode
-# The figures are those of the tree itself, without the OCV derates of the constraints.
+# Skew and insertion delay, functional mode
+# The figures are those of the tree itself, without the OCV derates of the constraints. The
+# targets hold at the slow corner; the fast corner's figures are reported beside them.
 set ::clock_tree_built 1
 read_sdc [dict get $modes func]
 set_propagated_clock [all_clocks]
 if {!$routed} {
   estimate_parasitics -placement
 }
-if {$corner eq "slow"} {
-  unset_timing_derate
-  set registers 0
-  set macros 0
-  set latest -1e30
-  set earliest 1e30
-  foreach sink $sinks {
-    lassign $sink name is_macro
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
-      error "no clock arrival at $name"
-    }
-    if {$is_macro} {
-      incr macros
-    } else {
-      incr registers
-    }
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_pin $name
-    }
-    if {$arrival < $earliest} {
-      set earliest $arrival
-      set earliest_pin $name
-    }
+unset_timing_derate
+set registers 0
+set macros 0
+set latest -1e30
+set earliest 1e30
+set register_latest -1e30
+set register_earliest 1e30
+foreach sink $sinks {
+  lassign $sink name is_macro
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    error "no clock arrival at $name"
   }
-  set skew [expr {$latest - $earliest}]
-  lappend lines "feed_clk sinks: $registers register clock pins, $macros macro clock pins ($parasitics)"
-  lappend lines "earliest $earliest_pin [format %.1f $earliest] ps, latest $latest_pin [format %.1f $latest] ps"
+  if {$is_macro} {
+    incr macros
+  } else {
+    incr registers
+    set register_latest [expr {max($register_latest, $arrival)}]
+    set register_earliest [expr {min($register_earliest, $arrival)}]
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set latest_pin $name
+  }
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin $name
+  }
+}
+set skew [expr {$latest - $earliest}]
+lappend lines "feed_clk sinks at the $corner corner: $registers register clock pins, $macros macro clock pins ($parasitics)"
+lappend lines "earliest $earliest_pin [format %.1f $earliest] ps, latest $latest_pin [format %.1f $latest] ps"
+lappend lines [format "registers alone: skew %.1f ps, insertion delay %.1f ps" \
+  [expr {$register_latest - $register_earliest}] $register_latest]
+if {$corner eq "slow"} {
   figure [format "feed_clk skew %.1f ps (target %g ps)" $skew $skew_target] [expr {$skew <= $skew_target}]
   figure [format "feed_clk insertion delay %.1f ps (target %g ps)" $latest $insertion_target] \
     [expr {$latest <= $insertion_target}]
+} else {
+  lappend lines [format "feed_clk skew %.1f ps, insertion delay %.1f ps (no target at the %s corner)" \
+    $skew $latest $corner]
 }
 
 # Clock slew

@@ -945,13 +945,35 @@ drop is held to 3% of the supply on each rail, with 3.5 mW on each table
 and 1.2 mW on each ring, and the analysis feeds each rail at points on its
 M9 straps 50 um apart, VDD and VSS interleaved.
 
-``feed_clk`` enters at the west edge and runs on a trunk to a root near the
-middle of its sinks. The tables' clock pins are taken off before the tree
-is built and joined to the register tree afterwards. The tree uses LVT
-``BUFx12`` and ``BUFx8`` cells and is estimated with M5's resistance. Skew
-is held to 30 ps and insertion delay to 300 ps at the slow corner, measured
-by the project's clock report over the registers and the 20 macro clock
-pins. ``fabric_clk`` gets its own small tree at the west end.
+``feed_clk`` enters at the west edge at 87.7 um, near the height of its
+sinks' centre (76 um in run 010), and runs on a trunk to a root near the
+middle of its sinks. The tree builder would buffer that way itself with its
+own cells on the lower layers, which took about 160 ps of run 010's 369 ps.
+So the trunk is built by the clock script instead: one ``BUFx16f`` beside the
+pin, so that the port's driver sees no long wire, and the others evenly along
+a straight line to the root, at most 120 um apart, on M6 and M7 with double
+spacing. The spacing comes from the buffer's stage delay. With the kit's SS
+tables and about 0.15 fF/um of M6, a ``BUFx16f`` stage costs 0.50 ps/um at a
+60 um span, 0.39 at 100 um and 0.37 at 120 um, and no less further on. The
+trunk cells are the set-up's clock trunk cells (``BUFx16f``, ``BUFx12f``).
+
+The tables' clock pins are taken off before the tree is built and joined to
+the register tree afterwards, each through one tree buffer beside the macro,
+hung on the ungated tree net whose arrival comes nearest that of the
+registers around it. The tree uses ``BUFx12`` and ``BUFx8`` cells and is
+estimated with M5's wire values. The first plan had LVT tree cells. On run
+010's placement with the new trunk they gave 372 ps at the latest register
+(our own reading with the SDC's derates), and SLVT cells gave 332 ps. So the
+tree and the trunk are SLVT now. They add about 1,500 cells to the SLVT share,
+and clock gates stay LVT.
+
+Skew is held to 30 ps and insertion delay to 300 ps at the slow corner,
+measured by the project's clock report over the registers and the 20 macro
+clock pins. Neither target is met yet. In run 019 the report gives 73.5 ps of
+skew and 365.6 ps of insertion delay. The registers alone spread over 32.2 ps
+and end at 333.2 ps, and the macros sit up to 40 ps off the registers around
+them, so they set both extremes. ``runs/014-clock-tree.rst`` gives the three attempts. ``fabric_clk`` gets its
+own small tree at the west end.
 
 Timing budgets
 --------------
@@ -983,3 +1005,127 @@ uncertainty, against the 943 ps period:
    * - scale lookup, first multiplier stage
      - 600 ps
      - +70.8 ps of slack (run 001), the worst path
+
+Wire capacitance
+----------------
+
+Every estimate before routing (placement, clock tree, global route and
+their repairs) prices a wire by its length on each layer times one
+capacitance per layer. The platform's values are a regression over other
+designs, so the set-up now takes them from the kit's own extraction rules,
+at the wire width and neighbour spacing that our routed layouts show. For
+each layer it reads the rules' patterns over the layer below and under the
+layer above at the minimum width, and takes the mean of the two, with a
+neighbour on each side at the given spacing. The spacing is the one at which
+that value matches what sign-off's extraction found on the nets of runs 010
+and 013 taken together, fitted for the largest share within 15%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Share of signal wire
+     - Neighbour spacing
+     - Capacitance (fF/um)
+     - Platform's value
+   * - M2
+     - 7.6%
+     - 0.024 um
+     - 0.219
+     - 0.185
+   * - M3
+     - 14.5%
+     - 0.204 um (nearly alone)
+     - 0.114
+     - 0.154
+   * - M4
+     - 20.8%
+     - 0.038 um
+     - 0.204
+     - 0.189
+   * - M5
+     - 20.7%
+     - 0.064 um
+     - 0.156
+     - 0.172
+   * - M6
+     - 25.4%
+     - 0.068 um
+     - 0.170
+     - 0.176
+   * - M7
+     - 11.0%
+     - 0.133 um
+     - 0.138
+     - 0.147
+
+The resistance per um is the rules' own for a lone wire. Estimates on the
+placement use one value for all layers, which is the table weighted by each
+layer's share of the routed wire (0.166 fF/um, 18.9 ohm/um). Synthesis keeps
+the platform's mean, with which the frozen netlist was made.
+
+The requirement is 90% of the nets over 20 um within 15% of extracted. No
+table of one figure per layer meets it on our layouts. On run 010 the best
+table that we searched for reached 57%, and the table above gives 57.7% on
+run 019. The estimate is not biased (median ratio 1.03 in run 019), but it is
+spread from 0.84 to 1.38 between the 10th and 90th percentiles. About half of
+a net's capacitance is coupling to its neighbours on the same layer, and that
+coupling runs from 0.03 to 0.14 fF/um between the 10th and 90th percentiles,
+while ground capacitance stays within about 20%. A lone wire is therefore read
+up to 50% high and a crowded one up to 25% low by any per-layer figure.
+``runs/013-wire-capacitance.rst`` gives the nets that miss and the attempts.
+
+Stage margins
+-------------
+
+Each stage's setup margin is what the stages after it take away from its
+worst setup slack, as measured between that slack and the extracted result
+of the routed layout. The routed layout is extracted as sign-off extracts
+it, and its slack after the ECO is the extracted result. A negative margin
+marks a stage that reads slower than the extracted layout, as the tree and
+global-route stages do, whose estimates still hold the full clock tree on
+estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 015
+     - Run 017
+     - Margin
+   * - synthesis (its own estimate with clock trees)
+     - 64 - 17.0 = 47.0
+     - 64 - 21.1 = 42.9
+     - 43 ps
+   * - placement
+     - 79.9 - 17.0 = 62.9
+     - 117.0 - 21.1 = 95.9
+     - 79 ps
+   * - clock tree
+     - 3.9 - 17.0 = -13.1
+     - 5.0 - 21.1 = -16.1
+     - -15 ps
+   * - global route
+     - 10.3 - 17.0 = -6.7
+     - 6.9 - 21.1 = -14.2
+     - -10 ps
+   * - detailed route, before the ECO
+     - 26.4 - 17.0 = 9.4
+     - 21.1 - 21.1 = 0.0
+     - 5 ps
+
+Each stage's setup repair aims at its margin plus a reserve of 10 ps, which
+is the slack that we expect at the end. This ties the two figures together.
+Where a stage's repair binds, its slack ends near its aim, so its slack less
+its margin is close to the reserve, and the figure then asks that the routed
+layout ends within 30 ps of 10 ps. Where the repair does not bind, as at
+placement, the slack stays above the aim and the figure measures the
+estimate alone. Raising a margin raises that stage's repair and can move its
+slack further than the margin, so the placement drift grew from 63 to 96 ps
+when its aim rose from 44 to 76 ps. That is why its margin is the mean of
+both runs. Synthesis aims at 75 ps, with which the frozen netlist was made,
+and its margin is measured like the others.
+
+On run 019, the layout of this flow, each stage less its margin lies within
+20 ps of the extracted 25.8 ps: synthesis -4.8, placement +19.3, clock tree
++14.4, global route +5.5 and the routed layout before the ECO -5.0 ps.

@@ -172,12 +172,77 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 15,416
      - 130,460
+   * - 013 (RC from the rules, trunk, SLVT tree)
+     - 9_eco, extracted as sign-off
+     - +19.2
+     - 0
+     - +5.0
+     - not read
+     - 0
+     - 15,180
+     - 130,460
+   * - 014 (RC fitted to 010 and 013, branch ECO)
+     - 9_eco, extracted as sign-off
+     - +7.1
+     - 0
+     - -7.1
+     - not read
+     - 0
+     - 15,105
+     - 130,460
+   * - 015 (repair aims of margin and reserve)
+     - 9_eco, extracted as sign-off
+     - +17.0
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - 15,151
+     - 130,460
+   * - 016 (ECO of 015, two branch rounds)
+     - 9_eco, extracted as sign-off
+     - +13.0
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - 15,163
+     - 130,460
+   * - 017 (margins of the drift, no branch ECO)
+     - 9_eco, extracted as sign-off
+     - +21.1
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - 15,122
+     - 130,460
+   * - 018 (margins of 015 and 017)
+     - 9_eco, extracted as sign-off
+     - +21.3
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - 15,275
+     - 130,460
+   * - 019 (root found by its fan-out)
+     - 9_eco, extracted as sign-off
+     - +25.8
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - 15,201
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
 by the RTL and not by the flow. Overflow is the global placer's final density overflow up to detailed
 placement, and the global router's overflow from global routing on. From the
-clock tree on, slack is read at the slow and fast corners together. Records of the runs
+clock tree on, slack is read at the slow and fast corners together. From run
+013 on, the ECO stage reads the routed layout with sign-off's own extraction,
+and the global router's overflow was not read into this table. Records of the runs
 that decided something:
 
 - ``001-first-full-size.rst``: first synthesis of the full RTL and its first
@@ -199,3 +264,11 @@ that decided something:
   and hold margin of run 010, and its partial sign-off.
 - ``011-whole-signoff.rst``: the whole sign-off of the final layout, 28
   checks passed; ``runs/signoff.csv`` is the record that it wrote.
+- ``012-flow-split.rst``: the flow split into a library and the block's own
+  files, which gives run 010's final DEF byte for byte.
+- ``013-wire-capacitance.rst``: which extraction counts, the nets that miss the
+  wire-capacitance figure and why, and two RC tables.
+- ``014-clock-tree.rst``: the designed trunk, the SLVT tree and the macro
+  branches moved by ECO, against the skew and insertion targets.
+- ``015-stage-margins.rst``: stage margins from the drift of runs 015 and 017,
+  and the stage-slack figure on run 019.

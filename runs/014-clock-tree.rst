@@ -1,0 +1,132 @@
+014: the feed clock's trunk, tree cells and macro branches
+=========================================================
+
+The plan holds ``feed_clk`` to 30 ps of skew and 300 ps of insertion delay at
+SS, over the registers and the 24 macro clock pins. Run 010 gave 46.5 ps and
+368.9 ps. Its worst path ran from the west pin through two tree buffers to the
+root (162 ps at the root's output), down four levels of the tree, and through
+two repeaters and a branch buffer to table 6. The figures here come from
+``scripts/clock_report.tcl`` (no OCV derates) unless a line says otherwise.
+
+Attempt 1: a designed trunk
+---------------------------
+
+After the tree is built, the clock script replaces the tree builder's chain
+from the pin to the root with ``BUFx16f`` cells, one beside the pin and the
+others evenly on a straight line at most 120 um apart. The trunk nets keep to
+M6 and M7 with double spacing and are left alone by repair. The span comes
+from the cell's stage delay in the kit's SS tables. With about 0.15 fF/um of
+M6 it costs 0.50 ps/um at a 60 um span, 0.39 at 100 um and 0.37 at 120 um, and
+``BUFx24`` is slower than ``BUFx16f`` at every span under 150 um. We judged
+this on trial layouts from run 010's placement, read with sign-off's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on run 010's placement
+     - Root output
+     - Latest register (with the SDC's derates)
+   * - run 010's tree, LVT
+     - 162 ps
+     - not read
+   * - designed LVT trunk, three ``BUFx16f``
+     - 158 ps
+     - 372 ps
+   * - same, tree and trunk SLVT
+     - 138 ps
+     - 332 ps
+   * - same, root level removed
+     - not read
+     - 326 ps, register spread 38 ps against 29
+
+The trunk saves only 4 ps at the root. Each 100 um stage still costs 37 to 46 ps
+at SS, and the root stands about 200 um from the pin, so about 150 ps of the
+insertion delay is spent before the tree.
+
+Attempt 2: SLVT tree cells
+--------------------------
+
+The tree and the trunk use the kit's SLVT buffers (``BUFx12``, ``BUFx8``,
+``BUFx16f``), which are 15% faster at the same load. That took 40 ps off the
+latest register on the same placement. Removing the root level saved another
+6 ps but spread the registers further, so the root stays. Clock gates stay LVT.
+This departs from the first plan's LVT tree, and doc/plan.rst says so.
+
+Attempt 3: macro branches moved on the extracted layout
+-------------------------------------------------------
+
+The macros set both extremes in every run: tables and rings lie up to 40 ps
+off the registers around them, because the branch taps are chosen on
+estimated wires. We tried an ECO step that measured each macro's error on the
+extracted layout and moved its branch to the tap whose extracted arrival,
+with the branch's own measured delay scaled to the new distance, came nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Branch moves
+     - Skew
+     - Insertion delay
+   * - 013
+     - none
+     - 64.3 ps
+     - 344.5 ps
+   * - 014
+     - one round
+     - 58.1 ps
+     - 315.3 ps
+   * - 015
+     - one round
+     - 69.5 ps
+     - 326.4 ps
+   * - 016 (ECO of 015)
+     - two rounds
+     - 85.0 ps
+     - 330.2 ps
+
+The prediction missed by up to 40 ps wherever a branch moved to a tap with
+another number of repeaters, and a second round made it worse. The step was
+dropped.
+
+Result
+------
+
+Run 019 is the layout of the committed flow. Its root is the tree builder's
+root with two copies of it, fed by a trunk of four ``BUFx16f`` cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 019
+     - SS
+     - FF
+   * - skew, registers and macros
+     - 73.5 ps (target 30)
+     - 43.9 ps
+   * - insertion delay, registers and macros
+     - 365.6 ps (target 300)
+     - 245.5 ps
+   * - skew, registers alone
+     - 32.2 ps
+     - 24.6 ps
+   * - insertion delay, registers alone
+     - 333.2 ps
+     - 226.1 ps
+   * - worst clock slew, any tree pin
+     - 91.3 ps
+     - 72.3 ps
+
+Both targets stay open in ``signoff/pending``. The registers alone already
+spread over 32 ps and end 33 ps past 300 ps, so the macro branches are not
+the only limit: in the SLVT trial 138 ps went to the trunk and the root, and
+the tree below the root took five more cell stages of 26 to 50 ps each. Meeting 300 ps would take a
+pin nearer the middle of the sinks, which the pin plan does not allow, or a
+tree with fewer levels, such as a mesh over the band.
+
+An earlier form of the trunk script took the chain up to the net with more
+than one load, which in runs 014, 017 and 018 swallowed a renamed root, so
+that the last trunk buffer drove up to 16 leaf buffers across the die (141 ps
+of clock slew in run 018). The script now takes the first buffer with more
+than one load as the root.

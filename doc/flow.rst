@@ -5,7 +5,8 @@ The layout flow takes a block from RTL to a filled, routed DEF in ASAP7. It
 is a small library in ``flow/`` that a block drives with four Tcl files of its
 own and its design description. The library holds the stage scripts, the
 technology set-up (``flow/techsetup.py``), the stage reports
-(``flow/reports.tcl``), the power grid, the hand-off and picture scripts and
+(``flow/reports.tcl``), the extraction of routed layouts
+(``flow/extract.tcl``), the power grid, the hand-off and picture scripts and
 the make rules (``flow/flow.mk``). It names no instance, port or macro of any
 block. Everything that names the synthesis and layout tools stays in
 ``tools/``, and the stage scripts use OpenROAD's commands only.
@@ -75,13 +76,13 @@ stages that time or repair read the functional SDC too.
      - ``setup.tcl``
    * - detailed routing, extraction
      - ``route``
-     - ``flow/detail_route.tcl``
-     - ``8_route.odb``, ``8_route.spef``
+     - ``flow/detail_route.tcl``, ``flow/extract.tcl``
+     - ``8_route.odb``, ``8_route.def``, ``8_route.spef``
      -
    * - ECO on the extracted layout
      - ``eco``
-     - ``flow/eco.tcl``
-     - ``9_eco.odb``, ``9_eco.spef``
+     - ``flow/eco.tcl``, ``flow/extract.tcl``
+     - ``9_eco.odb``, ``9_eco.def``, ``9_eco.spef``
      - ``setup.tcl``, ``eco.tcl``
    * - fill, final views
      - ``final``
@@ -91,8 +92,8 @@ stages that time or repair read the functional SDC too.
 
 A stage reruns only when the hash of its inputs changes. Its stamp
 (``1_floorplan.sha`` and so on) covers the database before it, the set-up,
-the SDC, its scripts, the layout tool's options where it repairs, and the
-block files in the last column. An edit to ``block/clock.tcl`` therefore
+the SDC, its scripts, the layout tool's options from the clock tree on, and
+the block files in the last column. An edit to ``block/clock.tcl`` therefore
 reruns the clock tree and the stages after it, and leaves placement alone.
 
 Stages that place, repair or time write ``STAGE.summary.txt`` with the worst
@@ -101,10 +102,21 @@ the worst setup and hold paths, the paths into the macros that the block
 names in ``request_masters``, and the slew, capacitance and fanout
 violators.
 
+The routed stages extract as sign-off does. After detailed routing and after
+each round of the ECO, the layout tool writes a DEF, and ``flow/extract.tcl``
+extracts it in a separate OpenROAD run with the kit's ``rcx_patterns.rules``,
+its first model and the platform's cut resistances. The ECO times the SPEF
+that this gives. We left the layout tool's own extraction because on run 010
+it read about 8% more wire capacitance than sign-off's on the same DEF
+(median ratio 1.078, p10 1.011, p90 1.131). That hid hold, since the ECO
+repaired it to +5 ps and sign-off of the same layout found +0.03 ps (run
+011). On run 013 the ECO's last reading, setup +19.2 ps and hold +5.0 ps, came
+within 0.4 ps of sign-off's timing (``runs/013-wire-capacitance.rst``).
+
 The block's Makefile adds what rests on its own scripts: ``gds`` (the merge
-of the final DEF with the kit's cell layouts), ``clocks`` (the clock report,
-also run by ``cts``), ``handoff``, ``ci`` and ``signoff``. ``figures`` draws
-the placed and routed layout into ``doc/figures/``.
+of the final DEF with the kit's cell layouts), ``clocks`` (the clock report
+at SS and FF, also run by ``cts``), ``handoff``, ``ci`` and ``signoff``.
+``figures`` draws the placed and routed layout into ``doc/figures/``.
 
 What a block provides
 ---------------------
@@ -132,7 +144,7 @@ The library reads these fields of the description:
      - RTL for synthesis
      - 18 files in ``rtl/``
    * - ``clocks``
-     - the shortest ``period_ns`` sets the stage margins
+     - the shortest ``period_ns`` is the period that synthesis aims at
      - 0.943 ns (``feed_clk``)
    * - ``macros``
      - macro masters, whose LEF and Liberty come from the platform
@@ -182,24 +194,50 @@ M4 supply pins to the M6 straps. Mazurka-OFD's floorplan check
 ``halo`` from this file.
 
 ``clock.tcl`` is sourced on the detailed placement with the constraints read
-and ideal clocks. It must build the trees (``clock_tree_synthesis``), and it
-may take macro clock pins off before and hang them on the tree after, as
-Mazurka-OFD does. The library then reads the SDC again with the built tree,
-propagates the clocks and repairs.
+and ideal clocks. It must build the trees (``clock_tree_synthesis``) with the
+set-up's SLVT tree cells (``clock_buffer_cells``, with ``clock_root_buffer``
+at the root), and it may take macro clock pins off before and hang them on
+the tree after, as Mazurka-OFD does. The library then reads the SDC again
+with the built tree, propagates the clocks and repairs.
+
+The library builds no clock trunk. Mazurka-OFD's ``clock.tcl`` builds one for
+``feed_clk`` after the tree. It removes the tree builder's chain of buffers
+from the west pin to the root, and places ``clock_trunk_buffer`` cells
+(``BUFx16f``) on a straight line instead, one beside the pin and the others
+at most 120 um apart. The loads of the root, and of any copies of it, then
+hang on the last trunk buffer, and the root cells are removed. The root is
+taken as the first buffer from the pin that drives more than one load,
+because the tree builder may rename or copy it. A block that wants the same
+must build it in its own ``clock.tcl`` after ``clock_tree_synthesis``. It
+must mark every new net as a clock net (``setSigType CLOCK``), because the
+SLVT cap and the stage reports tell tree cells by the net that they drive,
+and an unmarked trunk cell can be swapped to LVT. It should also give the
+nets a spacing rule (Mazurka-OFD doubles the spacing), keep them on
+``clock_trunk_layers`` with ``route_nets_on`` and set the nets and cells
+``dont_touch`` so that repair leaves them alone. ``route_nets_on`` comes with
+the layout tool's options (``LAYOUT_OPTIONS``), so without them the trunk
+keeps only its spacing rule.
 
 ``eco.tcl`` is sourced on the routed database with its extracted parasitics,
 before the ECO decides whether anything fails. It must set ``slew_margin``
-(percent under each limit) and ``hold_margin`` (ps). The ECO repairs and
-reroutes only when a figure misses these margins, so a change that the block
-makes here must be routed by the block itself.
+(percent under each limit) and ``hold_margin`` (ps), which are 15% and 2 ps
+for Mazurka-OFD. The ECO runs a round when the setup slack is negative, the
+hold slack is under ``hold_margin``, the slew headroom is under
+``slew_margin`` or a net is over its capacitance limit. A round repairs on the
+extracted wires, routes what changed and extracts again. Up to three rounds
+run, each only while the last reading still misses, and the summary gives the
+reading before and after each round. Note that the stage does not fail when
+the third round still misses, so its summary must be read. A change that the
+block makes here must be routed by the block itself, because the ECO routes
+only what its own rounds change.
 
 Technology set-up
 -----------------
 
 ``flow/techsetup.py`` runs on every make call and writes
 ``$(BUILD_DIR)/tech/tech.tcl`` for the layout and ``synth_settings.tcl`` for
-synthesis. It stops with a message if the kit lacks a file or cell that it
-expects.
+synthesis. It stops with a message if the kit lacks a file, cell or
+extraction pattern that it expects.
 
 It derives these from the installed kit (``$FLOW_HOME/platforms/asap7``) and
 the design description on every run:
@@ -210,9 +248,17 @@ the design description on every run:
 - the cell list at SS, the site and row height, the tap cell and the fillers;
 - the clock gates (``ICGx*`` LVT) and the hold buffers (``HB*`` LVT);
 - the platform's own cell bars (``DONT_USE_CELLS``);
-- the layer and via RC and the mean signal wire RC from the platform's
-  ``setRC.tcl``, and the resistance of M8 and M9 from its extraction rules;
-- the stage setup margins in ps, from the shortest clock period.
+- the resistance and capacitance of M2 to M7 from the kit's extraction rules
+  (``rcx_patterns.rules``), at each layer's neighbour spacing in
+  ``NEIGHBOUR_SPACING_UM``, and the resistance of M8 and M9 from the same
+  rules;
+- the one signal wire value of the placement estimates, which is the M2 to
+  M7 values weighted by each layer's share of the routed wire in
+  ``WIRE_SHARE``;
+- the RC of M1 and of the vias, and the mean signal wire RC that synthesis
+  uses, from the platform's ``setRC.tcl``;
+- the cut resistances in ohms that the extraction of routed layouts sets,
+  from the same via values.
 
 It only removes or tightens the following:
 
@@ -222,26 +268,36 @@ It only removes or tightens the following:
 - it keeps the HB delay cells barred until hold repair, which frees them
   alone;
 - it caps the SLVT cells at 28% of the instances, swapping the ones with most
-  slack back to LVT after each repair;
+  slack back to LVT after each repair, where the SLVT tree and trunk cells
+  count towards the cap but are never swapped;
 - it routes signals on M2 to M7 and clocks on M4 to M7, keeps M1 for pin
   access and M8 and M9 for power;
 - it estimates clock wires with M5's RC, where the trees run, instead of the
   platform's clock mean.
 
-The clock buffers (``BUFx12`` and ``BUFx8``, LVT), the tie cells and the tap
-distance (25 um) are fixed in the script, and the clock buffers are checked
-against the kit's cells.
+The tree buffers (``BUFx12`` and ``BUFx8``, with ``BUFx12`` at the root), the
+trunk buffers (``BUFx16f`` and ``BUFx12f``) and the trunk's layers (M6 and
+M7), the tie cells and the tap distance (25 um) are fixed in the script, and
+every clock buffer is checked against the kit's cells. The tree and trunk
+cells are SLVT, which took 40 ps off the latest register on run 010's
+placement against LVT cells (``runs/014-clock-tree.rst``). Clock gates stay
+LVT.
+
+The stage margins, the neighbour spacings and the wire shares are also fixed
+in the script. They are Mazurka-OFD's own measurements, and the next two
+sections give them.
 
 RC table
 --------
 
 These are the values that the set-up writes today, with resistance in
-kohm/um (kohm per cut for vias) and capacitance in fF/um. The platform's ``setRC.tcl`` states that its values
-come from its own correlation on aes, cva6, ibex and riscv32i. We compared
-them with the extracted layout of run 010 (``make correlate``), where 52.2%
-of the 15,106 nets over 20 um came within 15% of the extracted capacitance,
-against a target of 90%. The last column gives the median of
-estimate over extracted for the nets whose top layer it is.
+kohm/um (kohm per cut for vias) and capacitance in fF/um. The capacitance of
+each signal layer is the mean of the rules' patterns over the layer below and
+under the layer above, for a wire of minimum width with a neighbour on each
+side at the given spacing. The spacings were fitted to sign-off's extraction
+of runs 010 and 013 taken together, for the largest share of nets within
+15%. The resistance is the rules' own for a lone wire. ``doc/plan.rst`` (Wire
+capacitance) derives the table and compares it with the platform's.
 
 .. list-table::
    :header-rows: 1
@@ -249,141 +305,177 @@ estimate over extracted for the nets whose top layer it is.
    * - Layer
      - Resistance
      - Capacitance
+     - Neighbour spacing
      - Source
-     - Run 010, median
    * - M1
      - 0.0704175
      - 1e-10
-     - ``setRC.tcl`` (the platform's fix for a negative fit)
      -
+     - ``setRC.tcl`` (the platform's fix for a negative fit)
    * - M2
-     - 0.0462311
-     - 0.184542
-     - ``setRC.tcl``
-     - 1.770 (4 nets)
+     - 0.0297125
+     - 0.218771
+     - 0.024 um
+     - ``rcx_patterns.rules``
    * - M3
-     - 0.0363251
-     - 0.153955
-     - ``setRC.tcl``
-     - 1.284
+     - 0.0312870
+     - 0.113519
+     - 0.204 um
+     - ``rcx_patterns.rules``
    * - M4
-     - 0.0203083
-     - 0.189434
-     - ``setRC.tcl``
-     - 1.001
+     - 0.0180365
+     - 0.204389
+     - 0.038 um
+     - ``rcx_patterns.rules``
    * - M5
-     - 0.0193005
-     - 0.171593
-     - ``setRC.tcl``
-     - 0.970
+     - 0.0189934
+     - 0.155725
+     - 0.064 um
+     - ``rcx_patterns.rules``
    * - M6
-     - 0.0118619
-     - 0.176146
-     - ``setRC.tcl``
-     - 0.967
+     - 0.0118795
+     - 0.169762
+     - 0.068 um
+     - ``rcx_patterns.rules``
    * - M7
-     - 0.0125311
-     - 0.147030
-     - ``setRC.tcl``
-     - 0.976
+     - 0.0125095
+     - 0.138319
+     - 0.133 um
+     - ``rcx_patterns.rules``
    * - M8
      - 0.00844656
      -
-     - ``rcx_patterns.rules``, power only
      -
+     - ``rcx_patterns.rules``, power only
    * - M9
      - 0.00889465
      -
-     - ``rcx_patterns.rules``, power only
      -
+     - ``rcx_patterns.rules``, power only
    * - V1 to V3
      - 0.0172
      -
-     - ``setRC.tcl``
      -
+     - ``setRC.tcl``
    * - V4, V5
      - 0.0118
      -
-     - ``setRC.tcl``
      -
+     - ``setRC.tcl``
    * - V6, V7
      - 0.0082
      -
-     - ``setRC.tcl``
      -
+     - ``setRC.tcl``
    * - V8
      - 0.0063
      -
-     - ``setRC.tcl``
      -
-   * - signal wire, mean
-     - 0.0323151
-     - 0.173323
      - ``setRC.tcl``
-     - 0.976 (all nets)
+   * - signal wire, placement estimates
+     - 0.0188714
+     - 0.166169
+     -
+     - M2 to M7 weighted by ``WIRE_SHARE``
    * - clock wire
      - as M5
      - as M5
-     - the set-up
      -
+     - the set-up
+   * - signal wire, synthesis
+     - 0.0323151
+     - 0.173323
+     -
+     - ``setRC.tcl``, kept for the frozen netlist
+
+On run 019, 57.7% of the 13,794 nets over 20 um came within 15% of sign-off's
+extraction (``make correlate``), against a target of 90%. Run 010 gave 52.2%
+with the platform's table, against the layout tool's own extraction. The
+estimate carries no bias (median ratio 1.03 on run 019), but it spreads from
+0.84 to 1.38 between the 10th and 90th percentiles. About half of a net's
+capacitance is coupling to its neighbours on the same layer, and that coupling
+varies about fivefold from net to net, which no figure per layer can follow. A
+lone wire is therefore read up to 50% high and a crowded one up to 25% low.
+The figure stays open in ``signoff/pending``, and
+``runs/013-wire-capacitance.rst`` gives the nets that miss and the tables that
+we tried.
 
 Stage margins
 -------------
 
-The setup margins are shares of the shortest clock period (943 ps for
-Mazurka-OFD), set in ``STAGE_MARGIN_PCT`` of ``flow/techsetup.py`` since the
-first set-up, ahead of run 001. Each is the slack that we expect the later
-stages to take away. The hold and slew
+Each setup margin is the slack that we expect the later stages to take away
+from a stage's worst setup slack. The margins are set in ps in
+``STAGE_MARGIN_PS`` of ``flow/techsetup.py``. Each is the drift between the
+stage's slack and the extracted result, measured on runs 015 and 017 and
+averaged (``doc/plan.rst``, Stage margins). The extracted result is the slack
+after the ECO, on the layout extracted as sign-off extracts it. A negative
+margin marks a stage that reads slower than the extracted layout, as the
+clock tree and global routing do.
+
+Each stage's setup repair aims at its margin plus a reserve of 10 ps
+(``repair_margin`` in the set-up), which is the slack that we expect at the
+end. The clock tree's repair therefore stops at -5 ps of estimated slack,
+because that stage reads about 15 ps slower than the extracted layout.
+Synthesis keeps the 75 ps aim (8% of the period) with which the frozen netlist
+was made, and its margin serves only the comparison below. The hold and slew
 margins are set in the stage scripts and, for the ECO, in the block's
 ``eco.tcl``. Hold margins add to the SDC's hold uncertainty (8 ps for
-Mazurka-OFD), and hold repair mends only the ends that miss. The last column compares each
-stage's slack, less its margin, with the flow's extracted slack on run 010
-(+40.4 ps), as ``make correlate`` gives it. The correlation target is 30 ps.
+Mazurka-OFD), and hold repair mends only the ends that miss.
+
+The last column compares each stage's slack, less its margin, with the flow's
+extracted slack on run 019 (+25.8 ps), as ``make correlate`` gives it
+(``runs/015-stage-margins.rst``). The target is 30 ps, and every stage lies
+within 20 ps. The slack of synthesis is its own estimate with clock trees,
+read from its log, and the figure fails without it. The routed stage's slack
+is the ECO's first reading, before any round.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Setup
+     - Setup margin
+     - Repair aim
      - Hold
      - Slew
-     - Hold and slew since
-     - Run 010, less margin, against extracted
+     - Run 019, less margin, against extracted
    * - synthesis
-     - 8%, 75 ps
+     - 43 ps
+     - 75 ps
      -
      -
-     -
-     - not compared (synthesis reports ideal clocks)
+     - 64.0 - 43 = 21.0 ps, -4.8 ps
    * - detailed placement
-     - 5%, 47 ps
+     - 79 ps
+     - 89 ps
      -
      -
-     -
-     - 80.5 - 47 = 33.5 ps, -6.9 ps
+     - 124.1 - 79 = 45.1 ps, +19.3 ps
    * - clock tree
-     - 3%, 28 ps
+     - -15 ps
+     - -5 ps
      - 0 ps
      -
-     - run 005
-     - 8.4 - 28 = -19.6 ps, -60.0 ps
+     - 25.2 + 15 = 40.2 ps, +14.4 ps
    * - global routing
-     - 2%, 19 ps
+     - -10 ps
+     - 0 ps
      - 0 ps
      - 15%
-     - run 005 (hold), run 008 (slew)
-     - 26.3 - 19 = 7.3 ps, -33.1 ps
-   * - ECO (``drt``)
-     - 1%, 9 ps
+     - 21.3 + 10 = 31.3 ps, +5.5 ps
+   * - detailed routing and ECO (``drt``)
      - 5 ps
-     - 15%
-     - run 008 (slew), run 010 (hold)
-     - 40.4 - 9 = 31.4 ps, -9.0 ps
+     - 15 ps
+     - 2 ps (``eco.tcl``)
+     - 15% (``eco.tcl``)
+     - 25.8 - 5 = 20.8 ps, -5.0 ps
 
-The clock tree and global routing stages miss the correlation target on run
-010, so their setup margins are open (``signoff/pending``). The ECO's hold
-margin went from 2 ps in run 008 to 5 ps in run 010, after the sign-off of run
-008 found three ring inputs 0.35 ps short of hold (``runs/009-signoff-margins.rst``).
+Placement is the least steady stage. Its drift was 63 ps on run 015 and
+96 ps on run 017, because its repair went further than its aim when the aim
+rose. The ECO's hold margin was 5 ps from run 010 on, to cover the gap
+between the layout tool's extraction and sign-off's
+(``runs/009-signoff-margins.rst``). Now that the ECO reads sign-off's own
+extraction, it keeps 2 ps for the wires that its own routing changes, and
+runs 015 to 019 ended at +2.1 ps of hold.
 
 Running the flow
 ----------------
@@ -411,6 +503,16 @@ it, name the database that it reads with ``-o``::
 
     make route BUILD_DIR=build/mine -o build/mine/pnr/7_grt.odb
 
+``make signoff`` builds the GDS, then runs the sign-off command, the clock
+report, ``make correlate`` on sign-off's own extraction and the project's own
+checks. The correlation reads sign-off's SPEF at SS for the wire figure and
+its functional setup report at SS beside the flow's slack. Every step runs
+even after a failure, and the target then fails. With ``SIGNOFF_RECORD=1`` the
+sign-off command also writes the run's figures into ``runs/signoff.csv``. The
+sign-off configuration names the layout in ``build/final`` and writes its
+reports under ``build/signoff``, so ``make signoff`` is run with the default
+``BUILD_DIR``.
+
 Note that ``make -n`` still runs every recipe line that calls make itself.
 The ``signoff`` recipe runs the sign-off command in such a line, so
 ``make -n signoff`` starts a whole sign-off run.
@@ -420,7 +522,11 @@ A new block
 
 A new block adds its folder with the four files, its ``design.json`` and its
 SDC, and runs ``make final BLOCK_DIR=its-folder``. Nothing in ``flow/`` or
-``tools/`` changes. A block in a repository of its own copies both folders
+``tools/`` changes. Note that the set-up's stage margins, neighbour spacings
+and wire shares were measured on Mazurka-OFD, so a new block starts with
+them. Once it routes, it should measure its own with ``make correlate``.
+They stand in ``flow/techsetup.py``, so other values for one block are a
+change to the library. A block in a repository of its own copies both folders
 and writes a Makefile like this one, which includes ``tools/tools.mk`` and
 ``flow/flow.mk`` and adds its own ``gds`` and ``clocks`` rules, because
 ``scripts/merge_gds.py`` and ``scripts/clock_report.tcl`` name Mazurka-OFD's

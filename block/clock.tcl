@@ -57,9 +57,8 @@ report_cts -out_file $::env(PNR_DIR)/6_cts.tree.rpt
 # near its least delay per um. The trunk nets keep to the upper layers with double spacing.
 set trunk_span 120.0
 set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
-# The chain is every buffer from the port that drives one load alone. The tree builder may
-# have renamed, copied or replaced the root, so the first buffer that drives more than one
-# load is taken as the root, with any copies beside it.
+# The chain is every buffer from the port up to the root and the copies of it that the
+# tree builder made, which keep the root's name.
 proc net_loads {net} {
   set loads {}
   foreach term [$net getITerms] {
@@ -73,17 +72,19 @@ set old_trunk {}
 set net $feed_net
 while {1} {
   set loads [net_loads $net]
-  if {[llength $loads] != 1} {
+  set names [lmap term $loads { [$term getInst] getName }]
+  if {[lsearch -glob $names *feed_clock_root*] >= 0} {
+    if {[llength [lsearch -all -inline -not -glob $names *feed_clock_root*]]} {
+      error "the net [$net getName] feeds the root and other loads: $names"
+    }
     break
+  }
+  if {[llength $loads] != 1} {
+    error "the way from feed_clk to its root forks at [$net getName]"
   }
   set inst [[lindex $loads 0] getInst]
-  set output [$inst findITerm Y]
-  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL" ||
-      [llength [net_loads [$output getNet]]] != 1} {
-    break
-  }
   lappend old_trunk $inst
-  set net [$output getNet]
+  set net [[$inst findITerm Y] getNet]
 }
 set roots [lmap term $loads { $term getInst }]
 foreach inst $old_trunk {
@@ -128,19 +129,10 @@ for {set index 0} {$index < $stages} {incr index} {
   lappend trunk_nets $out
   set driver_net $out
 }
-# The roots' loads hang on the last trunk buffer, which saves a level.
 foreach inst $roots {
-  set root_net [[$inst findITerm Y] getNet]
-  foreach term [$root_net getITerms] {
-    if {![$term isOutputSignal]} {
-      $term disconnect
-      $term connect $driver_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $root_net
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $driver_net
 }
-set roots {}
 global_connect
 create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064}
 foreach net $trunk_nets {
@@ -148,9 +140,12 @@ foreach net $trunk_nets {
 }
 if {[info commands route_nets_on] ne ""} {
   route_nets_on [lmap net $trunk_nets { $net getName }] $clock_trunk_layers
+} else {
+  puts "Warning: the layout options give no layer setting, so the trunk may leave $clock_trunk_layers"
 }
 set_dont_touch [concat [lmap net $trunk_nets { get_nets [$net getName] }]]
 set_dont_touch [get_cells feed_clock_trunk_*]
+set_dont_touch [get_cells [lmap inst $roots { $inst getName }]]
 puts [format "feed_clk trunk: %d %s from %.1f %.1f to the root at %.1f %.1f um (%s), replacing %d tree buffers" \
   $stages $clock_trunk_buffer $pin_x $pin_y $root_x $root_y [join [lmap inst $roots { $inst getName }]] [llength $old_trunk]]
 

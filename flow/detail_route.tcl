@@ -15,7 +15,6 @@ set_propagated_clock [all_clocks]
 # Route
 detailed_route -output_drc $::env(PNR_DIR)/8_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(PNR_DIR)/8_route.odb
 write_def $::env(PNR_DIR)/8_route.def
 

@@ -22,7 +22,7 @@ SLVT_CAP_PCT = 28
 REPAIR_RESERVE_PS = 10
 SYNTH_AIM_PS = 75
 STAGE_MARGIN_PS = {
-    "synth": 43,
+    "synth": 45,
     "place": 79,
     "cts": -15,
     "grt": -10,
@@ -71,9 +71,9 @@ EXTRA_DONT_USE = [
 ]
 
 # The clock tree and its trunk are SLVT, which cut the feed clock's insertion delay at SS by
-# about 40 ps against LVT on the same placement (runs/013). Clock gates stay LVT.
+# about 40 ps against LVT on the same placement (runs/014). Clock gates stay LVT.
 CLOCK_BUFFERS = ["BUFx12_ASAP7_75t_SL", "BUFx8_ASAP7_75t_SL"]
-CLOCK_TRUNK_BUFFERS = ["BUFx16f_ASAP7_75t_SL", "BUFx12f_ASAP7_75t_SL"]
+CLOCK_TRUNK_BUFFERS = ["BUFx16f_ASAP7_75t_SL"]
 CLOCK_TRUNK_LAYERS = ("M6", "M7")
 CLOCK_GATES = "ICGx[0-9]_ASAP7_75t_L"
 HOLD_BUFFERS = "HB*_ASAP7_75t_L"
@@ -438,7 +438,8 @@ def main():
         "layer RC            " + ", ".join(
             f"{name} {values.get('resistance', 0):.4g}/{values.get('capacitance', 0):.4g}"
             for name, (kind, values) in rc.items() if kind == "layer"),
-        f"signal wire RC      {signal_resistance:.4g} kohm/um, {signal_capacitance:.4g} fF/um",
+        f"estimate wire RC    {estimate_resistance:.4g} kohm/um, {estimate_capacitance:.4g} fF/um "
+        f"(synthesis: {signal_resistance:.4g} kohm/um, {signal_capacitance:.4g} fF/um)",
         "setup margins (ps)  " + ", ".join(f"{stage} {value}" for stage, value in margins.items()),
         "",
     ]

@@ -968,11 +968,11 @@ tree and the trunk are SLVT now. They add about 1,500 cells to the SLVT share,
 and clock gates stay LVT.
 
 Skew is held to 30 ps and insertion delay to 300 ps at the slow corner,
-measured by the project's clock report over the registers and the 20 macro
-clock pins. Neither target is met yet. In run 019 the report gives 73.5 ps of
-skew and 365.6 ps of insertion delay. The registers alone spread over 32.2 ps
-and end at 333.2 ps, and the macros sit up to 40 ps off the registers around
-them, so they set both extremes. ``runs/014-clock-tree.rst`` gives the three attempts. ``fabric_clk`` gets its
+measured by the project's clock report over the registers and the 24 clock
+pins of the 20 macros. Neither target is met yet. In run 020 the report gives
+78.6 ps of skew and 337.5 ps of insertion delay. The registers alone spread
+over 31.6 ps and end at 306.1 ps, and the macros sit up to 40 ps off the
+registers around them, so they set both extremes. ``runs/014-clock-tree.rst`` gives the three attempts. ``fabric_clk`` gets its
 own small tree at the west end.
 
 Timing budgets
@@ -1066,8 +1066,8 @@ the platform's mean, with which the frozen netlist was made.
 
 The requirement is 90% of the nets over 20 um within 15% of extracted. No
 table of one figure per layer meets it on our layouts. On run 010 the best
-table that we searched for reached 57%, and the table above gives 57.7% on
-run 019. The estimate is not biased (median ratio 1.03 in run 019), but it is
+table that we searched for reached 57%, and the table above gives 58.0% on
+run 020. The estimate is not biased (median ratio 1.03 in run 020), but it is
 spread from 0.84 to 1.38 between the 10th and 90th percentiles. About half of
 a net's capacitance is coupling to its neighbours on the same layer, and that
 coupling runs from 0.03 to 0.14 fF/um between the 10th and 90th percentiles,
@@ -1096,7 +1096,7 @@ estimated wires.
    * - synthesis (its own estimate with clock trees)
      - 64 - 17.0 = 47.0
      - 64 - 21.1 = 42.9
-     - 43 ps
+     - 45 ps
    * - placement
      - 79.9 - 17.0 = 62.9
      - 117.0 - 21.1 = 95.9
@@ -1126,6 +1126,6 @@ when its aim rose from 44 to 76 ps. That is why its margin is the mean of
 both runs. Synthesis aims at 75 ps, with which the frozen netlist was made,
 and its margin is measured like the others.
 
-On run 019, the layout of this flow, each stage less its margin lies within
-20 ps of the extracted 25.8 ps: synthesis -4.8, placement +19.3, clock tree
-+14.4, global route +5.5 and the routed layout before the ECO -5.0 ps.
+On run 020, the layout of this flow, each stage less its margin lies within
+15 ps of the extracted 30.7 ps: synthesis -11.7, placement +14.4, clock tree
++10.8, global route +4.9 and the routed layout before the ECO +5.9 ps.

@@ -7,7 +7,7 @@ routed lengths lie within 15% of the extracted value for 90% of the nets over
 with the platform's RC. We first checked what "extracted" should be, then
 looked at which nets miss, and then tried two tables. Runs 013 to 018 are full
 layouts at eight threads (``make final``) of the flow as it stood at each step,
-each judged after routing. Run 019 is the layout of the committed flow. The figure is measured by ``scripts/correlate_wires.py``.
+each judged after routing. Run 020 is the layout of the committed flow. The figure is measured by ``scripts/correlate_wires.py``.
 
 Which extraction
 ----------------
@@ -102,9 +102,9 @@ Attempts
    the neighbour spacing fitted to run 010 (``flow/techsetup.py``), used at
    every estimate stage, with the trunk and clock changes of run 014's record.
    57.0% within 15%, median 1.077.
-2. Runs 014 to 019: the spacing fitted to runs 010 and 013 together. 58.7% on
-   run 014, 59.5% on run 013's layout, 57.0% on run 018 and 57.7% on run 019,
-   median 1.027.
+2. Runs 014 to 020: the spacing fitted to runs 010 and 013 together. 58.7% on
+   run 014, 59.5% on run 013's layout, 57.0% on run 018 and 58.0% on run 020,
+   median 1.026.
 
 .. list-table::
    :header-rows: 1
@@ -135,4 +135,4 @@ stated spacing, but the spread stays. A third attempt would have to make the
 coupling itself uniform, for example double spacing on every signal net. That
 would halve the routing tracks, and global routing already overflows at a few
 spots mid-band (run 010's congestion report), so we did not try it. The figure
-stays open in ``signoff/pending`` at 57.7% (run 019).
+stays open in ``signoff/pending`` at 58.0% (run 020).

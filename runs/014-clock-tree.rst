@@ -93,40 +93,46 @@ dropped.
 Result
 ------
 
-Run 019 is the layout of the committed flow. Its root is the tree builder's
-root with two copies of it, fed by a trunk of four ``BUFx16f`` cells.
+Run 020 is the layout of the committed flow. Its trunk of three ``BUFx16f``
+cells feeds the tree builder's root and the two copies that it made of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run 019
+   * - Run 020
      - SS
      - FF
    * - skew, registers and macros
-     - 73.5 ps (target 30)
-     - 43.9 ps
+     - 78.6 ps (target 30)
+     - 48.4 ps
    * - insertion delay, registers and macros
-     - 365.6 ps (target 300)
-     - 245.5 ps
+     - 337.5 ps (target 300)
+     - 224.2 ps
    * - skew, registers alone
-     - 32.2 ps
-     - 24.6 ps
+     - 31.6 ps
+     - 22.8 ps
    * - insertion delay, registers alone
-     - 333.2 ps
-     - 226.1 ps
+     - 306.1 ps
+     - 204.0 ps
    * - worst clock slew, any tree pin
-     - 91.3 ps
+     - 92.2 ps (an ICG clock pin on one leaf)
      - 72.3 ps
 
-Both targets stay open in ``signoff/pending``. The registers alone already
-spread over 32 ps and end 33 ps past 300 ps, so the macro branches are not
-the only limit: in the SLVT trial 138 ps went to the trunk and the root, and
-the tree below the root took five more cell stages of 26 to 50 ps each. Meeting 300 ps would take a
-pin nearer the middle of the sinks, which the pin plan does not allow, or a
-tree with fewer levels, such as a mesh over the band.
+Sign-off's clock check, which holds register clock pins to 60 ps at the
+typical corner, passed on run 019, whose tree is the same below the root.
 
-An earlier form of the trunk script took the chain up to the net with more
-than one load, which in runs 014, 017 and 018 swallowed a renamed root, so
-that the last trunk buffer drove up to 16 leaf buffers across the die (141 ps
-of clock slew in run 018). The script now takes the first buffer with more
-than one load as the root.
+Both targets stay open in ``signoff/pending``. The registers alone come within
+2 ps of the skew target and 6 ps of the insertion target, and the macros,
+whose branches are hung on estimated wires, set both extremes (table 12 at
+258.9 ps, table 0 at 337.5 ps). In the SLVT trial 138 ps went to the trunk and
+the root, and the tree below the root took five more cell stages of 26 to 50
+ps each. Meeting 300 ps with the macros would take branches balanced on routed
+wires, which attempt 3 did not achieve, or a pin nearer the middle of the
+sinks, which the pin plan does not allow.
+
+Runs 013 to 019 carried a step of the root-level trial by mistake: the roots'
+loads went onto the last trunk buffer and the roots were removed. Where the
+tree builder had copied the root, as in runs 014, 017 and 018, the last trunk
+buffer then drove up to 16 tree buffers across the die (141 ps of clock slew
+in run 018). Run 020 removes that step and takes the chain up to the buffers
+that carry the root's name.

@@ -20,34 +20,34 @@ because the netlist is frozen.
 
    * - Stage
      - Run 010, old margins
-     - Run 019, margins of the drift
+     - Run 020, margins of the drift
    * - synthesis
      - left out
-     - -4.8 ps
+     - -11.7 ps
    * - placement
      - -6.9 ps
-     - +19.3 ps
+     - +14.4 ps
    * - clock tree
      - -60.0 ps
-     - +14.4 ps
+     - +10.8 ps
    * - global route
      - -33.1 ps
-     - +5.5 ps
+     - +4.9 ps
    * - routed, before the ECO
      - -9.0 ps
-     - -5.0 ps
+     - +5.9 ps
    * - extracted result
      - +40.4 ps (layout tool)
-     - +25.8 ps (as sign-off)
+     - +30.7 ps (as sign-off)
 
 .. code-block:: text
 
    stage  source                                 slack  margin    less  vs flow extracted
-   place  5_detail_place.summary.txt             124.1    79.0    45.1              +19.3
-   cts    6_cts.summary.txt                       25.2   -15.0    40.2              +14.4
-   grt    7_grt.summary.txt                       21.3   -10.0    31.3               +5.5
-   drt    9_eco.summary.txt, before the ECO       25.8     5.0    20.8               -5.0
-   synth  given                                   64.0    43.0    21.0               -4.8
+   place  5_detail_place.summary.txt             124.1    79.0    45.1              +14.4
+   cts    6_cts.summary.txt                       26.5   -15.0    41.5              +10.8
+   grt    7_grt.summary.txt                       25.6   -10.0    35.6               +4.9
+   drt    9_eco.summary.txt, before the ECO       41.6     5.0    36.6               +5.9
+   synth  given                                   64.0    45.0    19.0              -11.7
    PASS setup_slack: 5 stages within 30 ps of flow extracted
 
 Placement is the least steady stage. Its drift was 63 ps in run 015 and 96 ps in

@@ -226,7 +226,7 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 15,275
      - 130,460
-   * - 019 (root found by its fan-out)
+   * - 019 (trunk chain ends at a fan-out)
      - 9_eco, extracted as sign-off
      - +25.8
      - 0
@@ -234,6 +234,15 @@ the kit's typical-only SRAM views and is an estimate.
      - not read
      - 0
      - 15,201
+     - 130,460
+   * - 020 (trunk feeds the root and its copies)
+     - 9_eco, extracted as sign-off
+     - +30.7
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - 15,175
      - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
@@ -271,4 +280,4 @@ that decided something:
 - ``014-clock-tree.rst``: the designed trunk, the SLVT tree and the macro
   branches moved by ECO, against the skew and insertion targets.
 - ``015-stage-margins.rst``: stage margins from the drift of runs 015 and 017,
-  and the stage-slack figure on run 019.
+  and the stage-slack figure on run 020.

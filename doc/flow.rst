@@ -32,7 +32,7 @@ stages that time or repair read the functional SDC too.
    * - technology set-up
      - ``tech``, on every run
      - ``flow/techsetup.py``
-     - ``tech/tech.tcl``, ``tech/synth_settings.tcl``
+     - ``tech/tech.tcl``, ``tech/synth_settings.tcl``, ``tech/summary.txt``
      - ``design.json``
    * - synthesis
      - ``synth``
@@ -202,21 +202,28 @@ with the built tree, propagates the clocks and repairs.
 
 The library builds no clock trunk. Mazurka-OFD's ``clock.tcl`` builds one for
 ``feed_clk`` after the tree. It removes the tree builder's chain of buffers
-from the west pin to the root, and places ``clock_trunk_buffer`` cells
-(``BUFx16f``) on a straight line instead, one beside the pin and the others
-at most 120 um apart. The loads of the root, and of any copies of it, then
-hang on the last trunk buffer, and the root cells are removed. The root is
-taken as the first buffer from the pin that drives more than one load,
-because the tree builder may rename or copy it. A block that wants the same
-must build it in its own ``clock.tcl`` after ``clock_tree_synthesis``. It
-must mark every new net as a clock net (``setSigType CLOCK``), because the
-SLVT cap and the stage reports tell tree cells by the net that they drive,
-and an unmarked trunk cell can be swapped to LVT. It should also give the
-nets a spacing rule (Mazurka-OFD doubles the spacing), keep them on
-``clock_trunk_layers`` with ``route_nets_on`` and set the nets and cells
-``dont_touch`` so that repair leaves them alone. ``route_nets_on`` comes with
-the layout tool's options (``LAYOUT_OPTIONS``), so without them the trunk
-keeps only its spacing rule.
+from the west pin up to the root, and places ``clock_trunk_buffer`` cells
+(``BUFx16f``) instead, one beside the pin and the others evenly along the way
+to the root, at most 120 um apart. The trunk runs level with the pin and then
+turns towards the root. The last trunk buffer drives the tree builder's root
+and the copies of it that the builder made, which keep the root's name
+(``feed_clock_root``). The chain is taken as every buffer from the pin up to
+those, and the script stops with an error if the way forks before them or if
+the net that feeds them has other loads. In run 020 a trunk of three cells
+feeds the root and two copies (``runs/014-clock-tree.rst``). Runs 013 to 019
+instead hung the roots' loads on the last trunk buffer and removed the roots,
+a step of an earlier trial that was kept by mistake.
+
+A block that wants the same must build it in its own ``clock.tcl`` after
+``clock_tree_synthesis``. It must mark every new net as a clock net
+(``setSigType CLOCK``), because the SLVT cap and the stage reports tell tree
+cells by the net that they drive, and an unmarked trunk cell can be swapped
+to LVT. It should also give the nets a spacing rule (Mazurka-OFD doubles the
+spacing), keep them on ``clock_trunk_layers`` with ``route_nets_on`` and set
+the nets, the trunk cells and the roots ``dont_touch`` so that repair leaves
+them alone. ``route_nets_on`` comes with the layout tool's options
+(``LAYOUT_OPTIONS``). Without them the trunk keeps only its spacing rule, and
+Mazurka-OFD's script prints a warning that the trunk may leave its layers.
 
 ``eco.tcl`` is sourced on the routed database with its extracted parasitics,
 before the ECO decides whether anything fails. It must set ``slew_margin``
@@ -237,7 +244,10 @@ Technology set-up
 ``flow/techsetup.py`` runs on every make call and writes
 ``$(BUILD_DIR)/tech/tech.tcl`` for the layout and ``synth_settings.tcl`` for
 synthesis. It stops with a message if the kit lacks a file, cell or
-extraction pattern that it expects.
+extraction pattern that it expects. It also prints a summary of what it set,
+which it keeps in ``tech/summary.txt``. The summary gives the cells, the
+layers and their RC, the wire RC of the placement estimates beside the value
+that synthesis uses, and the setup margins.
 
 It derives these from the installed kit (``$FLOW_HOME/platforms/asap7``) and
 the design description on every run:
@@ -276,12 +286,11 @@ It only removes or tightens the following:
   platform's clock mean.
 
 The tree buffers (``BUFx12`` and ``BUFx8``, with ``BUFx12`` at the root), the
-trunk buffers (``BUFx16f`` and ``BUFx12f``) and the trunk's layers (M6 and
-M7), the tie cells and the tap distance (25 um) are fixed in the script, and
-every clock buffer is checked against the kit's cells. The tree and trunk
-cells are SLVT, which took 40 ps off the latest register on run 010's
-placement against LVT cells (``runs/014-clock-tree.rst``). Clock gates stay
-LVT.
+trunk buffer (``BUFx16f``) and the trunk's layers (M6 and M7), the tie cells
+and the tap distance (25 um) are fixed in the script, and every clock buffer
+is checked against the kit's cells. The tree and trunk cells are SLVT, which
+took 40 ps off the latest register on run 010's placement against LVT cells
+(``runs/014-clock-tree.rst``). Clock gates stay LVT.
 
 The stage margins, the neighbour spacings and the wire shares are also fixed
 in the script. They are Mazurka-OFD's own measurements, and the next two
@@ -388,10 +397,10 @@ capacitance) derives the table and compares it with the platform's.
      -
      - ``setRC.tcl``, kept for the frozen netlist
 
-On run 019, 57.7% of the 13,794 nets over 20 um came within 15% of sign-off's
+On run 020, 58.0% of the 13,787 nets over 20 um came within 15% of sign-off's
 extraction (``make correlate``), against a target of 90%. Run 010 gave 52.2%
 with the platform's table, against the layout tool's own extraction. The
-estimate carries no bias (median ratio 1.03 on run 019), but it spreads from
+estimate carries no bias (median ratio 1.03 on run 020), but it spreads from
 0.84 to 1.38 between the 10th and 90th percentiles. About half of a net's
 capacitance is coupling to its neighbours on the same layer, and that coupling
 varies about fivefold from net to net, which no figure per layer can follow. A
@@ -423,9 +432,9 @@ margins are set in the stage scripts and, for the ECO, in the block's
 Mazurka-OFD), and hold repair mends only the ends that miss.
 
 The last column compares each stage's slack, less its margin, with the flow's
-extracted slack on run 019 (+25.8 ps), as ``make correlate`` gives it
+extracted slack on run 020 (+30.7 ps), as ``make correlate`` gives it
 (``runs/015-stage-margins.rst``). The target is 30 ps, and every stage lies
-within 20 ps. The slack of synthesis is its own estimate with clock trees,
+within 15 ps. The slack of synthesis is its own estimate with clock trees,
 read from its log, and the figure fails without it. The routed stage's slack
 is the ECO's first reading, before any round.
 
@@ -437,37 +446,37 @@ is the ECO's first reading, before any round.
      - Repair aim
      - Hold
      - Slew
-     - Run 019, less margin, against extracted
+     - Run 020, less margin, against extracted
    * - synthesis
-     - 43 ps
+     - 45 ps
      - 75 ps
      -
      -
-     - 64.0 - 43 = 21.0 ps, -4.8 ps
+     - 64.0 - 45 = 19.0 ps, -11.7 ps
    * - detailed placement
      - 79 ps
      - 89 ps
      -
      -
-     - 124.1 - 79 = 45.1 ps, +19.3 ps
+     - 124.1 - 79 = 45.1 ps, +14.4 ps
    * - clock tree
      - -15 ps
      - -5 ps
      - 0 ps
      -
-     - 25.2 + 15 = 40.2 ps, +14.4 ps
+     - 26.5 + 15 = 41.5 ps, +10.8 ps
    * - global routing
      - -10 ps
      - 0 ps
      - 0 ps
      - 15%
-     - 21.3 + 10 = 31.3 ps, +5.5 ps
+     - 25.6 + 10 = 35.6 ps, +4.9 ps
    * - detailed routing and ECO (``drt``)
      - 5 ps
      - 15 ps
      - 2 ps (``eco.tcl``)
      - 15% (``eco.tcl``)
-     - 25.8 - 5 = 20.8 ps, -5.0 ps
+     - 41.6 - 5 = 36.6 ps, +5.9 ps
 
 Placement is the least steady stage. Its drift was 63 ps on run 015 and
 96 ps on run 017, because its repair went further than its aim when the aim
@@ -475,7 +484,7 @@ rose. The ECO's hold margin was 5 ps from run 010 on, to cover the gap
 between the layout tool's extraction and sign-off's
 (``runs/009-signoff-margins.rst``). Now that the ECO reads sign-off's own
 extraction, it keeps 2 ps for the wires that its own routing changes, and
-runs 015 to 019 ended at +2.1 ps of hold.
+runs 015 to 020 ended at +2.1 ps of hold.
 
 Running the flow
 ----------------

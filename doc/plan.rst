@@ -955,7 +955,7 @@ a straight line to the root, at most 120 um apart, on M6 and M7 with double
 spacing. The spacing comes from the buffer's stage delay. With the kit's SS
 tables and about 0.15 fF/um of M6, a ``BUFx16f`` stage costs 0.50 ps/um at a
 60 um span, 0.39 at 100 um and 0.37 at 120 um, and no less further on. The
-trunk cells are the set-up's clock trunk cells (``BUFx16f``, ``BUFx12f``).
+trunk cell is the set-up's clock trunk cell (``BUFx16f``).
 
 The tables' clock pins are taken off before the tree is built and joined to
 the register tree afterwards, each through one tree buffer beside the macro,

@@ -951,7 +951,7 @@ middle of its sinks. The tree builder would buffer that way itself with its
 own cells on the lower layers, which took about 160 ps of run 010's 369 ps.
 So the trunk is built by the clock script instead: one ``BUFx16f`` beside the
 pin, so that the port's driver sees no long wire, and the others evenly along
-a straight line to the root, at most 120 um apart, on M6 and M7 with double
+the way to the root, level with the pin and then up or down to it, at most 120 um apart, on M6 and M7 with double
 spacing. The spacing comes from the buffer's stage delay. With the kit's SS
 tables and about 0.15 fF/um of M6, a ``BUFx16f`` stage costs 0.50 ps/um at a
 60 um span, 0.39 at 100 um and 0.37 at 120 um, and no less further on. The

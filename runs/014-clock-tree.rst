@@ -13,7 +13,7 @@ Attempt 1: a designed trunk
 
 After the tree is built, the clock script replaces the tree builder's chain
 from the pin to the root with ``BUFx16f`` cells, one beside the pin and the
-others evenly on a straight line at most 120 um apart. The trunk nets keep to
+others evenly along the way to the root, at most 120 um apart. The trunk nets keep to
 M6 and M7 with double spacing and are left alone by repair. The span comes
 from the cell's stage delay in the kit's SS tables. With about 0.15 fF/um of
 M6 it costs 0.50 ps/um at a 60 um span, 0.39 at 100 um and 0.37 at 120 um, and

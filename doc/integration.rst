@@ -48,11 +48,11 @@ the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and
      - FF
      - ``func``
    * - ``mazurka_ofd_SS.spef``
-     - extracted parasitics of the final layout
+     - extracted parasitics of the final layout, as sign-off extracts it
      - SS
      - every mode
    * - ``mazurka_ofd_FF.spef``
-     - extracted parasitics of the final layout
+     - the same parasitics (the kit has one extraction model)
      - FF
      - every mode
    * - ``mazurka_ofd_func.sdc``

@@ -61,10 +61,12 @@ $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(FINAL_DIR)/$(TOP).def scripts/trace_sca
 	python3 scripts/trace_scan_chains.py --def $< --lef $(HANDOFF_CELL_LEFS) \
 	  --stitch-report $(PNR_DIR)/4_scan_stitch.chains.txt --out $@
 
-# Parasitics, one run a corner
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).def flow/handoff_spef.tcl $(LAYOUT_OPTIONS) | $(TECH_TCL)
+# Parasitics, extracted from the final DEF exactly as sign-off extracts it
+# The kit's rules hold a single model, so the SS and FF files carry the same parasitics.
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).def flow/extract.tcl | $(TECH_TCL)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	HANDOFF_CORNER=$* $(call handoff_layout,flow/handoff_spef.tcl,$(HANDOFF_WORK)/spef_$*.log)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl \
+	  > $(HANDOFF_WORK)/spef_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
 
 # Timing views
 # The timing model counts the clock port's driving cell into every arc, so the views are

@@ -244,6 +244,15 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 15,175
      - 130,460
+   * - 021 (closing sign-off of 020, clean checkout)
+     - whole sign-off run, SIGNOFF PASS
+     - +31.1
+     - 0
+     - +1.37
+     - not read
+     - 0
+     - 14,716 (sign-off's count)
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -281,3 +290,6 @@ that decided something:
   branches moved by ECO, against the skew and insertion targets.
 - ``015-stage-margins.rst``: stage margins from the drift of runs 015 and 017,
   and the stage-slack figure on run 020.
+- ``021-closing-signoff.rst``: the closing ``make signoff`` on a clean checkout,
+  SIGNOFF PASS from the sign-off command with three project figures open, the
+  hand-off views, and what went unchecked; ``runs/signoff.csv`` is its record.

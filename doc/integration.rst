@@ -81,7 +81,7 @@ Every port must be a LEF pin with the same direction, layer, die edge and
 shapes, the macro must be the size of the die, the blockages must cover M1
 to M7 over the whole die, and VDD and VSS must be M9 pins as in the layout.
 ``scripts/trace_scan_chains.py`` holds the chain list to the chain report of
-the scan stitch. On the layout of run 010 both pass.
+the scan stitch. On the layout of run 020 both pass.
 
 Each timing view is written in a run of its own, with only that corner
 loaded. With several corners loaded, every view would get the slow corner's
@@ -272,7 +272,7 @@ strap in every 10.8 um (41 of each). The abstract blocks every layer over
 the block, so the top routes no signal across it.
 
 The chip feeds each rail at points on its M9 straps, as from the chip's
-bumps. Sign-off run 011 fed each rail at 54 points, in 9 columns and 6 rows
+bumps. Sign-off run 021 fed each rail at 54 points, in 9 columns and 6 rows
 about 50 um apart. Each point sits on the strap nearest its place on the
 50 um grid, so the columns are 43.2 um to 54 um apart. VDD starts at x
 7.36 um, y 12.08 um. The VSS grid is shifted by 25 um in x and y before its
@@ -290,11 +290,11 @@ points comes on top of the block's share.
    :header-rows: 1
 
    * - Figure
-     - Sign-off run 011, layout of run 010
+     - Sign-off run 021, layout of run 020
    * - Static IR drop, worst rail
      - 2.13% (14.9 mV), against 3%
    * - Power on the workload
-     - 142.8 mW
+     - 142.9 mW
 
 Scan
 ----
@@ -330,11 +330,11 @@ A flop line holds the position (1 next to ``scan_in``), the instance, the
 cell, a 1 where the chain inverts between this flop and the next, and a 1
 where the flop holds the complement of the bit that entered at ``scan_in``.
 In the netlist view the same instance names are escaped identifiers, with
-a leading backslash. For example, in the layout of run 010::
+a leading backslash. For example, in the layout of run 020::
 
    chain 0 scan_in[0] scan_out[0] feed_clk scan_en 1059 1
-     1 g_lane[1].u_framer.in_data[33]$_DFF_P_ SDFHx1_ASAP7_75t_L 1 0
-     2 g_lane[1].u_framer.in_data[34]$_DFF_P_ SDFHx1_ASAP7_75t_L 1 1
+     1 g_lane[0].u_framer.in_data[30]$_DFF_P_ SDFHx1_ASAP7_75t_L 1 0
+     2 g_lane[1].u_framer.in_data[24]$_DFF_P_ SDFHx1_ASAP7_75t_L 1 1
 
 In that layout the 16 chains on ``feed_clk`` hold 1,059 flops each and
 invert, and chain 16 holds 132 flops and does not invert (17,076 flops in
@@ -343,7 +343,18 @@ all).
 Status
 ------
 
-The block is not signed off yet. The views come from the best routed
-layout and must be built again once sign-off passes. The open items are
-listed with their figures or reasons in ``signoff/pending``, and the status
-is summed up in the README.
+The views come from the layout of run 020, which sign-off run 021 passed
+(SIGNOFF PASS), built at commit 655e500. The block is not signed off as a
+whole, because the project's own figures for the feed clock's skew and
+insertion delay and for the wire-capacitance correlation stay open. They are
+listed with their figures and causes in ``signoff/pending`` and summed up in
+the README.
+
+The timing views are written from the constraints without
+``set_driving_cell``, as the timing model needs, so their own runs read the
+ports with ideal edges. Those runs report hold at -1.3 ps (SS), -4.6 ps (TT)
+and -5.5 ps (FF), where sign-off, with the drivers, reads +1.37 ps at every
+corner. The misses are scan shift paths into SI pins (the worst at FF ends at
+``u_config.g_layout[8].entry[114]$_SDFF_PP0_/SI``), which sign-off passes in
+both modes. Why the view runs read them 7 ps lower was not found. The top must
+time the block with its real drivers and treat the views' hold as an estimate.

@@ -14,6 +14,7 @@ include flow/flow.mk
 -include mk/checks.mk
 -include mk/handoff.mk
 -include mk/correlate.mk
+-include mk/eco1.mk
 
 # GDS merge of the final DEF with the kit's cell layouts
 gds: $(FINAL_DIR)/$(TOP).gds

@@ -471,7 +471,8 @@ Register map
      - ``CTRL``
      - WO
      - 0
-     - bit 0: 1 clears every counter
+     - bit 0: 1 clears every counter; bit 1: 1 clears both error logs
+       (1.1)
    * - 0x008
      - ``STATUS``
      - RW1C
@@ -563,6 +564,18 @@ Register map
      - RO
      - 0
      - bits 6:0: word bits 38:32 of the last window read
+   * - 0x0D8
+     - ``ERR_POISONED``
+     - RO
+     - 0
+     - first uncorrectable update read since the last clear (1.1, see
+       Table error log)
+   * - 0x0DC
+     - ``ERR_CORRECTED``
+     - RO
+     - 0
+     - first corrected update read since the last clear (1.1, see Table
+       error log)
    * - 0x100 to 0x1FC
      - ``LAYOUT[t][w]``
      - RO
@@ -594,6 +607,84 @@ ordered with the updates: a window read sees every update granted before
 it, and an update granted after a window write reads the written word.
 The window takes part in the aging rule of the arbiter.
 
+Table error log
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds two read-only registers that tell software where table
+errors happen, so that it knows which series to rewrite through the table
+window. ``ERR_POISONED`` holds the first update read since its last clear
+whose syndrome was uncorrectable, and ``ERR_CORRECTED`` the first whose
+syndrome was corrected (a check bit or a data bit, see Check bits). Both
+have the same fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - valid
+     - 1: the log holds an entry
+   * - 14
+     - side
+     - 0 bid table, 1 ask table
+   * - 13:0
+     - series
+     - series index of the word read: ``word * 8 + k`` for a word of bank
+       k
+
+Bits 30:15 read 0, and every field reads 0 while valid is 0. The side and
+the series together name the table and word as ``TWIN_ADDR`` does: table
+``8 * side + series[2:0]``, word ``series[13:3]``.
+
+Which reads are logged:
+
+- Only update reads are logged, one for each side that an update reads
+  from its table. An update with the absolute flag still reads its sides
+  (see Check bits), so its reads are logged too, although its record
+  carries no poisoned flag.
+- A window read returns the raw word and is never logged. Neither are the
+  table clearing after a feed reset and the write-back of a result.
+- An update that takes its value by forwarding makes no read, so it is not
+  logged, even when the forwarded value is poisoned and its record carries
+  the poisoned flag. ``POISONED`` can therefore count records while
+  ``ERR_POISONED`` stays empty.
+- A series whose word is stored poisoned (check bits 1 and 0 inverted, see
+  Check bits) is uncorrectable at every later update read, so each such
+  read is a new event. An empty ``ERR_POISONED`` logs it again; a full one
+  keeps its older entry. A read of the same word by an absolute update is
+  logged as well, and the word is clean after its write-back.
+
+A log keeps its entry until it is cleared: later events leave it as it
+is, and reading it does not clear it. When several tables report an event
+of one kind in the same feed cycle (up to eight, one for each side of each
+lane's update), an empty log takes the one of the lowest table number as
+``TWIN_ADDR`` counts tables: bid tables 0 to 7 first, in bank order, then
+ask tables 8 to 15.
+
+A write of ``CTRL`` with bit 1 set clears both logs in the feed cycle in
+which the feed domain carries the write out; bit 0 clears the counters in
+the same write, and either bit may be written alone. An event that reaches
+a log in the same feed cycle as its clear is kept: the log holds that event
+after the clear. This differs on purpose from the counters, where the
+clear wins, so that no error after a clear is lost. A feed reset clears
+both logs, and a fabric reset alone does not touch them.
+
+Timing: an update whose table read is at feed edge G is in the log from
+edge G+3. Its record is valid on its port at edge G+3 at the earliest, so
+the log holds the event no later than the feed cycle in which the record
+that carries the flag is first presented on its port, and earlier when the
+record waits. A register read is sampled in the feed domain when the
+bridge carries it out, at least two ``feed_clk`` edges after its address
+phase. So a read of the log whose address phase follows the first cycle in
+which that record was valid returns the event, if it was the log's first.
+
+Release 1.0 lists neither register: a transfer to 0x0D8 or 0x0DC ends with
+ERROR there, as any address that its map does not list, and 1.0 ignores
+``CTRL`` bit 1 like any unnamed bit. ``ID`` is the same in both releases,
+so software tells them apart by the response at 0x0D8.
+
 Resets
 ------
 
@@ -612,7 +703,7 @@ is low.
      - 4 ``fabric_clk`` cycles and 8 ``feed_clk`` cycles
 
 A feed reset alone clears every feed-domain register: layouts, scales,
-``TYPE_ENABLE``, counters, window registers, the lanes, the crossbar and the
+``TYPE_ENABLE``, counters, error logs (1.1), window registers, the lanes, the crossbar and the
 merger. Packets, messages and records in flight are lost. The tables are
 cleared afterwards as described above. The feed domain is in reset from the
 fourth ``feed_clk`` edge after ``feed_rst_n`` falls (two synchronizer

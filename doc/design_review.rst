@@ -198,3 +198,143 @@ Second review
        every message of a series on one lane, or a table window read for
        the newest value.
      - bench run ``r1`` (its phases with a held record port)
+
+Review of release 1.1
+---------------------
+
+The table error log of release 1.1 was reviewed before any layout work by a
+reviewer who had only its specification (``doc/interface.rst``, Table error
+log) and the ECO plan (``doc/eco1.rst``). Bench runs are those of the ECO's
+bench, the patched copy of ``tb/`` (``make eco1-src``); sign-off checks are
+those of ``signoff/mazurka_ofd_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The hand-made gates in front of ``config_rdata`` assume that 1.0
+       reads exactly 0 at 0x0D8 and 0x0DC and decodes writes by whole
+       addresses. If 1.0 had treated unlisted addresses as don't-care, a
+       read of 0x0D8 would return the log ORed with another register.
+     - serious
+     - 1.0's read mux has a default arm of 0 and its write decode compares
+       whole addresses. The plan now names sign-off's proofs of the final
+       netlist against the patched synthesis and RTL, and its netlist runs
+       of the bench, so the gates are proved rather than trusted.
+     - sign-off checks ``equiv``, ``rtl`` and ``gatesim``
+   * - E2
+     - The two new clock gates come from synthesis with their test enable
+       on ``scan_en``; tied low in the layout, the 32 log flops would shift
+       only when the functional enable happened to be 1.
+     - serious
+     - Each new gate takes the test enable net of the nearest clock gate of
+       1.0.
+     - ``make eco1-scan-sim`` (every chain flushed)
+   * - E3
+     - Log flops next to the AHB slave could join chain 16, which shifts on
+       ``fabric_clk``.
+     - moderate
+     - New flops join only chains whose flops are clocked from the feed
+       tree, and the chain list gives the new lengths.
+     - ``make eco1-scan-sim``
+   * - E4
+     - Steering every transfer to 0x0D8 into the start state would turn a
+       byte read, an unaligned read or a read during a feed reset into an
+       OKAY transfer.
+     - moderate
+     - The steer term holds the size, the alignment and both domains' reset
+       states, so only the map's own refusal changes.
+     - bench run ``r4``; sign-off check ``equiv``
+   * - E5
+     - An OR into the D pin of ``config_rdata`` alone would change the
+       register outside a read where 1.0 feeds it back through a mux.
+     - moderate
+     - The OR term is ANDed with ``config_req``, not ``config_write`` and
+       the address.
+     - sign-off check ``equiv``; bench runs ``r4`` and ``r10``
+   * - E6
+     - A stale syndrome could be logged for a side the message does not
+       carry, a forwarded update, a window read, or a held valid bit.
+     - moderate
+     - ``result_uncorrectable`` is loaded from 1.0's ``ecc_poisoned``,
+       which is set only for an update's own table read, under the same
+       gate as ``result_corrected``; ``result_valid`` is a one-cycle pulse
+       per grant. The plan says so.
+     - bench run ``r10`` (forwarded updates and window reads of poisoned
+       words)
+   * - E7
+     - Copying the cone of ``result_uncorrectable`` back to 1.0's
+       registers would duplicate the syndrome decode on the table read
+       data.
+     - moderate
+     - The cone ends at the register ``ecc_poisoned`` (one inverter a
+       table); the plan says so.
+     - ``build/eco1/pnr/cells.summary.txt`` (the copied cells)
+   * - E8
+     - The selection from 16 tables across the block into the log in one
+       cycle is tight.
+     - moderate
+     - It was: the first layout missed setup by 474 ps at SS. The
+       selection is written as a tree, and the log's cells are drawn
+       together near their mean.
+     - sign-off check ``slack``
+   * - E9
+     - "An event that reaches a log in the same cycle as its clear" can be
+       read as the entry loaded at the clear's edge or at the edge before.
+     - moderate
+     - The specification gives the rule in edges: an entry loaded at the
+       clear's edge X is kept, one loaded at X-1 is cleared, and a log
+       being cleared takes the lowest table like an empty one.
+     - bench run ``sweep`` (the clear race); mutant ``02-clear-wins``
+   * - E10
+     - An absolute update granted one cycle after its word could be taken
+       as forwarded (no read, no log) or as reading.
+     - moderate
+     - The specification states that it is forwarded and makes no read.
+     - sign-off check ``rtl`` only; no bench run aims at it
+   * - E11
+     - An update one cycle after a window write could be taken as
+       forwarded from the window.
+     - moderate
+     - The specification states that window accesses never take part in
+       forwarding.
+     - bench run ``r10`` (planted words updated after the window write)
+   * - E12
+     - Telling 1.0 from 1.1 by the ERROR at 0x0D8 misreads a 1.1 block
+       whose feed domain is in reset.
+     - moderate
+     - The probe must follow a read of ``FEED_STATUS`` with OKAY and bit 0
+       set; ``ID`` stays the same.
+     - none (software procedure)
+   * - E13
+     - A poisoned word that takes one more bit error reads an odd syndrome,
+       which the code takes for a single error.
+     - minor
+     - Listed in the specification as a weakness inherited from 1.0.
+     - none
+   * - E14
+     - "Up to eight" events at one edge rests on one grant per lane per
+       cycle, which the text did not say.
+     - minor
+     - The specification states it.
+     - bench run ``r10`` (eight tables at one edge)
+   * - E15
+     - Copied gates and nets could clash with 1.0's names, and a cone
+       boundary could miss a register of 1.0.
+     - minor
+     - Copied cells and nets get the prefix ``eco1_``, and the stage stops
+       on any boundary that names no register or port of 1.0 (seen to stop
+       on a port named with escaped brackets).
+     - the ECO stage itself (``flow/eco1.tcl``)
+   * - E16
+     - The plan counted about 30 flip-flops for a metal-only change; the
+       ECO adds 48.
+     - minor
+     - Corrected.
+     - none

@@ -5,8 +5,13 @@ Release 1.1 adds the table error log of ``doc/interface.rst`` (Table error
 log) to the routed layout of release 1.0 as an engineering change order.
 Release 1.0's RTL, testbench, model and scripts stay as they are, so that
 ``make`` still rebuilds 1.0's final layout byte for byte. Everything that
-1.1 changes in them is the patch ``eco/eco1.patch``, which make applies to a
-copy of the sources in the build folder.
+1.1 changes in them is in the patches ``eco/1-rtl.patch`` (RTL) and
+``eco/2-bench.patch`` (model, case generator and testbench), which make
+applies in name order to a copy of the sources in ``build/eco1/src``
+(``make eco1-src``), where the model then writes the bench cases again.
+``eco/design.json`` describes the patched design for sign-off, and
+``eco/mutants/`` holds deliberate bugs of the new logic that the bench must
+catch.
 
 The change in the RTL
 ---------------------
@@ -19,9 +24,14 @@ The change in the RTL
    * - ``ofd_bank_update``
      - A new register ``result_uncorrectable`` beside ``result_corrected``,
        in the result register group (edge G+2, clock gate
-       ``u_result_gate``): the syndrome of the update read at G was
-       uncorrectable. It is not the record's poisoned flag, which forwarding
-       and the absolute flag change.
+       ``u_result_gate``), loaded from 1.0's register ``ecc_poisoned``: the
+       update read at G was uncorrectable. Like ``ecc_corrected`` it is set
+       only for an update's own table read, never for a forwarded update, a
+       side the message does not carry (that table has no grant) or a window
+       read (which has no grant either). It is not the record's poisoned
+       flag, which forwarding and the absolute flag change. Each of the 16
+       tables has its own unit, so ``result_valid`` (a one-cycle pulse per
+       grant), ``result_corrected`` and ``result_word`` exist per table.
    * - ``ofd_error_log`` (new, ``u_error_log``)
      - The two logs. Each takes, at edge G+3, the table of lowest number
        whose ``result_valid`` and flag are set, and forms side, series and
@@ -37,18 +47,21 @@ The change in the RTL
      - The wiring.
 
 The log reads only registers that 1.0 has (``result_valid``,
-``result_corrected`` and ``result_word`` of each bank) and the new
-``result_uncorrectable``, so the new logic hangs on register outputs and
-never on the table read path: the merger's requests into the tables, the
-block's worst path, gain no load.
+``result_corrected`` and ``result_word`` of each table) and the new
+``result_uncorrectable``, whose input is 1.0's register ``ecc_poisoned``.
+The new logic therefore hangs on register outputs and never on the table
+read path: the merger's requests into the tables, the block's worst path,
+and the syndrome decode gain no load. The tapped registers' own paths (the
+write-back address from ``result_word``, the forwarding selects) each gain
+one gate input.
 
 The change in the layout
 ------------------------
 
 1.0 has no spare cells, so the change is a placement-preserving ECO rather
 than a metal-only one. A metal-only change would have needed spare gates and
-flip-flops placed and tied off in 1.0 (about 30 flip-flops, two clock gates
-and a few hundred gates near the banks and the configuration), which 1.0 does
+flip-flops placed and tied off in 1.0 (48 scan flip-flops, two clock gates
+and about 500 gates near the tables and the configuration), which 1.0 does
 not have.
 
 The ECO stage (``flow/eco1.tcl`` with ``scripts/eco1_patch.py``) starts from
@@ -61,22 +74,35 @@ run 024's hash of the final DEF:
    lacks; their fan-in cones in the patched netlist, back to registers and
    ports that 1.0 has, are the log's cells. They are copied into the
    database with the patched netlist's register names, and the flip-flops
-   as the scan flip-flops of the flow.
+   as the scan flip-flops of the flow. Every other copied cell and net gets
+   the prefix ``eco1_``, and every boundary must name a register or port
+   that 1.0's database has, or the stage stops.
 2. The read path and the address map are rewired by a few gates each, in
    front of the D pins of ``u_config.config_rdata`` (bits 31, 14 and 13:0)
-   and ``u_ahb.state``: 1.0 reads 0 there at the two new addresses, so an
-   OR of the selected log word gives the patched read mux, and a transfer
-   to the new addresses is steered to the start state rather than to the
-   error response.
+   and ``u_ahb.state``. 1.0's read mux gives exactly 0 at word addresses
+   0x036 and 0x037 (its default arm), and its write decode compares whole
+   addresses, so neither reads nor writes there reach another register. The
+   selected log word is ANDed with the read request (``config_req`` and not
+   ``config_write``) and the address, and ORed into the D pin, so the
+   register changes only where 1.0 loads it for a read. A transfer to the
+   new addresses is steered to the start state only where 1.0 refuses it
+   for the map alone: a word transfer (``ahb_hsize`` 2, ``ahb_haddr[1:0]``
+   0) with the feed domain out of reset and the fabric domain out of reset.
+   Every other transfer there keeps 1.0's ERROR.
 3. Each new cell is placed at the centre of the pins it connects, on free
    sites (the fill between 1.0's cells is taken out and put back), and
    legalized with every 1.0 cell locked.
-4. ``result_uncorrectable`` is clocked from its bank's gated result clock,
-   and each log's clock gate from the nearest leaf of the register tree.
-   The new flip-flops join the scan chain of their neighbourhood, and the
-   chain list is updated for the shift run.
+4. ``result_uncorrectable`` is clocked from its table's gated result
+   clock, and each log's clock gate from the leaf of the register tree that
+   clocks the nearest clock gate of 1.0, with its test enable on
+   ``scan_en`` as every gate of 1.0 has. Each new flip-flop joins the feed
+   chain (0 to 15, never the fabric chain 16) of its nearest feed scan
+   flip-flop, right after it, and the chain list is updated with the new
+   lengths for the shift run, which flushes every chain.
 5. Only the nets whose pins changed are routed again, then the layout is
-   extracted as sign-off extracts it, and repaired where the change reaches.
+   extracted as sign-off extracts it, and repaired where the change reaches:
+   1.0's cells are held (no sizing, no moves) and so are its untouched nets,
+   so repair may only size the new cells and buffer new or touched nets.
 
 Sign-off
 --------
@@ -87,4 +113,8 @@ ports, pins, pin order, outline and placement, with ``except`` only for the
 ECO's own cells and nets. Its own targets, as goals: no 1.0 cell moved or
 removed, cells added within twice the count that synthesis gives the
 patched logic, and the checks of 1.0: setup and hold in both modes at every
-corner, IR drop, DRC, LVS and routing.
+corner, IR drop, DRC, LVS and routing. As for 1.0, sign-off proves the ECO's
+final netlist equal to the patched synthesis (``equiv``) and to the patched
+RTL (``rtl``), register by register, and runs the patched bench on both
+netlists (``gatesim``), so the hand-made gates of step 2 are proved, not
+taken on trust.

@@ -649,27 +649,41 @@ Which reads are logged:
 - An update that takes its value by forwarding makes no read, so it is not
   logged, even when the forwarded value is poisoned and its record carries
   the poisoned flag. ``POISONED`` can therefore count records while
-  ``ERR_POISONED`` stays empty.
+  ``ERR_POISONED`` stays empty. An update with the absolute flag whose word
+  was granted one or two cycles before is forwarded like any other and makes
+  no read either.
+- Window accesses never take part in forwarding. The first update granted
+  after a window write reads the stored word, so an error planted through
+  the window is logged at that update's read.
 - A series whose word is stored poisoned (check bits 1 and 0 inverted, see
-  Check bits) is uncorrectable at every later update read, so each such
+  Check bits) reads syndrome 03 at every later update read, so each such
   read is a new event. An empty ``ERR_POISONED`` logs it again; a full one
   keeps its older entry. A read of the same word by an absolute update is
-  logged as well, and the word is clean after its write-back.
+  logged as well, and the word is clean after its write-back. Note that a
+  poisoned word that takes one more bit error can read an odd syndrome,
+  which the code takes for a single error: that read is logged in
+  ``ERR_CORRECTED`` and its record carries the corrected flag, although the
+  value is wrong. Software should treat a corrected entry for a series that
+  it knows to be poisoned as suspect.
 
 A log keeps its entry until it is cleared: later events leave it as it
-is, and reading it does not clear it. When several tables report an event
-of one kind in the same feed cycle (up to eight, one for each side of each
-lane's update), an empty log takes the one of the lowest table number as
-``TWIN_ADDR`` counts tables: bid tables 0 to 7 first, in bank order, then
-ask tables 8 to 15.
+is, and reading it does not clear it. Several tables can report an event of
+one kind at the same edge: each lane has at most one update granted per
+cycle, so up to eight, one for each side of four lanes' updates. An empty
+log, or one being cleared at that edge, then takes the one of the lowest
+table number as ``TWIN_ADDR`` counts tables: bid tables 0 to 7 first, in
+bank order, then ask tables 8 to 15.
 
-A write of ``CTRL`` with bit 1 set clears both logs in the feed cycle in
-which the feed domain carries the write out; bit 0 clears the counters in
-the same write, and either bit may be written alone. An event that reaches
-a log in the same feed cycle as its clear is kept: the log holds that event
-after the clear. This differs on purpose from the counters, where the
-clear wins, so that no error after a clear is lost. A feed reset clears
-both logs, and a fabric reset alone does not touch them.
+A write of ``CTRL`` with bit 1 set clears both logs at the feed edge X at
+which the feed domain carries the write out (the edge at which its
+counters clear for bit 0); either bit may be written alone. An event whose
+entry would be loaded at edge X (an update read at X-3) is kept, so the
+log holds that event after the clear, while an entry loaded at X-1 or
+earlier is cleared, and an event loaded at X+1 is logged as usual. This
+differs on purpose from the counters, where the clear wins, so that no
+error after a clear is lost. The clear reaches the feed domain through the
+bridge, so its edge is not seen at the ports. A feed reset clears both
+logs, and a fabric reset alone does not touch them.
 
 Timing: an update whose table read is at feed edge G is in the log from
 edge G+3. Its record is valid on its port at edge G+3 at the earliest, so
@@ -683,7 +697,9 @@ which that record was valid returns the event, if it was the log's first.
 Release 1.0 lists neither register: a transfer to 0x0D8 or 0x0DC ends with
 ERROR there, as any address that its map does not list, and 1.0 ignores
 ``CTRL`` bit 1 like any unnamed bit. ``ID`` is the same in both releases,
-so software tells them apart by the response at 0x0D8.
+so software tells them apart by the response at 0x0D8. An ERROR there
+also comes from a feed domain in reset, so the probe must follow a read of
+``FEED_STATUS`` with OKAY and bit 0 set.
 
 Resets
 ------

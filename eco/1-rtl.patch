@@ -143,7 +143,7 @@ diff -ruN a/rtl/ofd_config.sv b/rtl/ofd_config.sv
 diff -ruN a/rtl/ofd_error_log.sv b/rtl/ofd_error_log.sv
 --- a/rtl/ofd_error_log.sv
 +++ b/rtl/ofd_error_log.sv
-@@ -0,0 +1,70 @@
+@@ -0,0 +1,90 @@
 +// First-error logs of the tables. Each log takes, one edge after the result registers, the
 +// lowest-numbered table whose update read was uncorrectable (or corrected), and keeps it until
 +// a clear. An event at the edge of a clear is kept, so no error after a clear is lost.
@@ -165,6 +165,18 @@ diff -ruN a/rtl/ofd_error_log.sv b/rtl/ofd_error_log.sv
 +  output logic [15:0]       corrected_entry
 +);
 +
++  typedef struct packed {
++    logic        seen;
++    logic [3:0]  table_index;
++    logic [10:0] word;
++  } pick_t;
++
++  // The lower half wins wherever it has an event. The selection is a tree of four levels
++  // rather than a priority chain, because the sixteen tables lie across the whole block.
++  function automatic pick_t pick(pick_t low, pick_t high);
++    return low.seen ? low : high;
++  endfunction
++
 +  logic [1:0][15:0] event_tables;
 +  logic [1:0][15:0] entries;
 +
@@ -172,24 +184,32 @@ diff -ruN a/rtl/ofd_error_log.sv b/rtl/ofd_error_log.sv
 +  assign event_tables[1] = table_valid & table_corrected;
 +
 +  for (genvar kind = 0; kind < 2; kind++) begin : g_log
++    pick_t       level_0 [16];
++    pick_t       level_1 [8];
++    pick_t       level_2 [4];
++    pick_t       level_3 [2];
++    pick_t       first;
 +    logic        seen;
-+    logic [3:0]  first;
 +    logic [14:0] found;
 +    logic        log_clk;
 +    logic [15:0] entry;
 +
-+    // lowest table number first
-+    always_comb begin
-+      first = 4'd0;
-+      for (int t = 15; t >= 0; t--) begin
-+        if (event_tables[kind][t]) begin
-+          first = 4'(t);
-+        end
-+      end
++    for (genvar t = 0; t < 16; t++) begin : g_leaf
++      assign level_0[t] = '{seen: event_tables[kind][t], table_index: 4'(t), word: table_word[t]};
 +    end
++    for (genvar i = 0; i < 8; i++) begin : g_level_1
++      assign level_1[i] = pick(level_0[2 * i], level_0[2 * i + 1]);
++    end
++    for (genvar i = 0; i < 4; i++) begin : g_level_2
++      assign level_2[i] = pick(level_1[2 * i], level_1[2 * i + 1]);
++    end
++    for (genvar i = 0; i < 2; i++) begin : g_level_3
++      assign level_3[i] = pick(level_2[2 * i], level_2[2 * i + 1]);
++    end
++    assign first = pick(level_3[0], level_3[1]);
 +
-+    assign seen  = event_tables[kind] != 16'd0;
-+    assign found = {first[3], table_word[first], first[2:0]};
++    assign seen  = first.seen;
++    assign found = {first.table_index[3], first.word, first.table_index[2:0]};
 +
 +    ofd_clock_gate u_gate (
 +      .clk         (feed_clk),

@@ -12,6 +12,12 @@ synth = "$synth"
 def = "$def"
 gds = "$gds"
 
+# ECO 1 on release 1.0's final layout
+[frozen]
+start = "build/pnr/10_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the table error log of release 1.1 is added to 1.0's routed layout, which keeps its ports, pins, outline and cells where they stand"
+
 # Modes
 [[mode]]
 name = "func"
@@ -189,3 +195,111 @@ sources.VSS = [
   ["M9", 436.160, 237.080],
   ["M9", 436.160, 287.080],
 ]
+
+# Targets of the ECO
+# No cell of 1.0 moves or goes.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Twice the count that synthesis gives the patched logic: 337 cells of u_error_log and the 16
+# new registers of the update units (build/eco1/pnr/cells.summary.txt).
+[[goal]]
+figure = "cells_added"
+max = 706
+
+# Setup and hold are met in both modes at every corner.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+# Mutants of the error log
+# Each is a deliberate bug of the new logic, planted in the patched sources of the copy; the
+# bench must fail on every one.
+[[fault]]
+name = "log_01_highest_table"
+build = "patch -s -p2 -d build < eco/mutants/01-highest-table.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_02_clear_wins"
+build = "patch -s -p2 -d build < eco/mutants/02-clear-wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_03_last_event"
+build = "patch -s -p2 -d build < eco/mutants/03-last-event.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_04_side_swapped"
+build = "patch -s -p2 -d build < eco/mutants/04-side-swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_05_valid_never_set"
+build = "patch -s -p2 -d build < eco/mutants/05-valid-never-set.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_06_feed_reset_keeps"
+build = "patch -s -p2 -d build < eco/mutants/06-feed-reset-keeps.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_07_bit0_clears_logs"
+build = "patch -s -p2 -d build < eco/mutants/07-bit0-clears-logs.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_08_addresses_swapped"
+build = "patch -s -p2 -d build < eco/mutants/08-addresses-swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_09_kinds_swapped"
+build = "patch -s -p2 -d build < eco/mutants/09-kinds-swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_10_read_clears"
+build = "patch -s -p2 -d build < eco/mutants/10-read-clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_11_fabric_reset_clears"
+build = "patch -s -p2 -d build < eco/mutants/11-fabric-reset-clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_12_forwarded_logged"
+build = "patch -s -p2 -d build < eco/mutants/12-forwarded-logged.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_13_absolute_not_logged"
+build = "patch -s -p2 -d build < eco/mutants/13-absolute-not-logged.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_14_word_of_table_0"
+build = "patch -s -p2 -d build < eco/mutants/14-word-of-table-0.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_15_corrected_never_cleared"
+build = "patch -s -p2 -d build < eco/mutants/15-corrected-never-cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_16_log_one_cycle_late"
+build = "patch -s -p2 -d build < eco/mutants/16-log-one-cycle-late.patch"
+fails = "bench"

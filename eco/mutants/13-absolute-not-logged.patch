@@ -1,0 +1,12 @@
+deliberate test bug: an absolute update does not log its uncorrectable reads
+--- a/build/eco1/src/rtl/ofd_bank_update.sv
++++ b/build/eco1/src/rtl/ofd_bank_update.sv
+@@ -216,7 +216,7 @@
+     result <= sum;
+     result_poisoned <= base_poisoned && !ecc_absolute;
+     result_corrected <= ecc_corrected;
+-    result_uncorrectable <= ecc_poisoned;
++    result_uncorrectable <= ecc_poisoned && !ecc_absolute;
+     result_word <= ecc_word;
+   end
+ 

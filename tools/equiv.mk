@@ -9,10 +9,13 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# Reference without the scan outputs, which the RTL ties low
+# Reference without the scan outputs, which the RTL ties low; a netlist from synthesis keeps
+# them tied, so its proof sets EQUIV_REF_PORTS empty.
+EQUIV_REF_PORTS ?= --remove-port scan_out
+
 $(EQUIV_DIR)/in/ref.v: design.json $(RTL_SOURCES)
 	@mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top mazurka_ofd $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top mazurka_ofd $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) $(EQUIV_REF_PORTS) \
 	  -o $@ --findings $(EQUIV_DIR)/ref_findings.txt $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 

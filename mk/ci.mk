@@ -30,6 +30,7 @@ ci:
 	$(MAKE) equiv PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) early PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) check-floorplan PLACED_DEF=$(GPLACE_DEF) FLOORPLAN_OPTIONS=--global-placement
+	$(MAKE) eco1-ci
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(CI_DIR)/bench
@@ -129,20 +130,37 @@ test-checks:
 	done
 	@echo "test-checks: every bad case was caught"
 
-# Whole sign-off of the level: the layout through GDS, the command, and the project's own checks
+# Whole sign-off of the level: release 1.0's layout through GDS and the ECO of release 1.1 on it,
+# the sign-off command on both, and the project's own checks of both
 # Every step runs even after a failure, so one pass lists all that is open; the target then fails.
+# The two sign-off runs go side by side, each with its own jobs; only the ECO's may write its
+# figures into runs/signoff.csv, because 1.0's layout is rebuilt byte for byte and its rows stand.
 SIGNOFF_JOBS ?= 4
 FINAL_DEF     = $(or $(FINAL_DIR),build/final)/mazurka_ofd.def
 SIGNOFF_OUT   = $(BUILD_DIR)/signoff/mazurka_ofd
+ECO1_SIGNOFF_OUT = $(BUILD_DIR)/signoff/mazurka_ofd_eco1
 
-# SIGNOFF_RECORD=1 has the run write its line into runs/signoff.csv.
+# SIGNOFF_RECORD=1 has the ECO's run write its line into runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco1
+
 signoff:
 	$(MAKE) gds
+	$(MAKE) eco1-gds
+	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/signoff/mazurka_ofd.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/mazurka_ofd_eco1.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) \
+	  > $(BUILD_DIR)/signoff/mazurka_ofd_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(BUILD_DIR)/signoff/mazurka_ofd.log $(BUILD_DIR)/signoff/mazurka_ofd_eco1.log; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: open items remain"; fi; exit $$status
+
+# The project's checks of 1.0
+signoff-base:
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) clocks || status=1; \
 	$(MAKE) correlate CORRELATE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  SIGNOFF_SETUP=$(SIGNOFF_OUT)/timing/func/SS/setup.rpt || status=1; \
@@ -151,4 +169,11 @@ signoff:
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) slvt-share SLVT_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) ir-sources IR_DEF=$(FINAL_DEF) || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: open items remain"; fi; exit $$status
+	exit $$status
+
+# The project's checks of the ECO
+signoff-eco1:
+	@status=0; \
+	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) eco1-correlate CORRELATE_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	exit $$status

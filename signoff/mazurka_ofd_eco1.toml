@@ -14,7 +14,7 @@ gds = "$gds"
 
 # ECO 1 on release 1.0's final layout
 [frozen]
-start = "build/pnr/10_final.odb"
+start = "build/final/mazurka_ofd.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the table error log of release 1.1 is added to 1.0's routed layout, which keeps its ports, pins, outline and cells where they stand"
 
@@ -79,7 +79,7 @@ reason = "the chains are stitched after global placement, so the netlist from sy
 # Power
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco1/src/tests/cases"
 
 # The block is fed from the chip's bumps: one M9 point a bump, 50 um apart on each rail and
 # VSS offset by 25 um in x and y. make ir-sources writes these points again when the outline moves.

@@ -2,6 +2,7 @@
 """Writes the cell and wiring list of ECO 1 for the layout stage (flow/eco1.tcl)."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict, deque
@@ -136,6 +137,7 @@ def copy_cones(cells, ports, old_cells, patch):
     copied = set(new_sequential)
     queue = deque(new_sequential)
     references = {}
+    twins = {}
     while queue:
         name = queue.popleft()
         cell = cells[name]
@@ -162,11 +164,15 @@ def copy_cones(cells, ports, old_cells, patch):
             elif SEQUENTIAL.match(cells[driver]["master"]):
                 if cells[driver]["master"].startswith("ICG"):
                     # A gated clock of 1.0 reaches the new flop as it reaches a register of 1.0 on it.
+                    # The new flop stands beside the register of 1.0 on that clock whose name
+                    # is closest to its own, and takes that register's leaf of the tree.
                     siblings = [load for load, load_pin in loads[net]
                                 if load in old_cells and load_pin == "CLK" and not cells[load]["master"].startswith("ICG")]
                     if not siblings:
                         raise SystemExit(f"FAIL clock: no register of 1.0 on the gated clock {net}")
-                    references[net] = f"{{pin {{{db_name(siblings[0])}}} CLK}}"
+                    twin = max(sorted(siblings), key=lambda other: len(os.path.commonprefix([other, name])))
+                    references[net] = f"{{pin {{{db_name(twin)}}} CLK}}"
+                    twins[name] = twin
                 else:
                     references[net] = f"{{pin {{{db_name(driver)}}} {driver_pin}}}"
             else:
@@ -187,6 +193,8 @@ def copy_cones(cells, ports, old_cells, patch):
         patch.cell(db_name(name), master, kind)
     for name in combinational:
         patch.cell(f"eco1_{db_name(name)}", cells[name]["master"], "logic")
+    for name, twin in sorted(twins.items()):
+        patch.lines.append(f"eco_near {{{db_name(name)}}} {{{db_name(twin)}}}")
     for name in new_sequential + combinational:
         target = db_name(name) if name in new_sequential else f"eco1_{db_name(name)}"
         for pin, net in sorted(cells[name]["pins"].items()):

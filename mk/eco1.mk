@@ -41,10 +41,20 @@ ECO1_FINAL_DIR = $(ECO1_DIR)/final
 ECO1_SYNTH     = $(ECO1_DIR)/synth/$(TOP).v
 ECO1_CELLS     = $(ECO1_PNR_DIR)/cells.tcl
 
-.PHONY: eco1-start eco1
+.PHONY: eco1-start eco1 test-eco1-start
 
-eco1-start: $(FINAL_DIR)/$(TOP).def
-	@sha256sum -c --quiet eco/start.sha256 || { echo "eco1-start: 1.0's final DEF is not run 024's"; exit 1; }
+ECO1_START_DEF ?= $(FINAL_DIR)/$(TOP).def
+ECO1_START_CHECK = echo "$$(cut -d' ' -f1 eco/start.sha256)  $(ECO1_START_DEF)" | sha256sum -c --quiet \
+  || { echo "FAIL eco1-start: $(ECO1_START_DEF) is not run 024's final DEF"; exit 1; }
+
+eco1-start: $(ECO1_START_DEF)
+	@$(ECO1_START_CHECK)
+
+# A DEF with one byte changed must fail the check.
+test-eco1-start:
+	@mkdir -p $(ECO1_DIR)
+	printf 'VERSION 5.8 ;\n' > $(ECO1_DIR)/bad_start.def
+	$(call expect_failure,$(MAKE) --no-print-directory eco1-start ECO1_START_DEF=$(ECO1_DIR)/bad_start.def,$(ECO1_DIR)/bad_start.log,^FAIL eco1-start)
 
 # The patched synthesis is made by a make of its own, with the ECO's design description.
 $(ECO1_CELLS): eco1-synth $(NETLIST) scripts/eco1_patch.py
@@ -107,7 +117,7 @@ eco1-equiv: eco1-synth
 eco1-equiv-proof: $(EQUIV_DIR)/in/ref.v
 	@$(call equiv_proof,$(ECO1_SYNTH))
 
-eco1-ci: eco1-src
+eco1-ci: eco1-src test-eco1-start
 	$(SIGNOFF) run signoff/mazurka_ofd_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco1-bench
 	$(MAKE) eco1-equiv
 

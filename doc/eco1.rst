@@ -61,8 +61,8 @@ The change in the layout
 1.0 has no spare cells, so the change is a placement-preserving ECO rather
 than a metal-only one. A metal-only change would have needed spare gates and
 flip-flops placed and tied off in 1.0 (48 scan flip-flops, two clock gates
-and about 500 gates near the tables and the configuration), which 1.0 does
-not have.
+and about 420 gates near the tables and the configuration, and room for the
+repeaters of the taps across the block), which 1.0 does not have.
 
 The ECO stage (``flow/eco1.tcl`` with ``scripts/eco1_patch.py``) starts from
 1.0's final database, rebuilt from the frozen sources and checked against
@@ -84,7 +84,12 @@ run 024's hash of the final DEF:
    addresses, so neither reads nor writes there reach another register. The
    selected log word is ANDed with the read request (``config_req`` and not
    ``config_write``) and the address, and ORed into the D pin, so the
-   register changes only where 1.0 loads it for a read. A transfer to the
+   register changes only where 1.0 loads it for a read. The read mux
+   decodes address bits 9:6 only as "the layout table or not", so the
+   select does the same, and the patched read mux answers at the same
+   aliases (0x1B6 like 0x036) that the AHB slave never passes. The merge
+   gates stand at the register, because its read path had 50 ps of setup
+   slack in 1.0. A transfer to the
    new addresses is steered to the start state only where 1.0 refuses it
    for the map alone: a word transfer (``ahb_hsize`` 2, ``ahb_haddr[1:0]``
    0) with the feed domain out of reset and the fabric domain out of reset.
@@ -92,17 +97,24 @@ run 024's hash of the final DEF:
 3. Each new cell is placed at the centre of the pins it connects, on free
    sites (the fill between 1.0's cells is taken out and put back), and
    legalized with every 1.0 cell locked.
-4. ``result_uncorrectable`` is clocked from its table's gated result
-   clock, and each log's clock gate from the leaf of the register tree that
-   clocks the nearest clock gate of 1.0, with its test enable on
-   ``scan_en`` as every gate of 1.0 has. Each new flip-flop joins the feed
+4. ``result_uncorrectable`` stands beside its twin ``result_corrected``
+   and takes that register's leaf of the gated result clock. Each log's
+   clock gate drives its 16 flops directly, one buffer level less than 1.0's
+   gated registers have, so it hangs on the leaf, among those of the 24
+   nearest clock gates of 1.0, that brings its flops closest to the
+   registers' median arrival at SS; its test enable is on ``scan_en`` as
+   every gate of 1.0 has. The log's own cells are drawn together to a
+   quarter of their spread about their mean, so that only the taps from the
+   tables run across the block. Each new flip-flop joins the feed
    chain (0 to 15, never the fabric chain 16) of its nearest feed scan
    flip-flop, right after it, and the chain list is updated with the new
    lengths for the shift run, which flushes every chain.
 5. Only the nets whose pins changed are routed again, then the layout is
    extracted as sign-off extracts it, and repaired where the change reaches:
-   1.0's cells are held (no sizing, no moves) and so are its untouched nets,
-   so repair may only size the new cells and buffer new or touched nets.
+   repair sizes the new cells and buffers nets of failing paths, with 1.0's
+   cells held. Cells of 1.0 on paths that still miss go to the SLVT flavour
+   of the same footprint, which keeps their place and wires (cells_resized
+   in sign-off's frozen figures).
 
 Sign-off
 --------

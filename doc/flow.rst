@@ -561,3 +561,21 @@ their supply on M4, a flop per register that the scan swap can replace
 ports. A block that differs in any of these needs a change
 to the library, which then reruns Mazurka-OFD to show that its DEF is
 unchanged, as run 012 did.
+
+A functional change on a routed block
+-------------------------------------
+
+Release 1.1 of Mazurka-OFD was added to 1.0's routed layout as an ECO, and
+its stage shows the method (``make eco1``, ``flow/eco1.tcl`` and
+``scripts/eco1_patch.py``; ``doc/eco1.rst`` gives the design). The patched
+RTL is synthesized with the flow's own script, and the registers that the
+old netlist lacks, with their fan-in cones back to registers and ports that
+the routed database has, are copied in with the synthesis's register names.
+Changes to existing registers' inputs are a few hand-written gates in front
+of their D pins, which sign-off's equivalence check then proves against the
+patched synthesis. The new cells are placed on free sites with every old
+cell locked, the touched nets lose their wires, and the incremental global
+route and the detailed router route what changed before the repair rounds
+on sign-off's extraction. The stage is Mazurka-OFD's own: the copy, the
+rewiring and the clock and chain hook-up name its registers, so another
+block writes its own from this one.

@@ -10,6 +10,18 @@ and registers are specified in the *Mazurka-OFD interface* document.
 Views
 -----
 
+Release 1.1 adds the table error log (``ERR_POISONED``, ``ERR_CORRECTED``
+and ``CTRL`` bit 1, see the interface document) to 1.0's layout by an ECO
+that keeps 1.0's ports, pins, pin order, outline and every cell of 1.0 in its
+place (``doc/eco1.rst``). The chip top therefore takes 1.1 where 1.0 stood
+without any change to its floorplan or routing to the block. Its views come
+from ``make eco1-handoff`` into ``build/eco1/handoff/``, with the same files,
+names and checks as 1.0's below; the timing views, parasitics, netlist, GDS
+and scan chain list are 1.1's own and replace 1.0's, and five chains are
+longer by the 48 new flops (the chain list gives each length). 1.0's views
+still come from ``make handoff``, from the layout that ``make`` rebuilds byte
+for byte.
+
 ``make handoff`` writes the views into ``build/handoff/``. It builds the
 final layout first if any stage of the flow is out of date. The corners are
 the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and

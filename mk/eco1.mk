@@ -142,11 +142,12 @@ eco1-handoff: eco1-gds
 	  HANDOFF_WORK=$(ECO1_DIR)/handoff-work -o $(ECO1_FINAL_DIR)/$(TOP).def -o $(ECO1_FINAL_DIR)/$(TOP).gds
 
 # Picture of the ECO's layout, its new cells marked
-eco1-figure: doc/figures/eco1_routed.png
+eco1-figure: doc/figures/eco1_cells.png
 
-doc/figures/eco1_routed.png: $(ECO1_FINAL_DIR)/$(TOP).def flow/picture_eco1.tcl | $(TECH_TCL)
+doc/figures/eco1_cells.png: $(ECO1_FINAL_DIR)/$(TOP).def flow/picture_eco1.tcl | $(TECH_TCL)
 	@mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_CELLS=$(ECO1_PNR_DIR)/eco1.cells.txt PICTURE_FILE=$(ECO1_PNR_DIR)/routed_full.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_CELLS=$(ECO1_PNR_DIR)/eco1.cells.txt PICTURE_FILE=$(ECO1_PNR_DIR)/eco1_full.png \
+	  PICTURE_MARKS=$(ECO1_PNR_DIR)/eco1_marks.txt \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture_eco1.tcl > $(ECO1_PNR_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(ECO1_PNR_DIR)/picture.log; exit 1; }
-	convert $(ECO1_PNR_DIR)/routed_full.png -resize 1000x -colors 64 $@
+	convert $(ECO1_PNR_DIR)/eco1_full.png -fill red -stroke red -draw "$$(cat $(ECO1_PNR_DIR)/eco1_marks.txt)" -resize 1000x -colors 64 $@

@@ -297,14 +297,16 @@ those of ``signoff/mazurka_ofd_eco1.toml``.
        as forwarded (no read, no log) or as reading.
      - moderate
      - The specification states that it is forwarded and makes no read.
-     - sign-off check ``rtl`` only; no bench run aims at it
+     - none; no bench run aims at an absolute update in the forwarding
+       window
    * - E11
      - An update one cycle after a window write could be taken as
        forwarded from the window.
      - moderate
      - The specification states that window accesses never take part in
        forwarding.
-     - bench run ``r10`` (planted words updated after the window write)
+     - bench run ``r10`` (the first update of every planted word reads it
+       and is logged)
    * - E12
      - Telling 1.0 from 1.1 by the ERROR at 0x0D8 misreads a 1.1 block
        whose feed domain is in reset.

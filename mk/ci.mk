@@ -133,8 +133,10 @@ test-checks:
 # Whole sign-off of the level: release 1.0's layout through GDS and the ECO of release 1.1 on it,
 # the sign-off command on both, and the project's own checks of both
 # Every step runs even after a failure, so one pass lists all that is open; the target then fails.
-# The two sign-off runs go side by side, each with its own jobs; only the ECO's may write its
-# figures into runs/signoff.csv, because 1.0's layout is rebuilt byte for byte and its rows stand.
+# The two sign-off runs go one after the other: side by side, their LVS steps (about 17 GB
+# each) ran the machine's 47 GB out and the kernel stopped the ECO's run (run 027). Only the
+# ECO's run may write its figures into runs/signoff.csv, because 1.0's layout is rebuilt byte
+# for byte and its rows stand.
 SIGNOFF_JOBS ?= 4
 FINAL_DEF     = $(or $(FINAL_DIR),build/final)/mazurka_ofd.def
 SIGNOFF_OUT   = $(BUILD_DIR)/signoff/mazurka_ofd
@@ -149,11 +151,8 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) eco1-gds
 	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/signoff/mazurka_ofd.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/mazurka_ofd_eco1.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) \
-	  > $(BUILD_DIR)/signoff/mazurka_ofd_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat $(BUILD_DIR)/signoff/mazurka_ofd.log $(BUILD_DIR)/signoff/mazurka_ofd_eco1.log; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/mazurka_ofd_eco1.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: open items remain"; fi; exit $$status

@@ -298,6 +298,33 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 14,770 (sign-off's count)
      - 130,460
+   * - 026f (ECO of release 1.1 on run 024)
+     - ECO stage, extracted as sign-off
+     - +15.6
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - 14,843 (sign-off's count)
+     - 130,460
+   * - 026g (026f, new result registers beside their twins)
+     - ECO stage, extracted as sign-off
+     - +15.5
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - RUN027_AREA (sign-off's count, run 027)
+     - 130,460
+   * - 027 (release run of 1.0 and 1.1, clean checkout)
+     - whole sign-off runs of both
+     - RUN027_SETUP
+     - 0
+     - RUN027_HOLD
+     - not read
+     - 0
+     - RUN027_AREA (sign-off's count)
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -347,3 +374,9 @@ that decided something:
 - ``025-release-signoff.rst``: the release run of 1.0 on a clean checkout,
   SIGNOFF PASS from the sign-off command with three project figures open, and
   the hand-off views of that layout; ``runs/signoff.csv`` is its record.
+- ``026-eco1-layout.rst``: the ECO stage of release 1.1 on 1.0's final
+  layout, from a miss of 474 ps to +15.6 ps, the read select that sign-off's
+  equivalence check refused, and the clock leaves of the new registers.
+- ``027-release-1.1.rst``: the release run of 1.0 and 1.1 on a clean
+  checkout, both sign-off runs, the project's checks of both layouts and the
+  hand-off views of 1.1; ``runs/signoff.csv`` holds the ECO's record.

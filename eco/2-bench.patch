@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 345b63f..29b8b6b 100644
+index 345b63f..4e1233e 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -12,9 +12,10 @@ from ofd_model import (  # noqa: E402
@@ -177,11 +177,13 @@ index 345b63f..29b8b6b 100644
          case.write(addr, 0xFFFFFFFF)
          case.read(addr)
      for addr in [CTRL, COMMIT, TWIN_CMD]:
-@@ -682,10 +745,149 @@ def run_r10():
+@@ -682,10 +745,183 @@ def run_r10():
          case.window_read(series & 7, series >> 3)
          case.window_read(8 + (series & 7), series >> 3)
      case.read_counters()
 +    error_log_phases(case, used | set(words))
++    case.read_counters()
++    error_log_words(case)
 +    case.read_counters()
      case.end()
      return case
@@ -324,10 +326,42 @@ index 345b63f..29b8b6b 100644
 +    case.read_counters()
 +
 +
++# Word bit i is set in the words whose index is a bit of i + 1, so every bit is seen at 0
++# and at 1 and no two bits follow the same pattern, and a swap of two bits shows as well.
++LOG_WORDS = tuple(sum(((bit + 1) >> index & 1) << bit for bit in range(11)) for index in range(4))
++assert LOG_WORDS == (0x555, 0x666, 0x078, 0x780)
++
++
++def error_log_words(case):
++    """One event in each log from every table, at each of the words of LOG_WORDS.
++
++    The other side of the word is written clean, so the case has exactly one event
++    whatever earlier phases left there, and the log is cleared after every case.
++    """
++    rng = case.rng
++    model = case.model
++    for table in range(16):
++        for address in (ERR_POISONED, ERR_CORRECTED):
++            for word in LOG_WORDS:
++                series = bank_series(table, word)
++                other = table ^ 8
++                first, second = rng.sample(range(39), 2)
++                flips = 1 << first if address == ERR_CORRECTED else 1 << first | 1 << second
++                case.window_write(table, word, encode(rng.getrandbits(32)) ^ flips)
++                case.window_write(other, word, encode(rng.getrandbits(32)))
++                case.send({0: beats_of(rng, [random_message(rng, T_QUOTE, series)])})
++                case.drain()
++                expected = {ERR_POISONED: 0, ERR_CORRECTED: 0}
++                expected[address] = log_entry(table, word)
++                assert dict(model.logs) == expected, (table, word, model.logs)
++                case.read_logs()
++                case.write(CTRL, CLEAR_LOGS)
++
++
  def run_malformed():
      case = Case("malformed", 707)
      startup(case)
-@@ -803,6 +1005,13 @@ def run_resets():
+@@ -803,6 +1039,13 @@ def run_resets():
                                                      for _ in range(count)], (1, 6)))
                  for lane in range(4)}
  
@@ -341,7 +375,7 @@ index 345b63f..29b8b6b 100644
      # Fabric reset alone in mid-traffic: the feed domain carries on
      case.send(traffic(30))
      case.wait(20)
-@@ -847,10 +1056,40 @@ def run_resets():
+@@ -847,10 +1090,40 @@ def run_resets():
      case.send(traffic(12))
      case.drain()
      case.read_counters()
@@ -382,7 +416,7 @@ index 345b63f..29b8b6b 100644
  def startup_feed(case):
      """Configuration again after a feed reset, without resetting."""
      for mtype in sorted(LAYOUTS):
-@@ -880,10 +1119,39 @@ def run_sweep():
+@@ -880,10 +1153,39 @@ def run_sweep():
                                      for _ in range(8)]) for lane in range(4)})
      case.drain()
      case.read_counters()
@@ -571,7 +605,7 @@ index 1d380a6..198a7cf 100644
  
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 6980adf..d137eba 100644
+index 6980adf..9e0166e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -69,7 +69,10 @@ Runs
@@ -598,16 +632,17 @@ index 6980adf..d137eba 100644
         back, so a commit that writes another type's layout is seen.
     * - r10
       - ``+test=r10``
-@@ -104,7 +108,7 @@ Runs
+@@ -104,7 +108,8 @@ Runs
         poison. Then every one of the 16 tables gets words with single and
         double errors, read back raw, and each of those words is updated
         three cycles before a forwarded update of another word, which must
 -       not show the corrected flag.
-+       not show the corrected flag. Last, the error logs (see below).
++       not show the corrected flag. Last, the error logs and the words that
++       each table reports to them (see below).
     * - malformed
       - ``+test=malformed``
       - Every layout with short lengths and fields past the end, then a
-@@ -119,7 +123,10 @@ Runs
+@@ -119,7 +124,10 @@ Runs
       - Random pins before the first reset, then every register at its reset
         value. The fabric reset alone in mid-traffic (nothing lost), the
         feed reset alone and both together in mid-traffic (all feed state
@@ -619,7 +654,7 @@ index 6980adf..d137eba 100644
     * - r9
       - ``+test=r9``
       - First 48 layouts that between them put every field width (1 to 32)
-@@ -141,7 +148,8 @@ Runs
+@@ -141,7 +149,8 @@ Runs
       - The fabric reset, the feed reset and both swept over ten fabric cycles
         from the address phase of a read and of a write to ``SCALE[5]``. The
         outcome must be whole or nothing and never after the reset, and the
@@ -629,7 +664,7 @@ index 6980adf..d137eba 100644
  
  The sign-off flow appends ``+period_ns=0.943``, which sets the feed clock.
  The fabric clock runs at 2.5 ns from a random phase.
-@@ -208,6 +216,85 @@ exactly three cycles after P, at the edge where P is written back. It must
+@@ -208,6 +217,99 @@ exactly three cycles after P, at the edge where P is written back. It must
  not show the corrected flag. The pairs take turns, so that no table read
  waits for a write-back slot and the groups keep this timing.
  
@@ -667,6 +702,20 @@ index 6980adf..d137eba 100644
 +  uncorrectable). The lowest table wins, and it comes from lane 2 or 3, so
 +  a log that ranks by lane is seen too;
 +- both bits in one write clear counters and logs.
++
++Then every table reports alone to each log, at the four words 0x555, 0x666,
++0x078 and 0x780. Word bit i is set in the words whose position in that list
++is a bit of i + 1, so every bit is seen at 0 and at 1 and no two bits have
++the same pattern. A case plants one error through the window (a double
++error for ``ERR_POISONED``, a single error for ``ERR_CORRECTED``), writes the
++other side of the word clean and sends one two-sided quote on lane 0. It
++therefore has exactly one event, and its entry does not depend on the grant
++order. Both logs are read after the drain: the one with the event must hold
++valid, side and series in full, and the other must be empty. ``CTRL`` bit 1
++then clears them for the next case. The 128 cases take about 31 us.
++Without them, only a few tables reach a log, each at a random word, so a
++wrong word bit on the path of one table could pass (mutant 17 is such a
++bug).
 +
 +The clear race
 +~~~~~~~~~~~~~~
@@ -715,7 +764,7 @@ index 6980adf..d137eba 100644
  Newer records first
  ~~~~~~~~~~~~~~~~~~~
  
-@@ -248,7 +335,14 @@ On the current RTL every run passes in Verilator and in the four-state
+@@ -248,7 +350,14 @@ On the current RTL every run passes in Verilator and in the four-state
  simulator, also from random start states (but see Limits for an RTL
  assertion before the first reset). All twelve runs take about 4 s of
  Verilator run time together, after a build of about 15 s. The case files
@@ -723,15 +772,15 @@ index 6980adf..d137eba 100644
 +take about 460 kB.
 +
 +On the RTL of release 1.1 every run passes in Verilator (the four-state
-+simulator was not run). The runs simulate 142 us together, in about 3 s of
-+run time (r10 30 us, sweep 27 us, resets 25 us, the others 4 to 11 us), and
-+the case files take about 600 kB. The sweep run passed with twelve random
-+fabric phases. Sixteen deliberate bugs in the error log (``eco/mutants/``)
++simulator was not run). The runs simulate 173 us together, in about 4 s of
++run time (r10 61 us, sweep 27 us, resets 25 us, the others 4 to 11 us), and
++the case files take about 650 kB. The sweep run passed with twelve random
++fabric phases. Seventeen deliberate bugs in the error log (``eco/mutants/``)
 +were each applied alone, and each fails at least one run. The sign-off mutant check catches 26 of the 30 mutants
  drawn over all modules and 19 of the 20 in control logic. The five left are
  listed under known survivors below.
  
-@@ -291,6 +385,16 @@ Limits
+@@ -291,6 +400,16 @@ Limits
  - The write-back phase of r10 relies on the grant timing of a single lane
    (one grant a cycle). If that timing changes, the phase still passes but
    may no longer put a forwarded update on a write-back edge.

@@ -303,3 +303,8 @@ fails = "bench"
 name = "log_16_log_one_cycle_late"
 build = "patch -s -p2 -d build < eco/mutants/16-log-one-cycle-late.patch"
 fails = "bench"
+
+[[fault]]
+name = "log_17_table_12_word_bit"
+build = "patch -s -p2 -d build < eco/mutants/17-table-12-word-bit.patch"
+fails = "bench"

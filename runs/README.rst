@@ -314,16 +314,16 @@ the kit's typical-only SRAM views and is an estimate.
      - +2.1
      - not read
      - 0
-     - RUN027_AREA (sign-off's count, run 027)
+     - 14,844 (sign-off's count, run 027)
      - 130,460
    * - 027 (release run of 1.0 and 1.1, clean checkout)
-     - whole sign-off runs of both
-     - RUN027_SETUP
+     - whole sign-off runs; 1.0 PASS, 1.1 FAIL on mutants
+     - +16.28, +16.23
      - 0
-     - RUN027_HOLD
+     - +2.03, +2.07
      - not read
      - 0
-     - RUN027_AREA (sign-off's count)
+     - 14,770, 14,844 (sign-off's count)
      - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being

@@ -1,13 +1,13 @@
 # Mazurka-OFD
 
 Mazurka-OFD is the options quote-feed decoder of the feed-handler ASIC. Four lanes cut packets into messages, extract and scale their fields by each type's layout, update the last bid and ask of 16,384 series in sixteen SEC-DED tables, and send one 128-bit record per message on two record ports, with the layouts, scales, counters and a table window behind an AHB-Lite port.
-It is built in ASAP7 as one flat block, `mazurka_ofd`, with 20 SRAM macros, clocked at 1.06 GHz (943 ps) at the slow corner.
+It is built in ASAP7 as one flat block, `mazurka_ofd`, with 20 SRAM macros, clocked at 1.06 GHz (943 ps) at the slow corner. Release 1.1 adds a first-error log of the tables (`ERR_POISONED`, `ERR_CORRECTED`) as an ECO on release 1.0's routed layout (see Release 1.1).
 
 <img src="doc/figures/routed.png" alt="Routed layout of run 024" width="500">
 
-The picture is the routed layout of run 024, drawn by `make figures`. The logic covers the band below the table row evenly, and the channels between the tables stay clear.
+The picture is the routed layout of run 024, release 1.0, drawn by `make figures`. The logic covers the band below the table row evenly, and the channels between the tables stay clear.
 
-**The block is not signed off, and release 1.0 is not signed off.** The release run (sign-off run 025, `make signoff` on a clean checkout of commit a464fad) printed SIGNOFF PASS from the sign-off command, but `make signoff` still fails on three of the project's own figures. The open items stand in `signoff/pending` with their figures and causes, and are listed under Status.
+**The block is not signed off: neither release 1.0 nor release 1.1 is signed off.** In the release run of both (run 027, `make signoff` on a clean checkout of commit c866ede), the sign-off command printed SIGNOFF PASS for 1.0 and SIGNOFF FAIL for 1.1 on its mutation check alone (25 of 30 caught, 26 needed), and the project's own checks fail on three figures of each layout. The open items stand in `signoff/pending` with their figures and causes, and are listed under Status and Release 1.1.
 
 ## Targets and results
 
@@ -50,6 +50,34 @@ The wire figure is the specification's and the clock targets are the plan's, so 
 
 Release 1.0 is not signed off. Its release run is run 025: `make signoff` on a clean checkout of commit a464fad, with `build/` linked to an empty folder, which rebuilt the layout of run 024 byte for byte and passed the sign-off command (SIGNOFF PASS, 28 checks), and then `make handoff` in the same checkout (`runs/025-release-signoff.rst`). The release bars (`signoff run signoff/mazurka_ofd.toml --release`) were not run, because three rows stay open: the wire-capacitance correlation (69.4% against 90%), and the feed clock's skew (34.3 ps against 30) and insertion delay (335.4 ps against 300), each with its cause under Status.
 
+## Release 1.1
+
+Release 1.1 adds the table error log: two read-only registers, `ERR_POISONED` at 0x0D8 and `ERR_CORRECTED` at 0x0DC, that hold the series and side of the first uncorrectable (corrected) update read since the last clear, and `CTRL` bit 1, which clears them (`doc/interface.rst`, Table error log). It was brought in as a late change on 1.0's routed layout:
+
+- 1.0's RTL, model, testbench and scripts stay as they are, and `make` still builds 1.0's final DEF byte for byte (run 024's hash, checked by `make eco1-start`). The change to the RTL is `eco/1-rtl.patch`, the model's and the bench's `eco/2-bench.patch`; `make eco1-src` applies them to a copy in `build/eco1/src`, and `eco/design.json` describes the patched design.
+- `make eco1` synthesizes the patched RTL with the flow's own script and runs the ECO stage (`flow/eco1.tcl`, `scripts/eco1_patch.py`) on 1.0's final database: it copies the new registers and their cones, rewires the read data and the AHB map by a few gates, places the new cells on free sites with 1.0's cells locked, stitches the 48 new flops into feed chains, routes only what changed and repairs on sign-off's extraction (`doc/eco1.rst`, `runs/026-eco1-layout.rst`).
+- `signoff/mazurka_ofd_eco1.toml` includes the locked limits unchanged and adds a `[frozen]` table from 1.0's final DEF (ports, pins, pin order, outline and placement kept; no exception was needed), its own goals (no 1.0 cell moved or removed, at most 706 cells added, setup and hold met) and the 16 mutants of the new logic as faults.
+- The review of the change before layout, sixteen findings with their fixes, is in `doc/design_review.rst`.
+
+<img src="doc/figures/eco1_cells.png" alt="The ECO's 617 new cells, marked in red on the layout of run 027" width="500">
+
+The picture (`make eco1-figure`) marks the ECO's 617 new cells on 1.1's layout, whose final DEF the release run 027 rebuilt byte for byte: the log's cells in the middle of the band, the taps beside the sixteen tables' result registers, the read data merge beside `config_rdata` and the map's gates near the AHB pins on the west edge.
+
+Release 1.1 is not signed off. Its release run is run 027 (`runs/027-release-1.1.rst`), on commit c866ede; `make signoff` now runs the two sign-off commands one after the other (commit 7d237e4), because side by side they ran the machine out of memory in that run and the ECO's was run again alone. Its figures against 1.0's:
+
+| Figure | 1.0 | 1.1 | Source |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on mutants (25 of 30, 26 needed), 29 checks passed | run 027 |
+| Setup, func, SS / TT / FF | +16.28 / +174.15 / +248.63 ps | +16.23 / +173.21 / +248.15 ps | run 027 |
+| Hold, func and shift, SS / TT / FF | +7.40 / +5.84 / +2.03 ps | +9.18 / +6.66 / +2.07 ps | run 027 |
+| Static IR drop, power | 2.08%, 143.75 mW | 2.08%, 144.16 mW | run 027 |
+| Cells added, 1.0 cells moved or removed | | 617 (goal 706), 0 moved, 0 removed, 61 swapped to SLVT in place | frozen figures, run 027 |
+| Nets routed again | | 1,488 | frozen figures, run 027 |
+| Feed clock skew and insertion delay at SS | 34.3 ps, 335.4 ps | 36.1 ps, 338.4 ps | clock report, run 027 |
+| Wire-capacitance correlation | 69.4% | 67.3% | correlation script, run 027 |
+
+Open for 1.1, in `signoff/pending`: the mutation check (survivor 12 is in the new logic and gets a bench phase that logs every table; the other four survivors lie in 1.0's logic, which the patched files' draw reached), and the three rows of 1.0 with 1.1's own figures. 1.0 still builds: `make final` (or `make`) gives run 024's final DEF byte for byte, `make signoff` signs it off first, and `make handoff` writes 1.0's views; `make eco1` builds 1.1 on it and `make eco1-handoff` writes 1.1's views (`doc/integration.rst`).
+
 ## Testing
 
 The test command, which `.ci/run` calls after preparing a fresh machine, is:
@@ -58,17 +86,18 @@ The test command, which `.ci/run` calls after preparing a fresh machine, is:
 make ci
 ```
 
-It runs the sign-off checks of the sources and the testbench (lock, design, bench, mutants and coverage), the flow through global placement with the scan chains stitched, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off and the floorplan and scan check. `make test-checks`, `make test-own-checks` and `make test-correlate` run the project's checks on bad inputs and expect each to fail. CI took about 12 minutes on commit a98dcd0.
+It runs the sign-off checks of the sources and the testbench (lock, design, bench, mutants and coverage), the flow through global placement with the scan chains stitched, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off and the floorplan and scan check, and for release 1.1 the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of the patched synthesis against the patched RTL. `make test-checks`, `make test-own-checks` and `make test-correlate` run the project's checks on bad inputs and expect each to fail. CI passed in 849 s on commit 7201cb3.
 
 ## Building and sign-off
 
-`make` builds the layout from the sources through GDS and the clock report. `make signoff` then runs the whole sign-off (`signoff run signoff/mazurka_ofd.toml`) and the project's own checks: the clock report, both correlation figures on sign-off's extraction, the floorplan and scan check, the scan shift simulation, the four-state reset check, the SLVT share and the IR feed points. It fails while any of them does, and `SIGNOFF_RECORD=1` has it write `runs/signoff.csv`. `make handoff` writes the views for chip integration (`doc/integration.rst`). The flow library, the block's own files and how to run each stage are described in `doc/flow.rst`.
+`make` builds the layout from the sources through GDS and the clock report. `make signoff` builds 1.0's GDS and 1.1's, runs the whole sign-off of each (`signoff run signoff/mazurka_ofd.toml`, then `signoff/mazurka_ofd_eco1.toml`) and the project's own checks of both: the clock report, the correlation figures on sign-off's extraction (the stage slack for 1.0 alone), the floorplan and scan check, the scan shift simulation, the four-state reset check, the SLVT share and the IR feed points. It fails while any of them does, and `SIGNOFF_RECORD=1` has the ECO's run write its line into `runs/signoff.csv`. `make handoff` writes the views for chip integration (`doc/integration.rst`). The flow library, the block's own files and how to run each stage are described in `doc/flow.rst`.
 
 ## Documents
 
 - `doc/interface.rst`: ports, registers, formats and behaviour, the specification that the model and the bench are written from.
 - `doc/plan.rst`: the plan, with pipeline, units, size, floorplan, clocking, the RC table, the stage margins and the budgets.
-- `doc/design_review.rst`: the review table.
+- `doc/design_review.rst`: the review tables of the plan and of release 1.1.
+- `doc/eco1.rst`: the ECO of release 1.1, its RTL change and layout stage.
 - `doc/flow.rst`: the flow library for the next block.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
 - `runs/README.rst`: the table of runs and the records of the runs that decided something.

@@ -7,7 +7,7 @@ It is built in ASAP7 as one flat block, `mazurka_ofd`, with 20 SRAM macros, cloc
 
 The picture is the routed layout of run 024, release 1.0, drawn by `make figures`. The logic covers the band below the table row evenly, and the channels between the tables stay clear.
 
-**The block is not signed off: neither release 1.0 nor release 1.1 is signed off.** In the release run of both (run 027, `make signoff` on a clean checkout of commit c866ede), the sign-off command printed SIGNOFF PASS for 1.0 and SIGNOFF FAIL for 1.1 on its mutation check alone (25 of 30 caught, 26 needed), and the project's own checks fail on three figures of each layout. The open items stand in `signoff/pending` with their figures and causes, and are listed under Status and Release 1.1.
+**The block is not signed off: neither release 1.0 nor release 1.1 is signed off.** In the release run of both (run 027, `make signoff` on a clean checkout of commit c866ede), the sign-off command printed SIGNOFF PASS for 1.0 and SIGNOFF FAIL for 1.1 on its mutation check alone (25 of 30 caught, 26 needed); with a bench phase that logs every table, that check caught 26 of 30 on the same layout (run 028). The project's own checks fail on three figures of each layout. The open items stand in `signoff/pending` with their figures and causes, and are listed under Status and Release 1.1.
 
 ## Targets and results
 
@@ -76,7 +76,7 @@ Release 1.1 is not signed off. Its release run is run 027 (`runs/027-release-1.1
 | Feed clock skew and insertion delay at SS | 34.3 ps, 335.4 ps | 36.1 ps, 338.4 ps | clock report, run 027 |
 | Wire-capacitance correlation | 69.4% | 67.3% | correlation script, run 027 |
 
-Open for 1.1, in `signoff/pending`: the mutation check (survivor 12 is in the new logic and gets a bench phase that logs every table; the other four survivors lie in 1.0's logic, which the patched files' draw reached), and the three rows of 1.0 with 1.1's own figures. 1.0 still builds: `make final` (or `make`) gives run 024's final DEF byte for byte, `make signoff` signs it off first, and `make handoff` writes 1.0's views; `make eco1` builds 1.1 on it and `make eco1-handoff` writes 1.1's views (`doc/integration.rst`).
+Run 027's one sign-off failure for 1.1, the mutation check, had a survivor in the new logic (word bit 0 of table 12 in the poisoned log), which no bench run logged. r10 now logs one event from every table in both logs with four words that set each word bit both ways, and on run 027's layout the bench, coverage, gate-level runs, the 17 faults and the mutation check then passed, 26 of 30 and 19 of 20 (run 028, `runs/028-eco1-bench-table-phase.rst`); the other four survivors lie in 1.0's logic. No whole sign-off run of 1.1 with that bench has printed SIGNOFF PASS yet. Open for 1.1, in `signoff/pending`: the three rows of 1.0 with 1.1's own figures. 1.0 still builds: `make final` (or `make`) gives run 024's final DEF byte for byte, `make signoff` signs it off first, and `make handoff` writes 1.0's views; `make eco1` builds 1.1 on it and `make eco1-handoff` writes 1.1's views (`doc/integration.rst`).
 
 ## Testing
 

@@ -380,3 +380,5 @@ that decided something:
 - ``027-release-1.1.rst``: the release run of 1.0 and 1.1 on a clean
   checkout, both sign-off runs, the project's checks of both layouts and the
   hand-off views of 1.1; ``runs/signoff.csv`` holds the ECO's record.
+- ``028-eco1-bench-table-phase.rst``: the ECO's bench logs one event from
+  every table, and the mutation check of 1.1 then catches 26 of 30.

@@ -86,7 +86,7 @@ The test command, which `.ci/run` calls after preparing a fresh machine, is:
 make ci
 ```
 
-It runs the sign-off checks of the sources and the testbench (lock, design, bench, mutants and coverage), the flow through global placement with the scan chains stitched, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off and the floorplan and scan check, and for release 1.1 the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of the patched synthesis against the patched RTL. `make test-checks`, `make test-own-checks` and `make test-correlate` run the project's checks on bad inputs and expect each to fail. CI passed in 849 s on commit 7201cb3.
+It runs the sign-off checks of the sources and the testbench (lock, design, bench, mutants and coverage), the flow through global placement with the scan chains stitched, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off and the floorplan and scan check, and for release 1.1 the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of the patched synthesis against the patched RTL. `make test-checks`, `make test-own-checks` and `make test-correlate` run the project's checks on bad inputs and expect each to fail. CI passed in 818 s on commit 83da657.
 
 ## Building and sign-off
 

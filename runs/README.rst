@@ -382,3 +382,5 @@ that decided something:
   hand-off views of 1.1; ``runs/signoff.csv`` holds the ECO's record.
 - ``028-eco1-bench-table-phase.rst``: the ECO's bench logs one event from
   every table, and the mutation check of 1.1 then catches 26 of 30.
+- ``029-eco1-signoff.rst``: the whole sign-off run of 1.1 with run 028's
+  bench on run 027's layout, SIGNOFF PASS with 31 checks.

@@ -7,7 +7,7 @@ It is built in ASAP7 as one flat block, `mazurka_ofd`, with 20 SRAM macros, cloc
 
 The picture is the routed layout of run 024, release 1.0, drawn by `make figures`. The logic covers the band below the table row evenly, and the channels between the tables stay clear.
 
-**The block is not signed off: neither release 1.0 nor release 1.1 is signed off.** In the release run of both (run 027, `make signoff` on a clean checkout of commit c866ede), the sign-off command printed SIGNOFF PASS for 1.0 and SIGNOFF FAIL for 1.1 on its mutation check alone (25 of 30 caught, 26 needed); with a bench phase that logs every table, that check caught 26 of 30 on the same layout (run 028). The project's own checks fail on three figures of each layout. The open items stand in `signoff/pending` with their figures and causes, and are listed under Status and Release 1.1.
+**The block is not signed off: neither release 1.0 nor release 1.1 is signed off.** In the release run of both (run 027, `make signoff` on a clean checkout of commit c866ede), the sign-off command printed SIGNOFF PASS for 1.0 and SIGNOFF FAIL for 1.1 on its mutation check alone (25 of 30 caught, 26 needed); with a bench phase that logs every table, that check caught 26 of 30 on the same layout (run 028), and a whole sign-off run of 1.1 on run 027's layout with that bench printed SIGNOFF PASS, 31 checks (run 029, commit bbd6d8b). The project's own checks fail on three figures of each layout. The open items stand in `signoff/pending` with their figures and causes, and are listed under Status and Release 1.1.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ Release 1.1 is not signed off. Its release run is run 027 (`runs/027-release-1.1
 
 | Figure | 1.0 | 1.1 | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on mutants (25 of 30, 26 needed), 29 checks passed | run 027 |
+| Sign-off command | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on mutants (25 of 30, 26 needed), 29 checks passed; with run 028's bench SIGNOFF PASS, 31 checks | runs 027, 029 |
 | Setup, func, SS / TT / FF | +16.28 / +174.15 / +248.63 ps | +16.23 / +173.21 / +248.15 ps | run 027 |
 | Hold, func and shift, SS / TT / FF | +7.40 / +5.84 / +2.03 ps | +9.18 / +6.66 / +2.07 ps | run 027 |
 | Static IR drop, power | 2.08%, 143.75 mW | 2.08%, 144.16 mW | run 027 |
@@ -76,7 +76,7 @@ Release 1.1 is not signed off. Its release run is run 027 (`runs/027-release-1.1
 | Feed clock skew and insertion delay at SS | 34.3 ps, 335.4 ps | 36.1 ps, 338.4 ps | clock report, run 027 |
 | Wire-capacitance correlation | 69.4% | 67.3% | correlation script, run 027 |
 
-Run 027's one sign-off failure for 1.1, the mutation check, had a survivor in the new logic (word bit 0 of table 12 in the poisoned log), which no bench run logged. r10 now logs one event from every table in both logs with four words that set each word bit both ways, and on run 027's layout the bench, coverage, gate-level runs, the 17 faults and the mutation check then passed, 26 of 30 and 19 of 20 (run 028, `runs/028-eco1-bench-table-phase.rst`); the other four survivors lie in 1.0's logic. No whole sign-off run of 1.1 with that bench has printed SIGNOFF PASS yet. Open for 1.1, in `signoff/pending`: the three rows of 1.0 with 1.1's own figures. 1.0 still builds: `make final` (or `make`) gives run 024's final DEF byte for byte, `make signoff` signs it off first, and `make handoff` writes 1.0's views; `make eco1` builds 1.1 on it and `make eco1-handoff` writes 1.1's views (`doc/integration.rst`).
+Run 027's one sign-off failure for 1.1, the mutation check, had a survivor in the new logic (word bit 0 of table 12 in the poisoned log), which no bench run logged. r10 now logs one event from every table in both logs with four words that set each word bit both ways, and on run 027's layout the bench, coverage, gate-level runs, the 17 faults and the mutation check then passed, 26 of 30 and 19 of 20 (run 028, `runs/028-eco1-bench-table-phase.rst`); the other four survivors lie in 1.0's logic. A whole sign-off run of 1.1 with that bench, on run 027's layout, then printed SIGNOFF PASS with 31 checks (run 029, `runs/029-eco1-signoff.rst`); it is not a clean-checkout release run. Open for 1.1, in `signoff/pending`: the three rows of 1.0 with 1.1's own figures. 1.0 still builds: `make final` (or `make`) gives run 024's final DEF byte for byte, `make signoff` signs it off first, and `make handoff` writes 1.0's views; `make eco1` builds 1.1 on it and `make eco1-handoff` writes 1.1's views (`doc/integration.rst`).
 
 ## Testing
 
@@ -86,7 +86,7 @@ The test command, which `.ci/run` calls after preparing a fresh machine, is:
 make ci
 ```
 
-It runs the sign-off checks of the sources and the testbench (lock, design, bench, mutants and coverage), the flow through global placement with the scan chains stitched, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off and the floorplan and scan check, and for release 1.1 the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of the patched synthesis against the patched RTL. `make test-checks`, `make test-own-checks` and `make test-correlate` run the project's checks on bad inputs and expect each to fail. CI passed in 818 s on commit 83da657.
+It runs the sign-off checks of the sources and the testbench (lock, design, bench, mutants and coverage), the flow through global placement with the scan chains stitched, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off and the floorplan and scan check, and for release 1.1 the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of the patched synthesis against the patched RTL. `make test-checks`, `make test-own-checks` and `make test-correlate` run the project's checks on bad inputs and expect each to fail. CI passed in 811 s on commit 8f24fe9.
 
 ## Building and sign-off
 

@@ -30,6 +30,12 @@ link_design $top
 # Instantiated clock gates stay, also those whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# Instantiated tie cells, the metal revision's, stay with their own nets.
+set rtl_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $rtl_ties]} {
+  set_dont_touch $rtl_ties
+}
+
 # Constraints
 # A command that fails inside read_sdc is only a warning here, so a missing sdc.tcl would
 # leave every port without its delay. Stop before that.

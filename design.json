@@ -15,9 +15,11 @@
     "rtl/ofd_bank_update.sv",
     "rtl/ofd_xbar.sv",
     "rtl/ofd_merger.sv",
+    "rtl/ofd_rev_tie.sv",
     "rtl/ofd_config.sv",
     "rtl/ofd_ahb_bridge.sv",
     "rtl/ofd_ahb_slave.sv",
+    "rtl/ofd_error_log.sv",
     "rtl/mazurka_ofd.sv"
   ],
   "inc": [],

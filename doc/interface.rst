@@ -465,8 +465,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F464401
-     - block identity
+     - 0x4F46442M
+     - block identity and revision, M the metal revision (see Identity)
    * - 0x004
      - ``CTRL``
      - WO
@@ -696,10 +696,62 @@ which that record was valid returns the event, if it was the log's first.
 
 Release 1.0 lists neither register: a transfer to 0x0D8 or 0x0DC ends with
 ERROR there, as any address that its map does not list, and 1.0 ignores
-``CTRL`` bit 1 like any unnamed bit. ``ID`` is the same in both releases,
-so software tells them apart by the response at 0x0D8. An ERROR there
-also comes from a feed domain in reset, so the probe must follow a read of
-``FEED_STATUS`` with OKAY and bit 0 set.
+``CTRL`` bit 1 like any unnamed bit. ``ID`` reads the same in 1.0 and 1.1,
+so software tells those two apart by the response at 0x0D8. An ERROR there
+also comes from a feed domain in reset, so the probe is made between two
+checks that no feed reset came: write 1 to ``STATUS`` bit 0 to clear it,
+read ``FEED_STATUS`` (OKAY, bit 0 set), probe 0x0D8, and read ``STATUS``
+again. The probe holds only if that bit is still 0. Release 2.0 has the log
+in its base layers and tells itself apart by ``ID`` (see Identity).
+
+Identity
+~~~~~~~~
+
+``ID`` names the block and its revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:8
+     - name
+     - 0x4F4644, "OFD" in ASCII
+   * - 7:4
+     - base revision
+     - the revision of the base layers, 2 from release 2.0 on
+   * - 3:0
+     - metal revision
+     - the revision of the metal layers within one base revision, 0 for
+       its first tape-out
+
+The release is the two revision fields read as ``base.metal``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Note
+   * - 1.0
+     - 0x4F464401
+     - before the revision fields; 1.0 and 1.1 read the same value
+   * - 1.1
+     - 0x4F464401
+     - an ECO on 1.0's layout, which kept 1.0's value
+   * - 2.0
+     - 0x4F464420
+     - base revision 2, metal revision 0
+
+A metal-only revision of 2.0 raises the metal revision (2.1 reads
+0x4F464421), and only a new base-layer revision changes bits 7:4. Software
+that finds a base revision of 0 reads the low byte 0x01 as "1.0 or 1.1" and
+tells those two apart by the response at 0x0D8. ``ID`` is constant: every
+read that the feed domain serves returns the same value, before and after
+either reset, and writes to it end with OKAY and change nothing, as for the
+other read-only registers. Like every feed-domain register, it is not read
+while the feed domain is in reset: such a read ends with ERROR (see Resets).
 
 Resets
 ------

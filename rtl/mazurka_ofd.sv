@@ -264,6 +264,9 @@ module mazurka_ofd #(
   logic [15:0][31:0] bank_result;
   logic [15:0]       bank_result_poisoned;
   logic [15:0]       bank_result_corrected;
+  logic [15:0]       bank_log_valid;
+  logic [15:0]       bank_log_uncorrectable;
+  logic [15:0][10:0] bank_log_word;
   logic [15:0][38:0] bank_ram_rdata;
 
   ofd_xbar u_xbar (
@@ -328,6 +331,9 @@ module mazurka_ofd #(
       .result           (bank_result[b]),
       .result_poisoned  (bank_result_poisoned[b]),
       .result_corrected (bank_result_corrected[b]),
+      .log_valid         (bank_log_valid[b]),
+      .log_uncorrectable (bank_log_uncorrectable[b]),
+      .log_word          (bank_log_word[b]),
       .ram_rdata        (bank_ram_rdata[b])
     );
   end
@@ -392,6 +398,9 @@ module mazurka_ofd #(
   logic              config_done;
   logic [31:0]       config_rdata;
   logic              config_error;
+  logic              log_clear;
+  logic [15:0]       log_poisoned;
+  logic [15:0]       log_corrected;
 
   ofd_config u_config (
     .feed_clk     (feed_clk),
@@ -422,7 +431,23 @@ module mazurka_ofd #(
     .twin_wdata   (twin_wdata),
     .twin_ack     (twin_ack),
     .twin_rdata   (twin_rdata),
-    .init_done    (init_done)
+    .init_done    (init_done),
+    .log_clear     (log_clear),
+    .log_poisoned  (log_poisoned),
+    .log_corrected (log_corrected)
+  );
+
+  ofd_error_log u_error_log (
+    .feed_clk            (feed_clk),
+    .feed_rst            (feed_rst),
+    .scan_en             (scan_en),
+    .clear               (log_clear),
+    .table_valid         (bank_log_valid),
+    .table_corrected     (bank_result_corrected),
+    .table_uncorrectable (bank_log_uncorrectable),
+    .table_word          (bank_log_word),
+    .poisoned_entry      (log_poisoned),
+    .corrected_entry     (log_corrected)
   );
 
   ofd_ahb_bridge u_bridge (

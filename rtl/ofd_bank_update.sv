@@ -31,6 +31,11 @@ module ofd_bank_update (
   output logic        result_poisoned,
   output logic        result_corrected,
 
+  // error log taps, after edge G+2
+  output logic        log_valid,
+  output logic        log_uncorrectable,
+  output logic [10:0] log_word,
+
   // raw table word, after edge G
   output logic [38:0] ram_rdata
 );
@@ -68,6 +73,7 @@ module ofd_bank_update (
   logic [31:0] sum;
 
   logic        result_valid;
+  logic        result_uncorrectable;
   logic [10:0] result_word;
   logic [31:0] hold_value;
   logic        hold_poisoned;
@@ -210,8 +216,13 @@ module ofd_bank_update (
     result <= sum;
     result_poisoned <= base_poisoned && !ecc_absolute;
     result_corrected <= ecc_corrected;
+    result_uncorrectable <= ecc_poisoned;
     result_word <= ecc_word;
   end
+
+  assign log_valid = result_valid;
+  assign log_uncorrectable = result_uncorrectable;
+  assign log_word = result_word;
 
   ofd_clock_gate u_hold_gate (
     .clk         (feed_clk),

@@ -41,10 +41,28 @@ module ofd_config (
   input  logic                   twin_ack,
   input  logic [38:0]            twin_rdata,
 
-  input  logic                   init_done
+  input  logic                   init_done,
+
+  // error log
+  output logic                   log_clear,
+  input  logic [15:0]            log_poisoned,
+  input  logic [15:0]            log_corrected
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4F46_4401;
+  // ID: the block's name "OFD" in bits 31:8, the base-layer revision in bits 7:4 and the metal
+  // revision in bits 3:0, which comes from tie cells (ofd_rev_tie). Release 2.0 reads 0x4F464420.
+  localparam logic [23:0] BLOCK_NAME     = 24'h4F_4644;
+  localparam logic [3:0]  BASE_REVISION  = 4'h2;
+  localparam logic [3:0]  METAL_REVISION = 4'h0;
+
+  logic [3:0]  metal_revision;
+  logic [31:0] block_id;
+
+  ofd_rev_tie #(.VALUE (METAL_REVISION)) u_rev_tie (
+    .value (metal_revision)
+  );
+
+  assign block_id = {BLOCK_NAME, BASE_REVISION, metal_revision};
 
   // word addresses
   localparam logic [9:0] ADDR_CTRL         = 10'h001;
@@ -71,6 +89,7 @@ module ofd_config (
   assign stage_select   = write_strobe & (config_addr[9:2] == 8'h01);
   assign scale_select   = write_strobe & (config_addr[9:4] == 6'h01);
   assign counter_clear  = write_strobe & (config_addr == ADDR_CTRL) & config_wdata[0];
+  assign log_clear      = write_strobe & (config_addr == ADDR_CTRL) & config_wdata[1];
   assign commit_select  = write_strobe & (config_addr == ADDR_COMMIT);
   assign commit_accept  = commit_select & stage_ok;
   assign window_select  = write_strobe & (config_addr == ADDR_TWIN_CMD);
@@ -313,7 +332,7 @@ module ofd_config (
       case (config_addr[5:4])
         2'd0: begin
           case (config_addr[3:0])
-            4'h0:    read_value = BLOCK_ID;
+            4'h0:    read_value = block_id;
             4'h3:    read_value = {31'd0, init_done};
             4'h4:    read_value = stage[0];
             4'h5:    read_value = stage[1];
@@ -332,6 +351,8 @@ module ofd_config (
             4'h2:    read_value = {25'd0, window_wdata_high};
             4'h4:    read_value = window_rdata[31:0];
             4'h5:    read_value = {25'd0, window_rdata[38:32]};
+            4'h6:    read_value = {log_poisoned[15], 16'd0, log_poisoned[14:0]};
+            4'h7:    read_value = {log_corrected[15], 16'd0, log_corrected[14:0]};
             default: read_value = 32'd0;
           endcase
         end

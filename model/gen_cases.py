@@ -12,9 +12,10 @@ from ofd_model import (  # noqa: E402
     MASK32, ID, CTRL, STATUS, FEED_STATUS, STAGE, COMMIT, TYPE_ENABLE, SCALE,
     DECODED, DROPPED, MALFORMED, RECORDS, CORRECTED, POISONED, TWIN_ADDR,
     TWIN_WDATA_LO, TWIN_WDATA_HI, TWIN_CMD, TWIN_RDATA_LO, TWIN_RDATA_HI, LAYOUT,
+    ERR_POISONED, ERR_CORRECTED, CLEAR_COUNTERS, CLEAR_LOGS,
     ROLE_SERIES, ROLE_CODE, ROLE_BID, ROLE_ASK, ROLE_BID_SIZE, ROLE_ASK_SIZE,
-    ROLE_ABSOLUTE, OfdModel, apply_update, check_interleaving, descriptor, encode,
-    layout_word, unpack_descriptor,
+    ROLE_ABSOLUTE, ID_VALUE, OfdModel, apply_update, check_interleaving, descriptor, encode,
+    layout_word, log_entry, read_events, unpack_descriptor,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -25,11 +26,13 @@ OUT = os.path.join(ROOT, "tests", "cases")
 OP_WRITE, OP_READ, OP_SEND, OP_DRAIN, OP_WAIT, OP_READY, OP_RESET = 1, 2, 3, 4, 5, 6, 7
 OP_LATENCY, OP_MEASURE, OP_BLOCKED, OP_SWEEP, OP_RANDOM, OP_ORDER = 8, 9, 10, 11, 12, 13
 OP_VERSIONS, OP_END, OP_IDLE, OP_OVERTAKEN = 14, 15, 16, 17
+OP_AWAIT, OP_RACE, OP_RACE_CHECK = 18, 19, 20
 
-F_ERROR, F_NOCHECK, F_OBSERVE_LO, F_OBSERVE_HI = 0x08, 0x10, 0x20, 0x40
+F_ERROR, F_NOCHECK, F_OBSERVE_LO, F_OBSERVE_HI, F_RANGE = 0x08, 0x10, 0x20, 0x40, 0x80
 
 RESET_FEED, RESET_FABRIC, RESET_BOTH = 1, 2, 3
 LOSSY, CLEARING, ALIGN = 1, 2, 8
+SWEEP_EARLY = 4
 
 READY_ALWAYS, READY_NEVER, READY_RANDOM = 0, 1, 2
 
@@ -100,6 +103,10 @@ class Case:
         self.cmd(OP_WRITE, flags, addr, data)
         return error
 
+    def read_range(self, addr, low, high):
+        """A read whose value the model cannot know, checked against low and high."""
+        self.cmd(OP_READ, 2 | F_RANGE, addr, low, high)
+
     def read(self, addr, size=2, mask=MASK32, check=True, value=None):
         error, modelled = self.model.ahb(addr, False, 0, size)
         value = modelled if value is None else value
@@ -136,6 +143,11 @@ class Case:
     def read_counters(self):
         for addr in range(DECODED, POISONED + 4, 4):
             self.read(addr)
+        self.read_logs()
+
+    def read_logs(self):
+        self.read(ERR_POISONED)
+        self.read(ERR_CORRECTED)
 
     def read_all_registers(self):
         for addr in [ID, CTRL, STATUS, FEED_STATUS, COMMIT, TYPE_ENABLE]:
@@ -147,6 +159,7 @@ class Case:
         self.read_counters()
         for addr in range(TWIN_ADDR, TWIN_RDATA_HI + 4, 4):
             self.read(addr)
+        self.read_logs()
         for addr in range(LAYOUT, LAYOUT + 256, 4):
             self.read(addr)
 
@@ -180,13 +193,20 @@ class Case:
 
     # Lanes
 
-    def send(self, lanes, versions=None, order=None):
+    def send(self, lanes, versions=None, order=None, slots=None):
         """Releases one phase of lane traffic: lanes maps a lane to (gap, start, end, byte_valid, data).
 
         versions maps a type to a list of layout words that may be in force
         while the phase runs; each message then expects one record per version.
         order lists the lanes in the order in which the model applies their
         updates, which is lane number order unless given.
+
+        slots maps a lane to the grant cycle of each of its messages. An update
+        of a series that its lane had granted one or two cycles before is then
+        forwarded, and the error logs take the events cycle by cycle. Without
+        slots every update reads its table in a cycle of its own, in the order
+        applied, so the events of one log may come from one lane only while
+        that log is empty.
         """
         self.phase += 1
         for lane in sorted(lanes):
@@ -197,8 +217,10 @@ class Case:
         results = {}
         model = self.model
         tables_before = dict(model.tables)
+        events = []
         for lane in order or sorted(lanes):
             out = []
+            granted = {}
             for _, start, end, byte_valid, data in lanes[lane]:
                 for message, last_beat in model.lane_beat(lane, start, end, byte_valid, data):
                     mtype = message[1] & 15
@@ -207,6 +229,12 @@ class Case:
                                    for w in versions[mtype]]
                     else:
                         choices = [model.decode_message(lane, message, last_beat)]
+                    cycle = len(events) if slots is None else slots[lane][len(out)]
+                    if slots is not None:
+                        earlier = granted.setdefault(choices[0].series, [])
+                        choices[0].forwarded = any(1 <= cycle - c <= 2 for c in earlier)
+                        earlier.append(cycle)
+                    events.append((cycle, lane, read_events(model.tables, choices[0])))
                     records = [apply_update(model.tables, u) for u in choices]
                     model.transfer(records[0])
                     out.append((choices[0], records[0]))
@@ -224,6 +252,14 @@ class Case:
             ok, reason = check_interleaving({l: [u for u, _ in results[l]] for l in results},
                                             {l: [r for _, r in results[l]] for l in results}, tables_before)
             assert ok, reason
+
+        # Error logs, cycle by cycle
+        if slots is None:
+            for address, entry in model.logs.items():
+                sources = {lane for _, lane, found in events for kind, _, _ in found if kind == address}
+                assert entry or len(sources) <= 1, "log %03x depends on the order of lanes %s" % (address, sources)
+        for cycle in sorted({c for c, _, _ in events}):
+            model.log_cycle([e for c, _, found in events if c == cycle for e in found])
         self.cmd(OP_SEND, 0, self.phase)
         return results
 
@@ -343,6 +379,34 @@ def run_workload():
         lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 8)))
     case.send(lanes)
     case.cmd(OP_MEASURE, 0, 0, 100, 850)
+    case.drain()
+    case.read_counters()
+
+    # The same mix with planted errors, corrected ones on lane 1 and poisoned ones on lane 3.
+    # Each log is read in the first cycle in which the record of its first event is valid,
+    # while all four lanes still run at full rate.
+    plant = Planter(case)
+    plans = {1: [12, 40, 75], 3: [25, 50, 90]}
+    lanes = {}
+    first = {}
+    for lane in range(4):
+        kinds = [rng.choice(types) for _ in range(120)]
+        series = [(lane << 12) | rng.getrandbits(12) for _ in range(120)]
+        for index in plans.get(lane, []):
+            kinds[index] = T_QUOTE
+            series[index] = (lane << 12) | (plant.free.pop() << 3 | rng.randrange(8)) & 0xFFF
+            assert series[index] not in series[:index]
+            table = (series[index] & 7) + 8 * rng.randrange(2)
+            (plant.single if lane == 1 else plant.double)(table, series[index])
+            first.setdefault(lane, index)
+        messages = [random_message(rng, kind, number) for kind, number in zip(kinds, series)]
+        lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 8)))
+    results = case.send(lanes)
+    assert results[1][first[1]][1] >> 2 & 1 and results[3][first[3]][1] >> 3 & 1
+    case.cmd(OP_AWAIT, 0, 1, first[1] + 1)
+    case.read(ERR_CORRECTED)
+    case.cmd(OP_AWAIT, 0, 3, first[3] + 1)
+    case.read(ERR_POISONED)
     case.drain()
     case.read_counters()
     case.end()
@@ -478,6 +542,26 @@ def run_r3():
     case.drain()
     for series in sorted(set(sequence)):
         case.window_read(series & 7, series >> 3)
+
+    # Updates one, two and three cycles after a cycle with no grant on their pair, to word 0
+    # and to another word, each just after a window write of both. No update here may take
+    # its value from a cycle without a grant or from the window.
+    for pair in range(8):
+        zero = bank_series(pair, 0)
+        other = bank_series(pair, rng.randrange(1, 0x800))
+        beats = []
+        for gap in (1, 2, 3):
+            for first, second in ((other, zero), (zero, zero), (zero, other), (other, other)):
+                beats += beats_of(rng, [random_message(rng, T_QUOTE, first)], lambda: 6)
+                beats += beats_of(rng, [random_message(rng, T_QUOTE, second)], lambda: gap)
+        for series in (zero, other):
+            case.window_write(pair, series >> 3, encode(rng.getrandbits(32)))
+            case.window_write(8 + pair, series >> 3, encode(rng.getrandbits(32)))
+        case.send({0: beats})
+        case.drain(idle=4)
+        for series in (zero, other):
+            case.window_read(pair, series >> 3)
+            case.window_read(8 + pair, series >> 3)
     case.read_counters()
     case.end()
     return case
@@ -514,6 +598,17 @@ def run_r4():
     for w in range(4):
         case.read(STAGE + 4 * w)
 
+    # Fields that end at bit 127 or 128 at every descriptor index: offset + width of 125
+    # and 128 are accepted, 129 and 133 refused. The unused descriptors hold fields that
+    # would be refused.
+    edges = [(120, 5, True), (96, 32, True), (127, 1, True), (97, 32, False), (127, 2, False), (101, 32, False)]
+    for j in range(8):
+        for offset, width, fits in edges:
+            descriptors = [descriptor(rng.randrange(100, 128), 32, 0) for _ in range(8)]
+            descriptors[j] = descriptor(offset, width, ROLE_BID, signed=rng.random() < 0.5)
+            assert case.set_layout(13, layout_word(descriptors)) != fits
+            case.read(LAYOUT + 16 * 13 + 4 * (j // 2))
+
     # A commit writes only its own type's layout
     for addr in range(LAYOUT, LAYOUT + 256, 4):
         case.read(addr)
@@ -524,7 +619,7 @@ def run_r4():
     case.drain()
 
     # Byte, halfword and doubleword transfers, and unaligned addresses
-    for addr in [SCALE + 8, STAGE, TYPE_ENABLE, TWIN_ADDR, ID, STATUS, CTRL]:
+    for addr in [SCALE + 8, STAGE, TYPE_ENABLE, TWIN_ADDR, ID, STATUS, CTRL, ERR_POISONED, ERR_CORRECTED]:
         for size in (0, 1, 3):
             case.write(addr, 0xFFFFFFFF, size)
             case.read(addr, size)
@@ -538,13 +633,13 @@ def run_r4():
     case.read_counters()
 
     # Unmapped addresses
-    for addr in [0x028, 0x02C, 0x03C, 0x0D8, 0x0F0, 0x0FC, 0x200, 0x204, 0x7FC, 0x800, 0xFFC]:
+    for addr in [0x028, 0x02C, 0x03C, 0x0E0, 0x0E4, 0x0F0, 0x0FC, 0x200, 0x204, 0x7FC, 0x800, 0xFFC]:
         case.write(addr, 0x12345678)
         case.read(addr)
 
     # Read-only, write-only and unnamed bits
     for addr in [ID, FEED_STATUS, DECODED, DROPPED + 4, MALFORMED + 8, RECORDS, CORRECTED,
-                 POISONED, TWIN_RDATA_LO, TWIN_RDATA_HI, LAYOUT, LAYOUT + 0xFC]:
+                 POISONED, TWIN_RDATA_LO, TWIN_RDATA_HI, ERR_POISONED, ERR_CORRECTED, LAYOUT, LAYOUT + 0xFC]:
         case.write(addr, 0xFFFFFFFF)
         case.read(addr)
     for addr in [CTRL, COMMIT, TWIN_CMD]:
@@ -682,8 +777,181 @@ def run_r10():
         case.window_read(series & 7, series >> 3)
         case.window_read(8 + (series & 7), series >> 3)
     case.read_counters()
+    error_log_phases(case, used | set(words))
+    case.read_counters()
+    error_log_words(case)
+    case.read_counters()
     case.end()
     return case
+
+
+class Planter:
+    """Plants errors through the window at fresh words of a run."""
+
+    def __init__(self, case, used=()):
+        self.case = case
+        self.rng = case.rng
+        self.free = [w for w in self.rng.sample(range(0x800), 400) if w not in set(used)]
+
+    def series(self, bank):
+        return bank_series(bank, self.free.pop())
+
+    def single(self, table, series, bit=None):
+        bit = self.rng.randrange(39) if bit is None else bit
+        self.case.window_write(table, series >> 3, encode(self.rng.getrandbits(32)) ^ (1 << bit))
+
+    def double(self, table, series):
+        first, second = self.rng.sample(range(39), 2)
+        self.case.window_write(table, series >> 3, encode(self.rng.getrandbits(32)) ^ (1 << first) ^ (1 << second))
+
+
+def error_log_phases(case, used):
+    rng = case.rng
+    model = case.model
+    plant = Planter(case, used)
+
+    def spaced(messages, lane=0):
+        return {lane: beats_of(rng, [random_message(rng, mtype, series) for mtype, series in messages], lambda: 8)}
+
+    def logs():
+        return model.logs[ERR_POISONED], model.logs[ERR_CORRECTED]
+
+    # Both logs hold the first events of the phases above. Reads and writes leave them,
+    # and bit 1 alone clears them but not the counters.
+    assert all(logs()) and model.corrected and model.poisoned
+    case.read_logs()
+    case.read_logs()
+    case.write(ERR_POISONED, 0xFFFFFFFF)
+    case.write(ERR_CORRECTED, 0)
+    case.read_logs()
+    case.write(CTRL, CLEAR_LOGS)
+    case.read_counters()
+
+    # Window reads are not logged
+    hidden = plant.series(2)
+    plant.single(2, hidden, 5)
+    plant.double(10, hidden)
+    case.window_read(2, hidden >> 3)
+    case.window_read(10, hidden >> 3)
+    case.read_logs()
+
+    # The first event stays: a check bit on the ask side, then lower tables later
+    ask_check, late_data, ask_double, late_double = (plant.series(b) for b in (5, 1, 6, 0))
+    plant.single(8 + 5, ask_check, 32 + 3)
+    plant.single(1, late_data, 17)
+    plant.double(8 + 6, ask_double)
+    plant.double(0, late_double)
+    case.send(spaced([(T_QUOTE, ask_check), (T_QUOTE, late_data), (T_ASK, ask_double),
+                      (T_QUOTE, late_double), (T_QUOTE, hidden)]))
+    case.drain()
+    assert logs() == (log_entry(14, ask_double >> 3), log_entry(13, ask_check >> 3))
+    case.read_logs()
+
+    # Bit 0 alone clears the counters only
+    case.write(CTRL, CLEAR_COUNTERS)
+    case.read_counters()
+
+    # A poisoned series is read again after its write-back; a corrected one is clean
+    case.write(CTRL, CLEAR_LOGS)
+    case.read_logs()
+    case.send(spaced([(T_BID, late_data), (T_QUOTE, late_double), (T_ASK, ask_double)]))
+    case.drain()
+    assert logs() == (log_entry(0, late_double >> 3), 0)
+    case.read_logs()
+
+    # An absolute update reads and logs its sides, and leaves the word clean
+    case.write(CTRL, CLEAR_LOGS)
+    case.send(spaced([(T_ABS, ask_double)]))
+    case.drain()
+    assert logs() == (log_entry(14, ask_double >> 3), 0)
+    case.read_logs()
+    case.write(CTRL, CLEAR_LOGS)
+    case.send(spaced([(T_QUOTE, ask_double)]))
+    case.drain()
+    case.read_logs()
+
+    # A run of one poisoned series: only its first update reads the table. The logs are
+    # cleared in mid-run, so a forwarded update or a write-back that reached them would show.
+    run = plant.series(3)
+    plant.double(3, run)
+    count = 64
+    case.write(CTRL, CLEAR_COUNTERS | CLEAR_LOGS)
+    case.send({0: one_per_beat(rng, [random_message(rng, T_QUOTE, run) for _ in range(count)], 16)},
+              slots={0: list(range(count))})
+    case.wait(24)
+    case.write(CTRL, CLEAR_COUNTERS | CLEAR_LOGS)
+    case.drain()
+    case.read_range(POISONED, 1, count - 1)
+    case.read_logs()
+    case.write(CTRL, CLEAR_COUNTERS)
+
+    # One update on each lane at the same edge, every lane on its own bank pair. Each log
+    # takes the lowest table number: all eight sides corrected, a mix, all eight poisoned.
+    rounds = [
+        ([(6, "ss"), (3, "ss"), (1, "ss"), (5, "ss")], None, (2, 1)),
+        ([(1, "-s"), (7, "sd"), (4, "ds"), (2, "sd")], (2, 4), (3, 2)),
+        ([(5, "dd"), (7, "dd"), (3, "dd"), (0, "dd")], (3, 0), None),
+    ]
+    for lanes, poisoned, corrected in rounds:
+        case.write(CTRL, CLEAR_LOGS)
+        messages = {}
+        chosen = []
+        for lane, (pair, kinds) in enumerate(lanes):
+            series = plant.series(pair)
+            chosen.append(series)
+            for table, kind in zip((pair, 8 + pair), kinds):
+                if kind == "s":
+                    plant.single(table, series)
+                elif kind == "d":
+                    plant.double(table, series)
+            messages[lane] = beats_of(rng, [random_message(rng, T_QUOTE, series)])
+        case.send(messages, slots={lane: [0] for lane in messages})
+        case.drain()
+        expected = tuple(0 if w is None else log_entry(w[1], chosen[w[0]] >> 3) for w in (poisoned, corrected))
+        assert logs() == expected, (logs(), expected)
+        case.read_logs()
+
+    # Both bits clear counters and logs in one write
+    both = plant.series(4)
+    plant.single(8 + 4, both)
+    case.send(spaced([(T_QUOTE, both)]))
+    case.drain()
+    assert all(logs()) and model.corrected
+    case.read_counters()
+    case.write(CTRL, CLEAR_COUNTERS | CLEAR_LOGS)
+    case.read_counters()
+
+
+# Word bit i is set in the words whose index is a bit of i + 1, so every bit is seen at 0
+# and at 1 and no two bits follow the same pattern, and a swap of two bits shows as well.
+LOG_WORDS = tuple(sum(((bit + 1) >> index & 1) << bit for bit in range(11)) for index in range(4))
+assert LOG_WORDS == (0x555, 0x666, 0x078, 0x780)
+
+
+def error_log_words(case):
+    """One event in each log from every table, at each of the words of LOG_WORDS.
+
+    The other side of the word is written clean, so the case has exactly one event
+    whatever earlier phases left there, and the log is cleared after every case.
+    """
+    rng = case.rng
+    model = case.model
+    for table in range(16):
+        for address in (ERR_POISONED, ERR_CORRECTED):
+            for word in LOG_WORDS:
+                series = bank_series(table, word)
+                other = table ^ 8
+                first, second = rng.sample(range(39), 2)
+                flips = 1 << first if address == ERR_CORRECTED else 1 << first | 1 << second
+                case.window_write(table, word, encode(rng.getrandbits(32)) ^ flips)
+                case.window_write(other, word, encode(rng.getrandbits(32)))
+                case.send({0: beats_of(rng, [random_message(rng, T_QUOTE, series)])})
+                case.drain()
+                expected = {ERR_POISONED: 0, ERR_CORRECTED: 0}
+                expected[address] = log_entry(table, word)
+                assert dict(model.logs) == expected, (table, word, model.logs)
+                case.read_logs()
+                case.write(CTRL, CLEAR_LOGS)
 
 
 def run_malformed():
@@ -724,6 +992,50 @@ def run_malformed():
     case.send({0: beats_of(rng, [inside, past, zero, one, seventeen, single, disabled, disabled_bad],
                            lambda: rng.choice([0, 2]))})
     case.drain()
+
+    # One byte left at the end of a packet, after messages that leave it at every byte of
+    # a beat, on every lane. The byte takes lengths that would be legal, too short and too long.
+    def message_of(lane, length):
+        mtype = rng.choice(sorted(LAYOUTS) + [T_DISABLED])
+        values = {ROLE_SERIES: (lane << 12) | rng.getrandbits(12), ROLE_CODE: rng.randrange(16),
+                  ROLE_BID: rng.getrandbits(32), ROLE_ASK: rng.getrandbits(32),
+                  ROLE_BID_SIZE: rng.getrandbits(20), ROLE_ASK_SIZE: rng.getrandbits(20)}
+        return build_message(rng, mtype, values, length)
+
+    def one_left(lane, byte, last):
+        lengths = [rng.randint(2, 16) for _ in range(rng.randint(0, 2))]
+        short = (last - sum(lengths)) % 8
+        if short:
+            lengths.append(short + 8 if short < 2 else short)
+        return b"".join(message_of(lane, length) for length in lengths) + bytes([byte])
+
+    lanes = {}
+    for lane in range(4):
+        packets = [one_left(lane, byte, last) for last in range(8) for byte in (0, 1, 2, 3, 8, 16, 17, 255)]
+        rng.shuffle(packets)
+        lanes[lane] = beats_of(rng, packets, lambda: rng.choice([0, 0, 1, 3]))
+    case.send(lanes)
+    case.drain()
+    case.read_counters()
+
+    # Packets closed after all their messages have left the framer, by an empty last beat
+    # or by the next start
+    lanes = {}
+    for lane in range(4):
+        stream = []
+        for k in range(8):
+            beats = beats_of(rng, [b"".join(quotes(lane, rng.randint(1, 3)))])
+            gap, start, _, byte_valid, data = beats[-1]
+            beats[-1] = (gap, start, False, byte_valid, data)
+            stream += beats
+            if k % 2 == 0:
+                stream.append((30, False, True, 0x00, rng.getrandbits(64)))
+            else:
+                stream += [(30,) + beat[1:] for beat in beats_of(rng, [b"".join(quotes(lane, 1))])]
+        lanes[lane] = stream
+    case.send(lanes)
+    case.drain()
+    case.read_counters()
 
     # Framing errors on lane 1: stray beats and stray starts
     stream = []
@@ -794,6 +1106,7 @@ def run_resets():
     case.model.feed_reset()
     case.model.fabric_reset()
     case.read_all_registers()
+    check_identity(case)
     case.window_read(3, 0x10)
     case.window_read(12, 0x7FF)
     startup(case)
@@ -803,6 +1116,13 @@ def run_resets():
                                                     for _ in range(count)], (1, 6)))
                 for lane in range(4)}
 
+    # Full error logs, which the fabric reset must leave and the feed reset clear
+    plant = Planter(case)
+    case.send(error_traffic(case, plant, 20))
+    case.drain()
+    assert all(case.model.logs.values())
+    case.read_logs()
+
     # Fabric reset alone in mid-traffic: the feed domain carries on
     case.send(traffic(30))
     case.wait(20)
@@ -810,6 +1130,7 @@ def run_resets():
     case.write(SCALE + 4 * 14, 0x3C3C)
     case.read(SCALE + 4 * 14)
     case.read(STATUS)
+    check_identity(case)
     case.drain()
     for addr in [TYPE_ENABLE, SCALE, SCALE + 4, LAYOUT + 16 * T_QUOTE, LAYOUT + 16 * T_QUOTE + 4]:
         case.read(addr)
@@ -827,6 +1148,7 @@ def run_resets():
     case.read(FEED_STATUS, value=0)
     case.window_read(1, 0x20)
     case.read_all_registers()
+    check_identity(case)
     case.write(STATUS, 1)
     case.read(STATUS)
     startup_feed(case)
@@ -843,12 +1165,43 @@ def run_resets():
     case.read(FEED_STATUS, value=0)
     case.cmd(OP_WAIT, 0, 0, 2200)
     case.read_all_registers()
+    check_identity(case)
     startup_feed(case)
     case.send(traffic(12))
     case.drain()
     case.read_counters()
+
+    # Feed reset alone while events reach the logs; they are read at the first allowed edge
+    plant = Planter(case)
+    case.send(error_traffic(case, plant, 40))
+    case.wait(40)
+    case.reset(RESET_FEED, LOSSY | ALIGN)
+    case.read(ERR_POISONED)
+    case.read(ERR_CORRECTED)
+    case.cmd(OP_WAIT, 0, 0, 2200)
+    startup_feed(case)
+    case.send(error_traffic(case, plant, 20))
+    case.drain()
+    assert all(case.model.logs.values())
+    case.read_counters()
     case.end()
     return case
+
+
+def error_traffic(case, plant, count):
+    """Quotes on all four lanes, with single errors planted on lane 0 and double errors on lane 2."""
+    rng = case.rng
+    plans = {0: [2, 9, 17], 2: [4, 13]}
+    lanes = {}
+    for lane in range(4):
+        series = [(lane << 12) | rng.getrandbits(12) for _ in range(count)]
+        for index in plans.get(lane, []):
+            series[index] = (lane << 12) | (plant.free.pop() << 3 | rng.randrange(8)) & 0xFFF
+            table = (series[index] & 7) + 8 * rng.randrange(2)
+            (plant.single if lane == 0 else plant.double)(table, series[index])
+        messages = [random_message(rng, T_QUOTE, number) for number in series]
+        lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 6)))
+    return lanes
 
 
 def startup_feed(case):
@@ -858,6 +1211,14 @@ def startup_feed(case):
     case.write(TYPE_ENABLE, ENABLED)
     for code in range(16):
         case.set_scale(code, case.rng.getrandbits(16) | 1)
+
+
+def check_identity(case):
+    """ID reads its constant value, and writes to it end OKAY and change nothing."""
+    case.read(ID)
+    for value in (0x4F464421, ~ID_VALUE & MASK32, 0, MASK32):
+        assert not case.write(ID, value)
+        case.read(ID)
 
 
 def run_sweep():
@@ -872,6 +1233,11 @@ def run_sweep():
                 case.model.feed_reset()
             if which & RESET_FABRIC:
                 case.model.fabric_reset()
+
+    # A feed reset that reaches the fabric side as the address phase is taken
+    for write in (False, True):
+        case.cmd(OP_SWEEP, RESET_FEED | SWEEP_EARLY, int(write), 33, SCALE + 4 * 5)
+        case.model.feed_reset()
     case.cmd(OP_WAIT, 0, 0, 2200)
     case.read_all_registers()
     startup_feed(case)
@@ -880,8 +1246,37 @@ def run_sweep():
                                     for _ in range(8)]) for lane in range(4)})
     case.drain()
     case.read_counters()
+    clear_race(case)
+    case.read_counters()
     case.end()
     return case
+
+
+RACE_COUNTER, RACE_LOG, RACE_CLEAR = 0, 1, 2
+RACE_LENGTH = 8
+
+
+def clear_race(case):
+    """A log clear swept over a run of uncorrectable reads, one a cycle.
+
+    Lane 0 sends one quote a beat to eight words whose bid is stored poisoned, so every
+    update reads an uncorrectable word and its record is poisoned. The bench moves one
+    transfer over the run in each trial: a read of POISONED, a read of ERR_POISONED, or a
+    write of CTRL with both bits. It reads the outcome itself and clears both again.
+    """
+    rng = case.rng
+    plant = Planter(case)
+    series = [plant.series(bank) for bank in range(RACE_LENGTH)]
+    for number in series:
+        plant.double(number & 7, number)
+    case.write(CTRL, CLEAR_COUNTERS | CLEAR_LOGS)
+    waits = {RACE_COUNTER: list(range(2, 17)) * 2, RACE_LOG: list(range(10)) * 4, RACE_CLEAR: list(range(2, 14)) * 3}
+    for kind in (RACE_COUNTER, RACE_LOG, RACE_CLEAR):
+        for wait in waits[kind]:
+            case.send({0: one_per_beat(rng, [random_message(rng, T_QUOTE, number) for number in series], RACE_LENGTH)})
+            case.cmd(OP_RACE, kind, 0, wait)
+            case.model.ahb(CTRL, True, CLEAR_COUNTERS | CLEAR_LOGS)
+    case.cmd(OP_RACE_CHECK)
 
 
 def width_sweep(rng):

@@ -11,7 +11,9 @@ ROLE_BID_SIZE, ROLE_ASK_SIZE, ROLE_ABSOLUTE = 5, 6, 7
 WIDEST = {1: 14, 2: 4, 3: 32, 4: 32, 5: 20, 6: 20, 7: 1}
 SLOT = {1: 14, 2: 4, 3: 32, 4: 32, 5: 20, 6: 20, 7: 1}
 
-ID_VALUE = 0x4F464401
+# ID: the block's name, then the base-layer and metal revisions of release 2.0
+ID_NAME, BASE_REVISION, METAL_REVISION = 0x4F4644, 2, 0
+ID_VALUE = ID_NAME << 8 | BASE_REVISION << 4 | METAL_REVISION
 
 # Register addresses
 ID, CTRL, STATUS, FEED_STATUS = 0x000, 0x004, 0x008, 0x00C
@@ -20,6 +22,11 @@ DECODED, DROPPED, MALFORMED = 0x080, 0x090, 0x0A0
 RECORDS, CORRECTED, POISONED = 0x0B0, 0x0B8, 0x0BC
 TWIN_ADDR, TWIN_WDATA_LO, TWIN_WDATA_HI, TWIN_CMD = 0x0C0, 0x0C4, 0x0C8, 0x0CC
 TWIN_RDATA_LO, TWIN_RDATA_HI, LAYOUT = 0x0D0, 0x0D4, 0x100
+ERR_POISONED, ERR_CORRECTED = 0x0D8, 0x0DC
+
+# Error log entries
+LOG_VALID = 1 << 31
+CLEAR_COUNTERS, CLEAR_LOGS = 0x1, 0x2
 
 
 # Check bits
@@ -122,6 +129,7 @@ class Update:
 
     def __init__(self, lane, mtype, series, has_bid, has_ask, absolute, bid, ask,
                  bid_size, ask_size, last_beat):
+        self.forwarded = False
         self.lane = lane
         self.mtype = mtype
         self.series = series
@@ -141,6 +149,29 @@ def bid_key(series):
 
 def ask_key(series):
     return (8 + (series & 7), series >> 3)
+
+
+def log_entry(table, word):
+    """The error log word that names one table word."""
+    return LOG_VALID | (table >> 3) << 14 | (word & 0x7FF) << 3 | (table & 7)
+
+
+def read_events(tables, update):
+    """The log events of an update's table reads, as (log address, table, word).
+
+    A forwarded update reads nothing. An absolute update still reads both of its sides.
+    """
+    events = []
+    if update.forwarded:
+        return events
+    sides = [bid_key(update.series)] * update.has_bid + [ask_key(update.series)] * update.has_ask
+    for table, word in sides:
+        _, corrected, poisoned = decode(tables.get((table, word), 0))
+        if corrected:
+            events.append((ERR_CORRECTED, table, word))
+        if poisoned:
+            events.append((ERR_POISONED, table, word))
+    return events
 
 
 def apply_side(raw, scaled, absolute):
@@ -231,10 +262,21 @@ class OfdModel:
         self.tables = {}
         self.framers = [Framer() for _ in range(4)]
         self.clear_counters()
+        self.clear_logs()
         self.status |= 1
 
     def fabric_reset(self):
         self.status = 1
+
+    def clear_logs(self):
+        self.logs = {ERR_POISONED: 0, ERR_CORRECTED: 0}
+
+    def log_cycle(self, events):
+        """Takes the events of one feed cycle; an empty log keeps the lowest table number."""
+        for address in self.logs:
+            tables = sorted((table, word) for kind, table, word in events if kind == address)
+            if tables and not self.logs[address]:
+                self.logs[address] = log_entry(*tables[0])
 
     def clear_counters(self):
         self.decoded = [0] * 4
@@ -254,8 +296,10 @@ class OfdModel:
         if addr == ID:
             return False, 0 if write else ID_VALUE
         if addr == CTRL:
-            if write and wdata & 1:
+            if write and wdata & CLEAR_COUNTERS:
                 self.clear_counters()
+            if write and wdata & CLEAR_LOGS:
+                self.clear_logs()
             return False, 0
         if addr == STATUS:
             if write:
@@ -326,6 +370,8 @@ class OfdModel:
             return False, 0 if write else self.twin_rdata & MASK32
         if addr == TWIN_RDATA_HI:
             return False, 0 if write else self.twin_rdata >> 32
+        if addr in self.logs:
+            return False, 0 if write else self.logs[addr]
         if LAYOUT <= addr < LAYOUT + 256:
             t, w = (addr - LAYOUT) >> 4, ((addr - LAYOUT) >> 2) & 3
             return False, 0 if write else (self.layouts[t] >> (32 * w)) & MASK32
@@ -339,6 +385,7 @@ class OfdModel:
         values += [(SCALE + 4 * c, 0) for c in range(16)]
         values += [(a, 0) for a in range(DECODED, CORRECTED + 8, 4)]
         values += [(a, 0) for a in range(TWIN_ADDR, TWIN_RDATA_HI + 4, 4)]
+        values += [(ERR_POISONED, 0), (ERR_CORRECTED, 0)]
         values += [(LAYOUT + 4 * k, 0) for k in range(64)]
         return values
 
@@ -402,6 +449,8 @@ class OfdModel:
     def run_lanes(self, lane_beats):
         """Feeds whole beat lists per lane and applies every update, lane by lane.
 
+        Each update is taken to read the tables in a cycle of its own, in that order.
+
         Returns, per lane, the list of (Update, record). Series updated by several
         lanes get the lane-by-lane order here; check_interleaving() accepts any
         other legal order.
@@ -412,6 +461,7 @@ class OfdModel:
             for start, end, byte_valid, data in lane_beats[lane]:
                 for message, last_beat in self.lane_beat(lane, start, end, byte_valid, data):
                     update = self.decode_message(lane, message, last_beat)
+                    self.log_cycle(read_events(self.tables, update))
                     record = apply_update(self.tables, update)
                     self.transfer(record)
                     out.append((update, record))
@@ -534,6 +584,29 @@ def _self_test():
     bad = {l: list(records[l]) for l in records}
     bad[0][0] ^= 1 << 24
     assert not check_interleaving(updates, bad)[0]
+
+    assert ID_VALUE == 0x4F464420
+    model = OfdModel()
+    assert model.ahb(ID, True, 0x4F464421) == (False, 0)
+    assert model.ahb(ID, False) == (False, ID_VALUE)
+
+    # Error logs: the first event stays, the lowest table wins a cycle, only bit 1 clears
+    assert log_entry(9, 0x7FF) == LOG_VALID | 1 << 14 | 0x3FF9
+    model = OfdModel()
+    model.log_cycle([(ERR_CORRECTED, 12, 5), (ERR_CORRECTED, 3, 9), (ERR_POISONED, 8, 1)])
+    model.log_cycle([(ERR_CORRECTED, 0, 0), (ERR_POISONED, 0, 0)])
+    assert model.ahb(ERR_CORRECTED, False) == (False, log_entry(3, 9))
+    assert model.ahb(ERR_POISONED, False) == (False, log_entry(8, 1))
+    model.ahb(ERR_POISONED, True, 0)
+    model.ahb(CTRL, True, CLEAR_COUNTERS)
+    assert model.ahb(ERR_POISONED, False) == (False, log_entry(8, 1))
+    model.ahb(CTRL, True, CLEAR_LOGS)
+    assert model.ahb(ERR_POISONED, False) == (False, 0) == model.ahb(ERR_CORRECTED, False)
+    update = Update(0, 1, 0x1234, True, True, True, 1, 2, 0, 0, 0)
+    planted = {bid_key(0x1234): encode(7) ^ 1 << 4, ask_key(0x1234): encode(7) ^ 3}
+    assert read_events(planted, update) == [(ERR_CORRECTED, 4, 0x246), (ERR_POISONED, 12, 0x246)]
+    update.forwarded = True
+    assert read_events(planted, update) == []
     print("model self-test passed")
 
 

@@ -189,3 +189,96 @@ sources.VSS = [
   ["M9", 436.160, 237.080],
   ["M9", 436.160, 287.080],
 ]
+
+# Faults
+# The error log bugs of release 1.1 and one of the revision field, each applied to rtl/ alone
+
+[[fault]]
+name = "log_01_highest_table"
+patch = "tb/faults/01-highest-table.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_02_clear_wins"
+patch = "tb/faults/02-clear-wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_03_last_event"
+patch = "tb/faults/03-last-event.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_04_side_swapped"
+patch = "tb/faults/04-side-swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_05_valid_never_set"
+patch = "tb/faults/05-valid-never-set.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_06_feed_reset_keeps"
+patch = "tb/faults/06-feed-reset-keeps.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_07_bit0_clears_logs"
+patch = "tb/faults/07-bit0-clears-logs.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_08_addresses_swapped"
+patch = "tb/faults/08-addresses-swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_09_kinds_swapped"
+patch = "tb/faults/09-kinds-swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_10_read_clears"
+patch = "tb/faults/10-read-clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_11_fabric_reset_clears"
+patch = "tb/faults/11-fabric-reset-clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_12_forwarded_logged"
+patch = "tb/faults/12-forwarded-logged.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_13_absolute_not_logged"
+patch = "tb/faults/13-absolute-not-logged.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_14_word_of_table_0"
+patch = "tb/faults/14-word-of-table-0.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_15_corrected_never_cleared"
+patch = "tb/faults/15-corrected-never-cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_16_log_one_cycle_late"
+patch = "tb/faults/16-log-one-cycle-late.patch"
+fails = "bench"
+
+[[fault]]
+name = "log_17_table_12_word_bit"
+patch = "tb/faults/17-table-12-word-bit.patch"
+fails = "bench"
+
+[[fault]]
+name = "id_18_metal_revision_one"
+patch = "tb/faults/18-metal-revision-one.patch"
+fails = "bench"

@@ -8,9 +8,11 @@ module tb_mazurka_ofd;
   localparam int OP_READY = 6, OP_RESET = 7, OP_LATENCY = 8, OP_MEASURE = 9;
   localparam int OP_BLOCKED = 10, OP_SWEEP = 11, OP_RANDOM = 12, OP_ORDER = 13;
   localparam int OP_VERSIONS = 14, OP_END = 15, OP_IDLE = 16, OP_OVERTAKEN = 17;
+  localparam int OP_AWAIT = 18, OP_RACE = 19, OP_RACE_CHECK = 20;
 
   localparam int RESET_FEED = 1, RESET_FABRIC = 2;
   localparam int LOSSY = 1, CLEARING = 2, ALIGN = 8;
+  localparam int SWEEP_EARLY = 4;
 
   localparam int MAX_CMDS = 4096;
   localparam int MAX_BEATS = 8192;
@@ -19,7 +21,8 @@ module tb_mazurka_ofd;
   localparam logic [11:0] A_FEED_STATUS = 12'h00C, A_SCALE = 12'h040, A_ID = 12'h000;
   localparam logic [11:0] A_TWIN_ADDR = 12'h0C0, A_TWIN_WDATA_LO = 12'h0C4;
   localparam logic [11:0] A_TWIN_WDATA_HI = 12'h0C8, A_TWIN_CMD = 12'h0CC;
-  localparam logic [31:0] ID_VALUE = 32'h4F464401;
+  localparam logic [11:0] A_CTRL = 12'h004, A_POISONED = 12'h0BC, A_ERR_POISONED = 12'h0D8;
+  localparam logic [31:0] ID_VALUE = 32'h4F464420;
 
   localparam real WATCHDOG_NS = 100000.0;
 
@@ -152,6 +155,7 @@ module tb_mazurka_ofd;
   bit lane_ready_seen [4];
   longint capture_cycle [4][MAX_BEATS];
   int lane_version [4];
+  int lane_taken [4];
   int versions_seen = 0;
 
   int ready_mode [2];
@@ -174,6 +178,19 @@ module tb_mazurka_ofd;
   int measure_last = -1;
   longint measure_first_cycle = 0;
   longint measure_last_cycle = 0;
+
+  // Trials of the clear race
+  localparam int RACE_LENGTH = 8;
+  localparam int RACE_TRIALS = 128;
+  localparam int RACE_COUNTER = 0, RACE_LOG = 1, RACE_CLEAR = 2;
+  bit race_active = 1'b0;
+  int race_count = 0;
+  int race_kind [RACE_TRIALS];
+  longint race_address [RACE_TRIALS][4];
+  logic [31:0] race_value [RACE_TRIALS];
+  logic [31:0] race_entry [RACE_TRIALS];
+  longint race_edge [RACE_TRIALS][RACE_LENGTH];
+  int race_series [RACE_TRIALS][RACE_LENGTH];
 
   // Records and window accesses of an order-free phase
   int of_count = 0;
@@ -248,6 +265,12 @@ module tb_mazurka_ofd;
       feed_high_edges <= feed_high_edges + 1;
     end
   end
+
+  // Feed edges seen at each fabric edge, for the clear race
+  longint feed_at_fabric [64];
+  longint address_fabric = 0;
+
+  always @(posedge fabric_clk) feed_at_fabric[fabric_cycle % 64] = feed_cycle;
 
   always @(posedge fabric_clk) begin
     fabric_cycle <= fabric_cycle + 1;
@@ -456,6 +479,11 @@ module tb_mazurka_ofd;
       fail($sformatf("lane %0d records %0d cycles apart in a one-per-cycle run", lane,
                      feed_cycle + 1 - last_transfer[lane]));
     last_transfer[lane] = feed_cycle + 1;
+    if (race_active && lane == 0 && lane_taken[0] < RACE_LENGTH) begin
+      race_edge[race_count][lane_taken[0]] = feed_cycle + 1;
+      race_series[race_count][lane_taken[0]] = int'(data[23:10]);
+    end
+    lane_taken[lane]++;
     phase_records++;
     total_records++;
     port_records[port]++;
@@ -547,7 +575,10 @@ module tb_mazurka_ofd;
         ahb_idle_bus();
         return;
       end
-      if (taken) break;
+      if (taken) begin
+        address_fabric = fabric_cycle - 1;
+        break;
+      end
       if (++waited > 4000) begin
         fail($sformatf("AHB address phase at %h never taken", addr));
         ahb_idle_bus();
@@ -653,7 +684,10 @@ module tb_mazurka_ofd;
     if (!flags[4] && error != flags[3])
       fail($sformatf("read %h (size %0d) answered %s, expected %s", addr, flags[2:0],
                      error ? "ERROR" : "OKAY", flags[3] ? "ERROR" : "OKAY"));
-    if (flags[5] || flags[6]) begin
+    if (flags[7]) begin
+      if (!error && (rdata < expected || rdata > mask))
+        fail($sformatf("read %h = %0d, expected %0d to %0d", addr, rdata, expected, mask));
+    end else if (flags[5] || flags[6]) begin
       if (win_count == 0 || !win_is_read[win_count - 1]) fail("window data read with no window read before it");
       else if (flags[5]) win_value[win_count - 1][31:0] = rdata;
       else win_value[win_count - 1][38:32] = rdata[6:0];
@@ -779,8 +813,11 @@ module tb_mazurka_ofd;
     wait_clearing();
   endtask
 
-  // A reset swept over the cycles of one AHB-Lite transfer
-  task automatic sweep(input int which, input bit write, input int steps, input logic [11:0] addr);
+  // A reset swept over the cycles of one AHB-Lite transfer. With early set, the reset
+  // instead falls 1 ns to 9 ns before the address phase is taken, in equal steps, so that
+  // the fabric side sees the feed domain enter reset just before, at and just after that edge.
+  task automatic sweep(input int which, input bit write, input int steps, input logic [11:0] addr,
+                       input bit early);
     logic [31:0] old_value = 32'h1111;
     logic [31:0] new_value = 32'h2222;
     int okay = 0;
@@ -788,6 +825,7 @@ module tb_mazurka_ofd;
     int cut = 0;
     string reset_name = which == RESET_FEED ? "feed" : which == RESET_FABRIC ? "fabric" : "both";
     string transfer_name = write ? "write" : "read";
+    string timing_name = early ? "just before" : "over";
     for (int step = 0; step < steps; step++) begin
       bit error;
       bit done;
@@ -796,14 +834,30 @@ module tb_mazurka_ofd;
       logic [31:0] second;
       ahb_checked(1'b1, addr, old_value, rdata);
       ahb_address_flag = 1'b0;
-      fork
-        ahb_transfer(write, addr, 3'd2, new_value, error, rdata, done);
-        begin
-          wait (ahb_address_flag);
-          #((step * fabric_period + (($urandom % 1000) / 1000.0) * fabric_period * 0.5) * 1ns);
-          assert_resets(which, minimum_low(which));
-        end
-      join
+      if (early) begin
+        real early_ns = 1.0 + 8.0 * step / (steps > 1 ? steps - 1 : 1);
+        @(negedge fabric_clk);
+        fork
+          begin
+            repeat (4) @(negedge fabric_clk);
+            ahb_aligned = 1'b1;
+            ahb_transfer(write, addr, 3'd2, new_value, error, rdata, done);
+          end
+          begin
+            #((4.5 * fabric_period - early_ns) * 1ns);
+            assert_resets(which, minimum_low(which));
+          end
+        join
+      end else begin
+        fork
+          ahb_transfer(write, addr, 3'd2, new_value, error, rdata, done);
+          begin
+            wait (ahb_address_flag);
+            #((step * fabric_period + (($urandom % 1000) / 1000.0) * fabric_period * 0.5) * 1ns);
+            assert_resets(which, minimum_low(which));
+          end
+        join
+      end
       if (!done) cut++;
       else if (error) refused++;
       else okay++;
@@ -831,8 +885,137 @@ module tb_mazurka_ofd;
       end
     end
     ahb_checked(1'b1, addr, 32'h0, old_value);
-    $display("sweep of %s reset over a %s: %0d OKAY, %0d ERROR, %0d cut", reset_name, transfer_name,
-             okay, refused, cut);
+    $display("sweep of %s reset %s a %s: %0d OKAY, %0d ERROR, %0d cut", reset_name, timing_name,
+             transfer_name, okay, refused, cut);
+  endtask
+
+  // Clear race
+  //
+  // Every trial runs eight poisoned records of lane 0, one per feed edge, and moves one
+  // transfer over them. A read of POISONED tells the edge at which a read samples, given
+  // the feed edges counted up to the fabric edges around its address phase. Reads of
+  // ERR_POISONED then place the first log event against the record edges. A write of CTRL
+  // clears counters and logs in one feed cycle, and the count left in POISONED gives that
+  // cycle, so the logged series shows whether the event of that same cycle was kept.
+
+  task automatic race_trial(input int kind, input int wait_cycles);
+    logic [31:0] rdata;
+    if (race_count >= RACE_TRIALS) begin
+      fail("clear race: too many trials");
+      return;
+    end
+    race_active = 1'b1;
+    for (int k = 0; k < RACE_LENGTH; k++) race_edge[race_count][k] = -1;
+    repeat (wait_cycles) @(posedge feed_clk);
+    case (kind)
+      RACE_COUNTER: ahb_checked(1'b0, A_POISONED, 32'h0, race_value[race_count]);
+      RACE_LOG: ahb_checked(1'b0, A_ERR_POISONED, 32'h0, race_entry[race_count]);
+      default: ahb_checked(1'b1, A_CTRL, 32'h3, rdata);
+    endcase
+    repeat (5) @(posedge fabric_clk);
+    for (int m = 0; m < 4; m++) race_address[race_count][m] = feed_at_fabric[(address_fabric + m) % 64];
+    drain(20000, 8);
+    if (kind == RACE_CLEAR) begin
+      ahb_checked(1'b0, A_POISONED, 32'h0, race_value[race_count]);
+      ahb_checked(1'b0, A_ERR_POISONED, 32'h0, race_entry[race_count]);
+    end
+    ahb_checked(1'b1, A_CTRL, 32'h3, rdata);
+    race_kind[race_count] = kind;
+    race_active = 1'b0;
+    for (int k = 1; k < RACE_LENGTH; k++)
+      if (race_edge[race_count][k] != race_edge[race_count][k - 1] + 1)
+        fail($sformatf("race trial %0d: poisoned records not on consecutive edges", race_count));
+    race_count++;
+  endtask
+
+  function automatic longint race_before(input int trial, input int index);
+    if (index <= 0) return -(longint'(1) << 40);
+    return race_edge[trial][index - 1];
+  endfunction
+
+  function automatic longint race_at(input int trial, input int index);
+    if (index >= RACE_LENGTH) return longint'(1) << 40;
+    return race_edge[trial][index];
+  endfunction
+
+  // Index of the logged record in its trial, RACE_LENGTH when the log is empty
+  function automatic int race_logged(input int trial);
+    if (!race_entry[trial][31]) return RACE_LENGTH;
+    for (int k = 0; k < RACE_LENGTH; k++) if (race_series[trial][k] == int'(race_entry[trial][13:0])) return k;
+    return -1;
+  endfunction
+
+  task automatic race_check();
+    int chosen = -1;
+    longint delay = 0;
+    longint lag = 0;
+    int kept = 0;
+    int beyond = 0;
+
+    // A fabric edge of the address phase and a sample delay must fit every counter read
+    // (a count v puts the sample after record v-1 and at or before record v) and pin the
+    // first log event against its record in the log reads. Every fit must agree.
+    for (int m = 0; m < 4; m++) begin
+      longint low = -(longint'(1) << 40);
+      longint high = longint'(1) << 40;
+      longint lag_low = -(longint'(1) << 40);
+      longint lag_high = longint'(1) << 40;
+      for (int t = 0; t < race_count; t++) begin
+        if (race_kind[t] == RACE_COUNTER) begin
+          int v = int'(race_value[t]);
+          if (race_before(t, v) + 1 - race_address[t][m] > low) low = race_before(t, v) + 1 - race_address[t][m];
+          if (race_at(t, v) - race_address[t][m] < high) high = race_at(t, v) - race_address[t][m];
+        end
+      end
+      if (low != high) continue;
+      for (int t = 0; t < race_count; t++) begin
+        if (race_kind[t] == RACE_LOG) begin
+          longint sample = race_address[t][m] + low - race_edge[t][0];
+          if (race_entry[t][31]) begin
+            if (sample - 1 < lag_high) lag_high = sample - 1;
+          end else if (sample > lag_low) lag_low = sample;
+        end
+      end
+      if (lag_low != lag_high) continue;
+      if (chosen >= 0 && lag_low != lag) begin
+        fail($sformatf("clear race: fabric edges %0d and %0d both fit and place the first log event differently",
+                       chosen, m));
+        return;
+      end
+      if (chosen < 0) begin
+        chosen = m;
+        delay = low;
+        lag = lag_low;
+      end
+    end
+    if (chosen < 0) begin
+      fail("clear race: no fixed read sampling fits the counter reads and pins the first log event");
+      return;
+    end
+
+    // Clears: a count n puts the clear at record 7-n; the event of that edge must stay
+    for (int t = 0; t < race_count; t++) begin
+      if (race_kind[t] == RACE_CLEAR) begin
+        int n = int'(race_value[t]);
+        int logged = race_logged(t);
+        int expected = RACE_LENGTH;
+        longint clear_edge;
+        if (n < 1 || n >= RACE_LENGTH) begin
+          beyond++;
+          continue;
+        end
+        clear_edge = race_edge[t][RACE_LENGTH - 1 - n];
+        for (int k = RACE_LENGTH - 1; k >= 0; k--) if (race_edge[t][k] + lag >= clear_edge) expected = k;
+        if (logged != expected)
+          fail($sformatf("clear race trial %0d: clear at record %0d, log holds record %0d, expected %0d (entry %h)",
+                         t, RACE_LENGTH - 1 - n, logged, expected, race_entry[t]));
+        else if (expected < RACE_LENGTH) kept++;
+      end
+    end
+    $display("clear race: reads sample %0d feed edges after fabric edge %0d of the address phase, first event %0d edges from its record",
+             delay, chosen, lag);
+    $display("clear race: %0d clears met an event of their own cycle and kept it, %0d fell outside the run", kept, beyond);
+    if (kept < 2) fail("clear race: fewer than two clears met an event of their own cycle");
   endtask
 
   // Order search over the records and window accesses of one series
@@ -1012,7 +1195,21 @@ module tb_mazurka_ofd;
     port_records = '{0, 0};
     measure_first = -1;
     measure_last = -1;
-    for (int lane = 0; lane < 4; lane++) last_transfer[lane] = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      last_transfer[lane] = -1;
+      lane_taken[lane] = 0;
+    end
+  endtask
+
+  // Returns in the first cycle in which record number count of the phase on this lane is valid.
+  task automatic await_record(input int lane, input int count);
+    int port = lane / 2;
+    for (int waited = 0; waited < 20000; waited++) begin
+      @(negedge feed_clk);
+      if (lane_taken[lane] >= count) return;
+      if (lane_taken[lane] == count - 1 && rec_valid[port] === 1'b1 && int'(rec_data[port][5:4]) == lane) return;
+    end
+    fail($sformatf("record %0d of lane %0d never became valid", count, lane));
   endtask
 
   function automatic bit traffic_pending();
@@ -1087,7 +1284,7 @@ module tb_mazurka_ofd;
             if (a[lane] && lane_ready[lane] !== 1'b0)
               fail($sformatf("lane %0d still ready with both of its record paths held", lane));
         end
-        OP_SWEEP: sweep(int'(flags), a[0], int'(d), m[11:0]);
+        OP_SWEEP: sweep(int'(flags[1:0]), a[0], int'(d), m[11:0], flags[2]);
         OP_RANDOM: random_start(int'(d));
         OP_ORDER: order_free = a[0];
         OP_VERSIONS: begin
@@ -1095,6 +1292,9 @@ module tb_mazurka_ofd;
             fail($sformatf("layout versions seen %b, expected %b", versions_seen, a[7:0]));
         end
         OP_IDLE: ahb_idle_transfer(a[11:0], flags[1], flags[0]);
+        OP_AWAIT: await_record(int'(a[1:0]), int'(d));
+        OP_RACE: race_trial(int'(flags), int'(d));
+        OP_RACE_CHECK: race_check();
         OP_OVERTAKEN: begin
           if (overtaken < int'(a))
             fail($sformatf("%0d pairs of records left in the opposite order to their grants, expected at least %0d",
@@ -1127,6 +1327,7 @@ module tb_mazurka_ofd;
       lane_gap[lane] = -1;
       lane_holding[lane] = 1'b0;
       lane_version[lane] = 0;
+      lane_taken[lane] = 0;
       last_transfer[lane] = -1;
     end
     rec_ready = '0;

@@ -58,13 +58,17 @@ for {set step 0} {$step < 8} {incr step} {
 set derived_width $core_width
 set derived_rows $rows
 
-# The RTL is frozen, so the outline is frozen with it: the core derived once from the frozen
-# netlist in doc/plan.rst. A netlist whose area derives another outline stops the floorplan.
+# Release 2.0 keeps 1.0's outline, the core derived once from 1.0's frozen netlist in
+# doc/plan.rst, so that the pin plan and the die stay as chip integration has them. The error
+# log and the revision ties add under 1% of cell area. A netlist whose area derives a core more
+# than 2% away stops the floorplan.
 set core_width 442.476
 set rows 1092
-if {abs($derived_width - $core_width) > 1e-6 || $derived_rows != $rows} {
-  error [format "the netlist derives a core of %.3f um by %d rows, not the frozen %.3f um by %d rows" \
-    $derived_width $derived_rows $core_width $rows]
+set derived_area [expr {$derived_width * $derived_rows * $row_height}]
+set frozen_area [expr {$core_width * $rows * $row_height}]
+if {abs($derived_area / $frozen_area - 1.0) > 0.02} {
+  error [format "the netlist derives a core of %.3f um by %d rows, %.1f%% away from the kept %.3f um by %d rows" \
+    $derived_width $derived_rows [expr {100.0 * ($derived_area / $frozen_area - 1.0)}] $core_width $rows]
 }
 set core_height [expr {$rows * $row_height}]
 start_floorplan $core_width $rows $margin
@@ -94,46 +98,6 @@ foreach name $south_pins {
   place_pin -pin_name $name -layer M5 -location [list $x $die_ly] -force_to_die_boundary
   set x [expr {$x + $south_pitch}]
 }
-
-# West pins on M4 tracks, in the band below the table row
-# The anchor pin goes on the track nearest its height, and the pitch shrinks where the pins
-# below it would not fit above the band's bottom.
-set band_top [expr {[ord::dbu_to_microns [$core yMax]] - $table_height - $edge_margin}]
-set band_bottom [expr {$core_ly + $edge_margin}]
-set anchor_index [lsearch -exact $west_pins $west_anchor_pin]
-if {$anchor_index < 0} {
-  error "the west anchor pin $west_anchor_pin is not among the west pins"
-}
-set anchor_y [expr {$track_offset + round(($west_anchor_y - $track_offset) / $track) * $track}]
-set above [expr {[llength $west_pins] - 1 - $anchor_index}]
-set west_pitch 1.44
-if {$anchor_index > 0} {
-  set west_pitch [expr {min($west_pitch, floor(($anchor_y - $band_bottom) / $anchor_index / $track) * $track)}]
-}
-if {$above > 0} {
-  set west_pitch [expr {min($west_pitch, floor(($band_top - $anchor_y) / $above / $track) * $track)}]
-}
-if {$west_pitch < 2 * $track} {
-  error [format "the west pins do not fit around %s at %.3f um" $west_anchor_pin $anchor_y]
-}
-set y [expr {$anchor_y - $anchor_index * $west_pitch}]
-foreach name $west_pins {
-  place_pin -pin_name $name -layer M4 -location [list $die_lx $y] -force_to_die_boundary
-  set y [expr {$y + $west_pitch}]
-}
-
-# Every port must have a place.
-set placed [concat $south_pins $west_pins]
-foreach bterm [$block getBTerms] {
-  if {[lsearch -exact $placed [$bterm getName]] < 0} {
-    error "port [$bterm getName] has no place in the pin plan"
-  }
-}
-if {[llength $placed] != [llength [$block getBTerms]]} {
-  error "the pin plan names [llength $placed] ports, the design has [llength [$block getBTerms]]"
-}
-puts [format "Pins: %d south at %.3f um, %d west at %.3f um, %s at %.3f um" [llength $south_pins] $south_pitch \
-  [llength $west_pins] $west_pitch $west_anchor_pin $anchor_y]
 
 # Table row
 # Pair k is bid table k at R180 (pins east), a channel, and ask table k at MX (pins west).
@@ -194,7 +158,64 @@ foreach inst $rings {
   puts [format "Ring %d at %.3f um (M3 phase %d nm, M5 phase %d nm)" $lane $ring_x [expr {$ring_nm % 36}] [expr {$ring_nm % 48}]]
 }
 
+# Clock pin height
+# The registers spread evenly over the band's free area, so their centroid lies at its
+# centroid: the band below the table row, less the rings and their halos.
+set band_top [expr {[ord::dbu_to_microns [$core yMax]] - $table_height - $macro_halo}]
+set free_area [expr {($core_ux - $core_lx) * ($band_top - $core_ly)}]
+set free_moment [expr {$free_area * ($band_top + $core_ly) / 2}]
+foreach inst $rings {
+  set box [$inst getBBox]
+  set ring_ly [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}]
+  set ring_uy [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+  set ring_area [expr {([ord::dbu_to_microns [$box dx]] + 2 * $macro_halo) * ($ring_uy - $ring_ly)}]
+  set free_area [expr {$free_area - $ring_area}]
+  set free_moment [expr {$free_moment - $ring_area * ($ring_uy + $ring_ly) / 2}]
+}
+set west_anchor_y [expr {$free_moment / $free_area}]
+puts [format "Clock pin height: %.3f um, the centroid of %.0f um2 of free band" $west_anchor_y $free_area]
+
+# West pins on M4 tracks, in the band below the table row
+# The anchor pin goes on the track nearest its height, and the pitch shrinks where the pins
+# below it would not fit above the band's bottom.
+set band_top [expr {[ord::dbu_to_microns [$core yMax]] - $table_height - $edge_margin}]
+set band_bottom [expr {$core_ly + $edge_margin}]
+set anchor_index [lsearch -exact $west_pins $west_anchor_pin]
+if {$anchor_index < 0} {
+  error "the west anchor pin $west_anchor_pin is not among the west pins"
+}
+set anchor_y [expr {$track_offset + round(($west_anchor_y - $track_offset) / $track) * $track}]
+set above [expr {[llength $west_pins] - 1 - $anchor_index}]
+set west_pitch 1.44
+if {$anchor_index > 0} {
+  set west_pitch [expr {min($west_pitch, floor(($anchor_y - $band_bottom) / $anchor_index / $track) * $track)}]
+}
+if {$above > 0} {
+  set west_pitch [expr {min($west_pitch, floor(($band_top - $anchor_y) / $above / $track) * $track)}]
+}
+if {$west_pitch < 2 * $track} {
+  error [format "the west pins do not fit around %s at %.3f um" $west_anchor_pin $anchor_y]
+}
+set y [expr {$anchor_y - $anchor_index * $west_pitch}]
+foreach name $west_pins {
+  place_pin -pin_name $name -layer M4 -location [list $die_lx $y] -force_to_die_boundary
+  set y [expr {$y + $west_pitch}]
+}
+
+# Every port must have a place.
+set placed [concat $south_pins $west_pins]
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $placed [$bterm getName]] < 0} {
+    error "port [$bterm getName] has no place in the pin plan"
+  }
+}
+if {[llength $placed] != [llength [$block getBTerms]]} {
+  error "the pin plan names [llength $placed] ports, the design has [llength [$block getBTerms]]"
+}
+puts [format "Pins: %d south at %.3f um, %d west at %.3f um, %s at %.3f um" [llength $south_pins] $south_pitch \
+  [llength $west_pins] $west_pitch $west_anchor_pin $anchor_y]
+
 # Keep-outs
 # The halo keeps rows 1.08 um off every macro, which leaves room for pin access on M4. The
 # tap command that follows cuts the rows by it.
-set halo 1.08
+set halo $macro_halo

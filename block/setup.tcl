@@ -52,8 +52,42 @@ lappend west_pins {*}[bus ahb_haddr 12] {*}[bus ahb_hwdata 32] ahb_hreadyout ahb
 lappend west_pins fabric_clk feed_clk fabric_rst_n feed_rst_n
 lappend west_pins $scan_enable_port {*}[bus $scan_in_port 17] {*}[bus $scan_out_port 17]
 
-# The feed clock pin stands level with the centroid of the registers in run 022's even
-# placement, so that the trunk runs straight to the root. The other west pins keep their
-# order around it.
+# The feed clock pin stands level with the centroid of the band's free area, where the
+# even placement puts the centroid of the registers, so that the trunk runs straight to the
+# root. The floorplan derives the height, and the other west pins keep their order around it.
 set west_anchor_pin feed_clk
-set west_anchor_y 62.9
+
+# Keep-outs
+set macro_halo 1.08
+
+# Spare cells
+# Each group holds what a change of release 1.1's size takes from its neighbourhood, and the
+# grid puts a group within spare_reach um of every point of the band (doc/plan.rst, Spare
+# cells). Every input is tied low and every output is open.
+set spare_grid {8 4}
+set spare_group_rows 3
+set spare_reach 40.0
+set spare_group {
+  SDFHx1_ASAP7_75t_L 2
+  ICGx2_ASAP7_75t_L 1
+  INVx1_ASAP7_75t_L 3
+  NAND2x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  AND4x1_ASAP7_75t_L 1
+  OR3x1_ASAP7_75t_L 1
+  OA332x1_ASAP7_75t_L 3
+  OA21x2_ASAP7_75t_L 1
+  AO21x1_ASAP7_75t_L 1
+  AO222x2_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 2
+  BUFx4f_ASAP7_75t_L 2
+  BUFx6f_ASAP7_75t_L 1
+  HB1xp67_ASAP7_75t_L 1
+  TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 12
+set spare_rev_ties u_config.u_rev_tie.*

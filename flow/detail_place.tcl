@@ -5,7 +5,7 @@ source flow/reports.tcl
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $::env(PNR_DIR)/4_scan_stitch.odb
+read_db $::env(PNR_DIR)/4_spares.odb
 apply_tech_settings
 source $::env(BLOCK_DIR)/setup.tcl
 read_sdc $::env(SDC_FILE)

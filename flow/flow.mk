@@ -96,7 +96,6 @@ $(PNR_DIR)/3_global_place.odb: $(PNR_DIR)/3_global_place.sha
 	$(call run_layout,flow/global_place.tcl,$(PNR_DIR)/3_global_place.log)
 
 # Scan stitch
-gplace: $(PNR_DIR)/4_scan_stitch.odb
 
 $(PNR_DIR)/4_scan_stitch.sha: $(PNR_DIR)/3_global_place.odb $(BLOCK_SETUP) FORCE
 	$(call update_stamp,$@,$(PNR_DIR)/3_global_place.odb $(TECH_TCL) $(SDC_FILE) flow/scan_stitch.tcl $(BLOCK_SETUP),)
@@ -104,11 +103,21 @@ $(PNR_DIR)/4_scan_stitch.sha: $(PNR_DIR)/3_global_place.odb $(BLOCK_SETUP) FORCE
 $(PNR_DIR)/4_scan_stitch.odb: $(PNR_DIR)/4_scan_stitch.sha
 	$(call run_layout,flow/scan_stitch.tcl,$(PNR_DIR)/4_scan_stitch.log)
 
+# Spare cells
+gplace: $(PNR_DIR)/4_spares.odb
+
+$(PNR_DIR)/4_spares.sha: $(PNR_DIR)/4_scan_stitch.odb $(BLOCK_SETUP) FORCE
+	$(call update_stamp,$@,$(PNR_DIR)/4_scan_stitch.odb $(TECH_TCL) flow/spares.tcl $(BLOCK_SETUP),)
+
+$(PNR_DIR)/4_spares.odb: $(PNR_DIR)/4_spares.sha
+	$(call run_layout,flow/spares.tcl,$(PNR_DIR)/4_spares.log)
+	@grep -E '^(Spare cells|Revision ties):' $(PNR_DIR)/4_spares.log
+
 # Detailed placement
 place: $(PNR_DIR)/5_detail_place.odb
 
-$(PNR_DIR)/5_detail_place.sha: $(PNR_DIR)/4_scan_stitch.odb $(BLOCK_SETUP) FORCE
-	$(call update_stamp,$@,$(PNR_DIR)/4_scan_stitch.odb $(TECH_TCL) $(SDC_FILE) flow/detail_place.tcl flow/reports.tcl $(BLOCK_SETUP),)
+$(PNR_DIR)/5_detail_place.sha: $(PNR_DIR)/4_spares.odb $(BLOCK_SETUP) FORCE
+	$(call update_stamp,$@,$(PNR_DIR)/4_spares.odb $(TECH_TCL) $(SDC_FILE) flow/detail_place.tcl flow/reports.tcl $(BLOCK_SETUP),)
 
 $(PNR_DIR)/5_detail_place.odb: $(PNR_DIR)/5_detail_place.sha
 	$(call run_layout,flow/detail_place.tcl,$(PNR_DIR)/5_detail_place.log)

@@ -11,7 +11,7 @@ HANDOFF_MODES := func shift
 HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), \
-  .gds .v .lef _SS.lib _TT.lib _FF.lib _SS.spef _FF.spef $(HANDOFF_RUNS:%=_%.sdc) _scan_chains.txt)
+  .gds .v .lef _SS.lib _TT.lib _FF.lib _SS.spef _FF.spef $(HANDOFF_RUNS:%=_%.sdc) _scan_chains.txt _spares.txt)
 HANDOFF_FIGURES := $(HANDOFF_RUNS:%=$(HANDOFF_WORK)/timing_%.txt)
 HANDOFF_CHECKS := $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_RUNS:%=$(HANDOFF_WORK)/sdc_read_%.txt)
 
@@ -68,6 +68,13 @@ $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(FINAL_DIR)/$(TOP).def scripts/trace_sca
 	@mkdir -p $(@D)
 	python3 scripts/trace_scan_chains.py --def $< --lef $(HANDOFF_CELL_LEFS) \
 	  --stitch-report $(PNR_DIR)/4_scan_stitch.chains.txt --out $@
+
+# Spare cells and the revision ties, as the final DEF places them
+SPARE_GROUPS = $(shell echo 'source $(BLOCK_DIR)/setup.tcl; puts [expr {[lindex $$spare_grid 0] * [lindex $$spare_grid 1]}]' | tclsh)
+
+$(HANDOFF_DIR)/$(TOP)_spares.txt: $(FINAL_DIR)/$(TOP).def scripts/spare_list.py $(BLOCK_DIR)/setup.tcl
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $< --groups $(SPARE_GROUPS) --out $@
 
 # Parasitics, extracted from the final DEF exactly as sign-off extracts it
 # The kit's rules hold a single model, so the SS and FF files carry the same parasitics.

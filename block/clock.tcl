@@ -43,6 +43,9 @@ puts [format "feed_clk root at %.1f %.1f um, %d sinks" $root_x $root_y $sinks]
 # for the macro trees and routing inside the 30 ps that the plan allows. Leaves aim at
 # 60 ps of slew at the slow corner, which stays under the 60 ps that sign-off allows at the
 # typical one and saves a level of the tree against the libraries' default.
+# The tree builder holds every net of the tree to the constraints' clock-path limit. That
+# took 34 ps more insertion delay and 150 more buffers than the libraries' 320 ps in a trial
+# on 2.0 (run 030), where the worst clock slew then came to 122 ps.
 set max_tree_skew 15
 set max_clock_slew 60
 set_cts_config -buf_list $clock_buffer_cells -root_buf $clock_root_buffer
@@ -381,6 +384,83 @@ foreach inst [$block getInsts] {
 }
 $feed_trunk setDoNotTouch 1
 global_connect
+
+# Clock slew
+# Each net of both trees whose slowest pin reads over the aim on placement wires gets a larger
+# driver: a buffer the next size up, a clock gate the next drive. The aim leaves 15 ps of
+# the 75 ps limit for routing, which added 2 ps in run 030.
+set slew_aim 60.0
+set upsizes {
+  BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
+  ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL
+  ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+  ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[$block findBTerm feed_clk] getNet] [[$block findBTerm fabric_clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  set over 0
+  foreach net [clock_nets] {
+    set worst 0.0
+    set driver ""
+    foreach term [$net getITerms] {
+      set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        continue
+      }
+      set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+    }
+    if {$worst <= $slew_aim || $driver eq ""} {
+      continue
+    }
+    incr over
+    set master [[$driver getMaster] getName]
+    if {[dict exists $upsizes $master]} {
+      set touched [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $driver swapMaster [[ord::get_db] findMaster [dict get $upsizes $master]]
+      $driver setDoNotTouch $touched
+      incr resized
+    } else {
+      puts [format "Clock slew: %.1f ps on %s, whose driver %s has no larger size" $worst [$net getName] $master]
+    }
+  }
+  puts "Clock slew, round $round: $over nets over $slew_aim ps, $resized drivers made larger"
+  if {$resized == 0} {
+    break
+  }
+}
+detailed_placement
 
 # Register clock pins of feed_clk, found forward from the port through the tree
 set_propagated_clock [all_clocks]

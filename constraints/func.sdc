@@ -14,6 +14,12 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 set_clock_uncertainty -setup 28 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# Clock slew
+# Every clock pin sees at most 75 ps at the slow corner: there a scan flop's clock-to-output
+# is 10 ps later than at the 20 ps of a near leaf, a third of the skew target
+# (doc/plan.rst, Clock slew).
+set_max_transition 75 -clock_path [all_clocks]
+
 # Mode
 # Scan shift is off in functional mode, so every scan mux passes D and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]

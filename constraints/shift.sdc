@@ -13,6 +13,12 @@ create_clock -name fabric_clk -period $shift_period [get_ports fabric_clk]
 set_clock_uncertainty -setup 28 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# Clock slew
+# Every clock pin sees at most 75 ps at the slow corner: there a scan flop's clock-to-output
+# is 10 ps later than at the 20 ps of a near leaf, a third of the skew target
+# (doc/plan.rst, Clock slew).
+set_max_transition 75 -clock_path [all_clocks]
+
 # Mode
 # Every scan mux takes SI and every clock gate is held open while the chains shift.
 set_case_analysis 1 [get_ports scan_en]

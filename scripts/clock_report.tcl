@@ -5,7 +5,7 @@ foreach lef [concat $tech_lefs $macro_lefs] {
   read_lef $lef
 }
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
-set libs [dict get [dict create slow $slow_libs fast $fast_libs] $corner]
+set libs [dict get [dict create slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
 foreach lib $libs {
   read_liberty $lib
 }
@@ -13,8 +13,12 @@ read_def $::env(CLOCK_DEF)
 apply_tech_settings
 
 set skew_target $::env(CLOCK_SKEW_TARGET)
+set typical_sink_limit 60
 set insertion_target $::env(CLOCK_INSERTION_TARGET)
 set modes {func constraints/func.sdc shift constraints/shift.sdc}
+if {[info exists ::env(CLOCK_MODES)]} {
+  set modes $::env(CLOCK_MODES)
+}
 set block [ord::get_db_block]
 set lines {}
 set failed 0
@@ -185,8 +189,25 @@ foreach {mode sdc} $modes {
     lappend lines [format "clock slew, %s mode, %s corner: worst %.1f ps at %s, %d pins (no clock-path limit in %s)" \
       $mode $corner $worst $worst_pin [llength $tree_pins] $sdc]
   } else {
-    figure [format "clock slew, %s mode, %s corner: worst %.1f ps (limit %g ps)" $mode $corner $worst $limit] \
-      [expr {$worst <= $limit}]
+    figure [format "clock slew, %s mode, %s corner: worst %.1f ps at %s (limit %g ps)" $mode $corner $worst \
+      $worst_pin $limit] [expr {$worst <= $limit}]
+  }
+
+  # The sign-off command holds the clock pins of registers to 60 ps at the typical corner, under
+  # the constraints' limit, so the sinks are read against that too.
+  if {$corner eq "typical"} {
+    set worst_sink 0.0
+    set worst_sink_pin ""
+    foreach sink [concat $sinks $fabric_sinks] {
+      set name [lindex $sink 0]
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew ne "" && $slew > $worst_sink} {
+        set worst_sink $slew
+        set worst_sink_pin $name
+      }
+    }
+    figure [format "clock slew at the sinks, %s mode, %s corner: worst %.1f ps at %s (limit %g ps)" $mode $corner \
+      $worst_sink $worst_sink_pin $typical_sink_limit] [expr {$worst_sink <= $typical_sink_limit}]
   }
 }
 

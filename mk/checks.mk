@@ -73,7 +73,7 @@ RESET_BAD     = tests/cases/reset_bad_merger.patch
 
 # $(1) list, $(2) sources
 define reset_files
-printf '%s\n' $(2) rtl/sim/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS) tb/reset/tb_reset_check.sv > $(1)
+printf '%s\n' $(2) $(filter-out $(MACRO_MODELS),$(sort $(wildcard rtl/sim/*.sv))) $(MACRO_MODELS) tb/reset/tb_reset_check.sv > $(1)
 endef
 
 reset-check: $(RESET_NETLIST) $(CELL_MODELS)

@@ -12,9 +12,9 @@ SYNTH_DIR     ?= build/synth
 PNR_DIR       ?= build/pnr
 TECH_TCL      ?= build/tech/tech.tcl
 SYNTH_NETLIST ?= $(SYNTH_DIR)/mazurka_ofd.v
-GPLACE_DEF    ?= $(PNR_DIR)/4_scan_stitch.def
+GPLACE_DEF    ?= $(PNR_DIR)/4_spares.def
 PLACED_DEF    ?= $(PNR_DIR)/5_detail_place.def
-FLOORPLAN_SETTINGS ?= $(TECH_TCL) $(BLOCK_DIR)/floorplan.tcl
+FLOORPLAN_SETTINGS ?= $(TECH_TCL) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/floorplan.tcl
 
 # The bench passes and the RTL is frozen, so its mutants and coverage run too.
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
@@ -30,7 +30,8 @@ ci:
 	$(MAKE) equiv PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) early PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) check-floorplan PLACED_DEF=$(GPLACE_DEF) FLOORPLAN_OPTIONS=--global-placement
-	$(MAKE) eco1-ci
+	$(MAKE) test-release-tree
+	$(MAKE) release-ci
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(CI_DIR)/bench
@@ -92,7 +93,7 @@ CASE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 CASE_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-FLOORPLAN_GOOD_CHECKS = aspect,tables,rings,keepouts,pins,layers,scan
+FLOORPLAN_GOOD_CHECKS = aspect,tables,rings,keepouts,pins,layers,scan,spares,clock_pin
 
 test-checks:
 	@mkdir -p $(CI_DIR)/cases
@@ -130,37 +131,31 @@ test-checks:
 	done
 	@echo "test-checks: every bad case was caught"
 
-# Whole sign-off of the level: release 1.0's layout through GDS and the ECO of release 1.1 on it,
-# the sign-off command on both, and the project's own checks of both
+# Whole sign-off of the level: release 2.0's layout through GDS, the sign-off command on it and
+# the project's own checks
 # Every step runs even after a failure, so one pass lists all that is open; the target then fails.
-# The two sign-off runs go one after the other: side by side, their LVS steps (about 17 GB
-# each) ran the machine's 47 GB out and the kernel stopped the ECO's run (run 027). Only the
-# ECO's run may write its figures into runs/signoff.csv, because 1.0's layout is rebuilt byte
-# for byte and its rows stand.
+# Releases 1.0 and 1.1 are signed off by make release-signoff (mk/release.mk).
 SIGNOFF_JOBS ?= 4
 FINAL_DEF     = $(or $(FINAL_DIR),build/final)/mazurka_ofd.def
 SIGNOFF_OUT   = $(BUILD_DIR)/signoff/mazurka_ofd
-ECO1_SIGNOFF_OUT = $(BUILD_DIR)/signoff/mazurka_ofd_eco1
 
-# SIGNOFF_RECORD=1 has the ECO's run write its line into runs/signoff.csv.
+# SIGNOFF_RECORD=1 has the run write its line into runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff signoff-base signoff-eco1
+.PHONY: signoff signoff-own
 
 signoff:
 	$(MAKE) gds
-	$(MAKE) eco1-gds
 	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/mazurka_ofd_eco1.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	$(MAKE) signoff-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: open items remain"; fi; exit $$status
 
-# The project's checks of 1.0
-signoff-base:
+# The project's own checks of the final layout
+signoff-own:
 	@status=0; \
 	$(MAKE) clocks || status=1; \
+	$(MAKE) test-clock-slew || status=1; \
 	$(MAKE) correlate CORRELATE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  SIGNOFF_SETUP=$(SIGNOFF_OUT)/timing/func/SS/setup.rpt || status=1; \
 	$(MAKE) check-floorplan PLACED_DEF=$(FINAL_DEF) || status=1; \
@@ -168,11 +163,4 @@ signoff-base:
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) slvt-share SLVT_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) ir-sources IR_DEF=$(FINAL_DEF) || status=1; \
-	exit $$status
-
-# The project's checks of the ECO
-signoff-eco1:
-	@status=0; \
-	$(MAKE) eco1-own-checks || status=1; \
-	$(MAKE) eco1-correlate CORRELATE_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	exit $$status

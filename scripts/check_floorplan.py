@@ -2,12 +2,13 @@
 """Hold a placed DEF and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import glob
 import math
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 TABLE_MASTER = "fakeram7_2048x39"
 RING_MASTER = "fakeregfile_128x64"
@@ -30,8 +31,14 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BID_ORIENT = "S"
 ASK_ORIENT = "FS"
 
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
+REVISION_TIE_REACH_UM = 5.0
+
+CLOCK_PIN = "feed_clk"
+M4_PITCH_UM = 0.048
+
 CHECKS = ["utilization", "aspect", "tables", "rings", "keepouts", "pins",
-          "layers", "scan"]
+          "layers", "scan", "spares", "clock_pin"]
 
 
 class Fault(Exception):
@@ -303,6 +310,17 @@ def inside(box, outer, slack=1e-6):
 
 # Settings
 
+def resolve_references(values):
+    """A value that is only a reference ($name) takes the value it names, from whichever file sets it."""
+    for name, value in list(values.items()):
+        for _ in range(8):
+            reference = re.match(r"^\$:*([A-Za-z_][A-Za-z0-9_]*)$", value.strip())
+            if not reference or reference.group(1) not in values:
+                break
+            value = values[reference.group(1)]
+        values[name] = value
+
+
 def read_settings(paths):
     """Make and Tcl assignments of the flow settings, and the signal layer range."""
     values = {}
@@ -321,6 +339,7 @@ def read_settings(paths):
                 match = assignment.match(line) or tcl_set.match(line)
                 if match:
                     values[match.group(1)] = match.group(2).strip().strip('"{}')
+    resolve_references(values)
     if range_text is not None:
         if range_text.startswith("$"):
             range_text = values.get(range_text.lstrip("$:"), "")
@@ -337,6 +356,50 @@ def number(text):
         return float(text)
     except (TypeError, ValueError):
         return None
+
+
+def read_tcl_values(paths):
+    """Whole values of the Tcl set commands, braced lists over several lines included."""
+    values = {}
+    command = re.compile(r"^[ \t]*set[ \t]+([A-Za-z_][A-Za-z0-9_]*)[ \t]+", re.M)
+    for path in paths:
+        with open(path, errors="replace") as handle:
+            text = handle.read()
+        for match in command.finditer(text):
+            start = match.end()
+            if text.startswith("{", start):
+                depth = 0
+                end = None
+                for position in range(start, len(text)):
+                    if text[position] == "{":
+                        depth += 1
+                    elif text[position] == "}":
+                        depth -= 1
+                        if depth == 0:
+                            end = position
+                            break
+                if end is None:
+                    continue
+                value = text[start + 1:end]
+            else:
+                value = text[start:].split("\n", 1)[0].split(";", 1)[0].strip().strip('"')
+            values[match.group(1)] = value
+    resolve_references(values)
+    return values
+
+
+def tcl_setting(tcl, name):
+    value = tcl.get(name, "").strip()
+    if not value:
+        raise Fault(f"the settings give no {name}")
+    return value
+
+
+def tcl_number(tcl, name):
+    value = number(tcl_setting(tcl, name))
+    if value is None:
+        raise Fault(f"{name} is not a number")
+    return value
 
 
 # Netlist area
@@ -456,9 +519,12 @@ class Netlist:
                 if entry["dir"] == "INPUT" and entry["use"] not in ("POWER", "GROUND")]
 
     def output(self, instance):
-        pins = self.masters[self.master(instance)]["pins"]
-        found = [pin for pin, entry in pins.items() if entry["dir"] == "OUTPUT"]
+        found = self.outputs(instance)
         return found[0] if len(found) == 1 else None
+
+    def outputs(self, instance):
+        pins = self.masters[self.master(instance)]["pins"]
+        return [pin for pin, entry in pins.items() if entry["dir"] == "OUTPUT"]
 
     def is_repeater(self, instance):
         return (self.master(instance) in self.masters and len(self.inputs(instance)) == 1
@@ -507,8 +573,7 @@ class Netlist:
         return reached
 
 
-def trace_chains(design, masters):
-    netlist = Netlist(design, masters)
+def trace_chains(design, masters, netlist):
     chains = []
     problems = []
     for name, entry in sorted(design.pins.items()):
@@ -702,7 +767,7 @@ def check_rings(report, design, masters):
 
 def check_keepouts(report, design, masters, settings, global_only):
     halo = None
-    for key in ("MACRO_PLACE_HALO", "halo"):
+    for key in ("macro_halo", "MACRO_PLACE_HALO", "halo"):
         if settings.get(key):
             halo = number(settings[key].split()[0])
     macros = {name: entry for name, entry in design.components.items()
@@ -834,8 +899,8 @@ def check_layers(report, design, signal_layers):
                     "no signal wire above M7" if not above else "signal wires on " + ", ".join(above))
 
 
-def check_scan(report, design, masters):
-    chains, problems, all_flops = trace_chains(design, masters)
+def check_scan(report, design, masters, netlist):
+    chains, problems, all_flops = trace_chains(design, masters, netlist)
     feed = [chain for chain in chains if chain["clocks"] == {"feed_clk"}]
     fabric = [chain for chain in chains if chain["clocks"] == {"fabric_clk"}]
     mixed = [chain["in"] for chain in chains if len(chain["clocks"]) > 1]
@@ -854,14 +919,336 @@ def check_scan(report, design, masters):
                 f"fabric chain on scan_in[{fabric_bits[0]}]" if len(fabric_bits) == 1 else
                 f"fabric chains on bits {fabric_bits}")
     on_chain = {flop for chain in chains for flop in chain["flops"]}
-    left = sorted(set(all_flops) - on_chain)
+    # Spare flops stay off the chains until a change takes one into use.
+    spare_flops = {flop for flop in all_flops if SPARE_NAME.match(flop)} - on_chain
+    left = sorted(set(all_flops) - on_chain - spare_flops)
     report.line("scan_every_flop", not left,
                 f"{len(on_chain)} flops on chains" if not left else
-                f"{len(left)} of {len(all_flops)} flops on no chain, e.g. " + ", ".join(left[:4]))
+                f"{len(left)} of {len(all_flops) - len(spare_flops)} flops on no chain, e.g. " + ", ".join(left[:4]))
+    print(f"INFO scan_spare_flops: {len(spare_flops)} spare flops on no chain, left out of scan_every_flop")
     lengths = [len(chain["flops"]) for chain in feed]
     if lengths:
         print(f"INFO scan_lengths: feed chains {min(lengths)} to {max(lengths)} flops, fabric "
               + ", ".join(str(len(chain["flops"])) for chain in fabric))
+
+
+# Spare cells
+
+def short_name(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def number_list(numbers):
+    numbers = sorted(numbers)
+    spans = []
+    for value in numbers:
+        if spans and value == spans[-1][1] + 1:
+            spans[-1][1] = value
+        else:
+            spans.append([value, value])
+    return ", ".join(f"{low}" if low == high else f"{low} to {high}" for low, high in spans)
+
+
+def signal_inputs(masters, master):
+    return [pin for pin, entry in masters[master]["pins"].items()
+            if entry["dir"] == "INPUT" and entry["use"] not in ("POWER", "GROUND")]
+
+
+def band_and_obstacles(design, masters, halo):
+    """The logic band below the table row, and every other macro with its halo inside it."""
+    core = core_box(design)
+    tables = [footprint(entry, masters) for entry in design.components.values()
+              if entry["master"] == TABLE_MASTER and entry["at"] is not None]
+    if not tables:
+        raise Fault(f"no placed {TABLE_MASTER}")
+    band = (core[0], core[1], core[2], min(box[1] for box in tables) - halo)
+    obstacles = []
+    for name, entry in sorted(design.components.items()):
+        if entry["at"] is None or entry["master"] == TABLE_MASTER:
+            continue
+        if masters.get(entry["master"], {}).get("class") != "BLOCK":
+            continue
+        box = footprint(entry, masters)
+        box = (max(box[0] - halo, band[0]), max(box[1] - halo, band[1]),
+               min(box[2] + halo, band[2]), min(box[3] + halo, band[3]))
+        if box[0] < box[2] and box[1] < box[3]:
+            obstacles.append((name, box))
+    for index, (name, box) in enumerate(obstacles):
+        for other, other_box in obstacles[index + 1:]:
+            if overlap(box, other_box):
+                raise Fault(f"the halos of {name} and {other} overlap")
+    return band, obstacles
+
+
+def farthest_point(band, obstacles, centres):
+    """Point of the free band farthest from its nearest centre.
+
+    The distance to the nearest centre is convex over each Voronoi cell, so its maximum over
+    the band lies on a vertex of a cell cut by the band: a Voronoi vertex, a crossing of a
+    bisector with an edge of the band or an obstacle, or a corner.
+    """
+    edges = []
+    corners = []
+    for box in [band] + [box for _, box in obstacles]:
+        x0, y0, x1, y1 = box
+        corners += [(x0, y0), (x1, y0), (x0, y1), (x1, y1)]
+        edges += [("y", y0, x0, x1), ("y", y1, x0, x1), ("x", x0, y0, y1), ("x", x1, y0, y1)]
+    candidates = list(corners)
+    for first in range(len(centres)):
+        ax, ay = centres[first]
+        for second in range(first + 1, len(centres)):
+            bx, by = centres[second]
+            # Bisector: (x - mx) * dx + (y - my) * dy = 0
+            mx, my, dx, dy = (ax + bx) / 2, (ay + by) / 2, bx - ax, by - ay
+            for axis, fixed, low, high in edges:
+                if axis == "y" and abs(dx) > 1e-12:
+                    x = mx - (fixed - my) * dy / dx
+                    if low <= x <= high:
+                        candidates.append((x, fixed))
+                elif axis == "x" and abs(dy) > 1e-12:
+                    y = my - (fixed - mx) * dx / dy
+                    if low <= y <= high:
+                        candidates.append((fixed, y))
+            for third in range(second + 1, len(centres)):
+                cx, cy = centres[third]
+                determinant = 2 * (ax * (by - cy) + bx * (cy - ay) + cx * (ay - by))
+                if abs(determinant) < 1e-12:
+                    continue
+                a2, b2, c2 = ax * ax + ay * ay, bx * bx + by * by, cx * cx + cy * cy
+                candidates.append(((a2 * (by - cy) + b2 * (cy - ay) + c2 * (ay - by)) / determinant,
+                                   (a2 * (cx - bx) + b2 * (ax - cx) + c2 * (bx - ax)) / determinant))
+    best = (-1.0, None, None)
+    for x, y in candidates:
+        if not (band[0] - 1e-6 <= x <= band[2] + 1e-6 and band[1] - 1e-6 <= y <= band[3] + 1e-6):
+            continue
+        if any(box[0] + 1e-6 < x < box[2] - 1e-6 and box[1] + 1e-6 < y < box[3] - 1e-6
+               for _, box in obstacles):
+            continue
+        distance, nearest = min((math.hypot(x - cx, y - cy), index) for index, (cx, cy) in enumerate(centres))
+        if distance > best[0]:
+            best = (distance, (x, y), nearest)
+    return best
+
+
+def check_spares(report, design, masters, tcl, netlist):
+    words = tcl_setting(tcl, "spare_group").split()
+    if len(words) % 2:
+        raise Fault("spare_group is no list of masters and counts")
+    mix = Counter()
+    for master, count in zip(words[0::2], words[1::2]):
+        if master not in masters:
+            raise Fault(f"spare master {master} has no LEF")
+        mix[master] += int(count)
+    tie_master = tcl_setting(tcl, "spare_tie_cell")
+    if tie_master not in masters:
+        raise Fault(f"spare tie cell {tie_master} has no LEF")
+    fanout = int(tcl_number(tcl, "spare_tie_fanout"))
+    grid = [int(value) for value in tcl_setting(tcl, "spare_grid").split()]
+    if len(grid) != 2:
+        raise Fault("spare_grid is no pair of columns and rows")
+    reach = tcl_number(tcl, "spare_reach")
+    halo = tcl_number(tcl, "macro_halo")
+    rev_pattern = tcl_setting(tcl, "spare_rev_ties")
+
+    # Count and mix
+    # Every input is tied, the clock pins of flops and gates included.
+    input_count = sum(count * len(signal_inputs(masters, master)) for master, count in mix.items())
+    tie_count = math.ceil(input_count / fanout)
+    mix[tie_master] += tie_count
+    planned_groups = grid[0] * grid[1]
+    groups = defaultdict(list)
+    for name in design.components:
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match.group(1))].append(name)
+    faults = defaultdict(list)
+    for group in range(planned_groups):
+        found = Counter(design.components[name]["master"] for name in groups.get(group, []))
+        if not found:
+            faults["missing"].append(group)
+            continue
+        for master in sorted(set(mix) | set(found)):
+            if found[master] != mix[master]:
+                faults[f"{found[master]} {short_name(master)} of {mix[master]}"].append(group)
+    extra = sorted(group for group in groups if not 0 <= group < planned_groups)
+    if extra:
+        faults["beyond the grid"] += extra
+    total = sum(len(names) for names in groups.values())
+    report.line("spares_count", not faults,
+                f"{total} cells in {len(groups)} groups of {sum(mix.values())} ({tie_count} {short_name(tie_master)} "
+                f"for {input_count} inputs at {fanout} a tie cell), planned {planned_groups} on a "
+                f"{grid[0]} by {grid[1]} grid" if not faults else
+                "; ".join(f"group{'s' if len(found) > 1 else ''} {number_list(found)}: {fault}"
+                          for fault, found in sorted(faults.items()))[:600])
+    if not groups:
+        return
+
+    # Ties
+    floating = []
+    foreign = []
+    loads = Counter()
+    for group, names in sorted(groups.items()):
+        for name in sorted(names):
+            if design.components[name]["master"] == tie_master:
+                continue
+            for pin in netlist.inputs(name):
+                net = netlist.pin_net.get((name, pin))
+                source = netlist.driver.get(net) if net is not None else None
+                if source is None:
+                    floating.append(f"{name} {pin}")
+                    continue
+                match = SPARE_NAME.match(source[0])
+                if (source[0] == "PIN" or design.components[source[0]]["master"] != tie_master
+                        or not match or int(match.group(1)) != group):
+                    foreign.append(f"{name} {pin} from {source[0]}")
+                    continue
+                loads[source[0]] += 1
+    stray = []
+    for group, names in sorted(groups.items()):
+        for name in sorted(names):
+            if design.components[name]["master"] != tie_master:
+                continue
+            net = netlist.pin_net.get((name, netlist.output(name)))
+            for instance, pin in netlist.loads.get(net, []) if net is not None else []:
+                match = SPARE_NAME.match(instance)
+                if instance == "PIN" or not match or int(match.group(1)) != group:
+                    stray.append(f"{name} drives {instance} {pin}")
+    overloaded = [f"{tie} ties {count}" for tie, count in sorted(loads.items()) if count > fanout]
+    faults = []
+    if floating:
+        faults.append(f"{len(floating)} inputs floating, e.g. " + ", ".join(floating[:4]))
+    if foreign:
+        faults.append(f"{len(foreign)} inputs not on a tie cell of their group, e.g. " + ", ".join(foreign[:4]))
+    if overloaded:
+        faults.append(f"{len(overloaded)} tie cells over {fanout} inputs, e.g. " + ", ".join(overloaded[:4]))
+    if stray:
+        faults.append(f"{len(stray)} loads outside the group, e.g. " + ", ".join(stray[:4]))
+    counts = sorted(loads.values())
+    report.line("spares_ties", not faults,
+                f"{sum(counts)} inputs on {len(counts)} {short_name(tie_master)} of their own group, "
+                f"{counts[0]} to {counts[-1]} a tie cell, at most {fanout}" if not faults and counts else
+                "; ".join(faults) or "no spare input found")
+
+    # Outputs
+    driving = []
+    open_count = 0
+    for names in groups.values():
+        for name in names:
+            if design.components[name]["master"] == tie_master:
+                continue
+            for pin in netlist.outputs(name):
+                net = netlist.pin_net.get((name, pin))
+                if net is not None and netlist.loads.get(net):
+                    driving.append(f"{name} {pin} drives {len(netlist.loads[net])}")
+                else:
+                    open_count += 1
+    report.line("spares_outputs", not driving,
+                f"{open_count} outputs open" if not driving else
+                f"{len(driving)} outputs drive loads, e.g. " + ", ".join(sorted(driving)[:4]))
+
+    # Band
+    band, obstacles = band_and_obstacles(design, masters, halo)
+    unplaced = []
+    outside = []
+    on_macro = []
+    for names in groups.values():
+        for name in names:
+            entry = design.components[name]
+            if entry["at"] is None:
+                unplaced.append(name)
+                continue
+            box = footprint(entry, masters)
+            if not inside(box, band):
+                outside.append(name)
+            for macro, zone in obstacles:
+                if overlap(box, zone):
+                    on_macro.append(f"{name} on {macro}")
+                    break
+    faults = []
+    if unplaced:
+        faults.append(f"{len(unplaced)} not placed, e.g. " + ", ".join(sorted(unplaced)[:4]))
+    if outside:
+        faults.append(f"{len(outside)} outside the band, e.g. " + ", ".join(sorted(outside)[:4]))
+    if on_macro:
+        faults.append(f"{len(on_macro)} on a macro or its halo, e.g. " + ", ".join(sorted(on_macro)[:4]))
+    report.line("spares_band", not faults,
+                f"every cell in the band, x {band[0]:.3f} to {band[2]:.3f} um, y {band[1]:.3f} to "
+                f"{band[3]:.3f} um, off the {len(obstacles)} macros below it and their {halo:g} um halos"
+                if not faults else "; ".join(faults))
+
+    # Reach from each group's centre, the mean of its cells' centres
+    centres = []
+    labels = []
+    for group, names in sorted(groups.items()):
+        boxes = [footprint(design.components[name], masters) for name in names
+                 if design.components[name]["at"] is not None]
+        if boxes:
+            centres.append((sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                            sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))))
+            labels.append(group)
+    if not centres:
+        raise Fault("no spare group is placed")
+    distance, point, nearest = farthest_point(band, obstacles, centres)
+    report.line("spares_reach", distance <= reach,
+                f"farthest point of the free band ({point[0]:.1f}, {point[1]:.1f}) um lies {distance:.1f} um "
+                f"from group {labels[nearest]}, limit {reach:g} um")
+
+    # Revision ties
+    rev_ties = sorted(name for name in design.components if fnmatch.fnmatchcase(name, rev_pattern))
+    if not rev_ties:
+        report.line("spares_revision", False, f"no cell matches {rev_pattern}")
+        return
+    missing = [name for name in rev_ties if design.components[name]["at"] is None]
+    if missing:
+        report.line("spares_revision", False, "not placed: " + ", ".join(missing[:4]))
+        return
+
+    def centre(name):
+        box = footprint(design.components[name], masters)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    best = None
+    for group, names in sorted(groups.items()):
+        highs = [centre(name) for name in names if design.components[name]["master"].startswith("TIEHI")]
+        lows = [centre(name) for name in names if design.components[name]["master"] == tie_master]
+        if not highs or not lows:
+            continue
+        worst = 0.0
+        for name in rev_ties:
+            x, y = centre(name)
+            worst = max(worst, min(math.hypot(x - hx, y - hy) for hx, hy in highs),
+                        min(math.hypot(x - lx, y - ly) for lx, ly in lows))
+        if best is None or worst < best[0]:
+            best = (worst, group)
+    if best is None:
+        report.line("spares_revision", False, "no spare group holds both a TIEHI and a TIELO cell")
+        return
+    report.line("spares_revision", best[0] <= REVISION_TIE_REACH_UM,
+                f"{len(rev_ties)} cells of {rev_pattern} lie within {best[0]:.1f} um of a TIEHI and a "
+                f"{short_name(tie_master)} of group {best[1]}, limit {REVISION_TIE_REACH_UM:g} um")
+
+
+def check_clock_pin(report, design, masters, tcl):
+    halo = tcl_number(tcl, "macro_halo")
+    band, obstacles = band_and_obstacles(design, masters, halo)
+    area = (band[2] - band[0]) * (band[3] - band[1])
+    moment = area * (band[1] + band[3]) / 2
+    for _, box in obstacles:
+        part = (box[2] - box[0]) * (box[3] - box[1])
+        area -= part
+        moment -= part * (box[1] + box[3]) / 2
+    centroid = moment / area
+    pin = design.pins.get(CLOCK_PIN)
+    if pin is None or pin["at"] is None:
+        report.line("clock_pin_height", False, f"no placed pin {CLOCK_PIN}")
+        return
+    y = pin["at"][1]
+    if pin["rect"] is not None:
+        y += (pin["rect"][1] + pin["rect"][3]) / 2
+    report.line("clock_pin_height", abs(y - centroid) <= M4_PITCH_UM + 1e-6,
+                f"{CLOCK_PIN} at y = {y:.3f} um, {y - centroid:+.3f} um from the centroid {centroid:.3f} um "
+                f"of {area:,.0f} um2 of free band ({band[1]:.3f} to {band[3]:.3f} um less {len(obstacles)} "
+                f"macros with {halo:g} um halos), limit one M4 track ({M4_PITCH_UM} um)")
 
 
 def main():
@@ -876,7 +1263,9 @@ def main():
     args = parser.parse_args()
 
     report = Report()
-    selected = [name.strip() for name in args.only.split(",") if name.strip()]
+    # The test cases name their check in one field of the file name, so a name may drop its underscores.
+    aliases = {name.replace("_", ""): name for name in CHECKS}
+    selected = [aliases.get(name.strip(), name.strip()) for name in args.only.split(",") if name.strip()]
     unknown = [name for name in selected if name not in CHECKS]
     if unknown:
         print(f"FAIL arguments: unknown checks {', '.join(unknown)}")
@@ -900,9 +1289,17 @@ def main():
     masters = read_lefs(lef_paths)
     design = read_def(args.def_file)
     settings, signal_layers = read_settings(args.settings)
+    tcl = read_tcl_values(args.settings)
     absent = sorted({entry["master"] for entry in design.components.values()} - set(masters))
     if absent:
         report.line("inputs", False, "cells without a LEF: " + ", ".join(absent[:6]))
+
+    shared = {}
+
+    def netlist():
+        if "netlist" not in shared:
+            shared["netlist"] = Netlist(design, masters)
+        return shared["netlist"]
 
     runs = {
         "utilization": lambda: check_utilization(report, design, masters, settings, args.synth),
@@ -912,7 +1309,9 @@ def main():
         "keepouts": lambda: check_keepouts(report, design, masters, settings, args.global_placement),
         "pins": lambda: check_pins(report, design),
         "layers": lambda: check_layers(report, design, signal_layers),
-        "scan": lambda: check_scan(report, design, masters),
+        "scan": lambda: check_scan(report, design, masters, netlist()),
+        "spares": lambda: check_spares(report, design, masters, tcl, netlist()),
+        "clock_pin": lambda: check_clock_pin(report, design, masters, tcl),
     }
     for name in selected:
         try:

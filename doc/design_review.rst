@@ -340,3 +340,150 @@ those of ``signoff/mazurka_ofd_eco1.toml``.
      - minor
      - Corrected.
      - none
+
+Review of release 2.0
+---------------------
+
+Release 2.0's plan was reviewed by a reviewer who had only the
+specification's sections on the error log, the identity and the register
+map, and the plan's sections on the floorplan, the spare cells, power and
+clock (with the clock slew) and the revisions. The reviewer recomputed the
+figures from the kit's Liberty and LEF files and timed small cases in the
+installed timer. Runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``set_max_transition 75 -clock_path`` is kept by the timer but
+       applied to no pin: ``report_check_types -max_slew`` holds a gated
+       clock net at 97.1 ps against Liberty's 320 ps and reports it met, so
+       neither repair nor the sign-off command's electrical check holds the
+       plan's limit.
+     - serious
+     - The plan says that the project's clock report is the check. It reads
+       the slew at every pin of both clock networks directly, at SS, TT and
+       FF in both modes, and ``make signoff`` fails where one is over.
+     - ``make clocks`` in ``make signoff``; ``make test-clock-slew``
+       (a 10 ps limit fails the report)
+   * - R2
+     - The plan said that no clock cell's input limit binds, but an
+       ``ICGx2`` output reaches 75 ps at SS at about 12 fF (LVT) or 14 fF
+       (SLVT), about ten flops with their wire.
+     - serious
+     - The plan names the gate output as the binding case. The tree builder
+       buffers below each gate to the constraints' limit, and the clock
+       script then makes the driver of every tree net over 60 ps on
+       placement wires one size larger, clock gates included.
+     - the clock report of run 030 (worst 66.6 ps at SS after the tree,
+       at a gate's clock pin)
+   * - R3
+     - The spares could not carry a change of 1.1's kind: 154 selection
+       cells needed against 96 offered, 151 repair buffers against 128,
+       and a 24-flop gated register would take the flops of twelve groups
+       behind one ``ICGx2`` driving some 500 um.
+     - serious
+     - The mix is derived again by kind from 1.1's cells, so each kind
+       covers 1.1's count (``OA332x1`` added, 160 buffers). The plan now
+       says that the spares carry 1.1's count, not its clustering, and that
+       a large gated register stays a base-layer change.
+     - floorplan check ``spares_count`` in CI; no metal-only rehearsal was
+       made
+   * - R4
+     - The tie arithmetic did not close: 51 inputs a group, four tie cells
+       at 12 each. The spare script also tied only SIGNAL pins, so the
+       clock pins of the spare flops and gates floated.
+     - moderate
+     - Clock pins are tied too, and the tie count follows from the inputs
+       (75 inputs, seven ``TIELOx1`` a group).
+     - floorplan check ``spares_ties`` in CI; bad cases
+       ``floorplan_bad_spares_float`` and ``_fanout``
+   * - R5
+     - The way to use a spare flop named CLK and the chain, not SE. A
+       flop stitched with SE still tied low captures D while shifting.
+       Joining a gated or crowded leaf also moves its other sinks.
+     - moderate
+     - The plan names SE and asks for an ungated leaf with slew to spare.
+     - no test: no metal-only change has been made
+   * - R6
+     - The timer reports the spare flops as unclocked registers, which the
+       sign-off command's constrained check might refuse.
+     - moderate
+     - None needed: the early sign-off on the placed layout with the spares
+       passed its constrained check (19 of 19), and the plan says that the
+       spare flops are unclocked and beyond test patterns.
+     - ``signoff run --early`` in CI
+   * - R7
+     - The revision ties were protected in synthesis alone. The floorplan
+       tool's tie fan-out repair replaced an unprotected tie cell.
+     - moderate
+     - The flow runs no tie fan-out repair, and the spare script marks the
+       four cells don't-touch after global placement. The floorplan check
+       finds them by name beside a group.
+     - floorplan check ``spares_revision`` in CI
+   * - R8
+     - Joining a revision bit's net to a tie cell of the other level
+       without cutting it from its own makes two drivers, a short from
+       VDD to VSS.
+     - moderate
+     - The procedure cuts the net from its tie cell first, and each bit now
+       has its own spare tie cell of the other level beside it.
+     - the spare list of the hand-off names the pairs; no metal revision
+       was rehearsed
+   * - R9
+     - The specification said that ``ID`` reads the same at any time, but a
+       read during a feed reset ends with ERROR.
+     - moderate
+     - The Identity section says that ``ID`` is not read during a feed
+       reset.
+     - bench run ``resets`` reads ``ID`` after every reset
+   * - R10
+     - The 1.0 and 1.1 probe at 0x0D8 races a feed reset that starts
+       between the ``FEED_STATUS`` read and the probe.
+     - minor
+     - The probe is made between two reads of ``STATUS`` bit 0.
+     - no test: the probe is software's and 1.0 and 1.1 are not simulated
+       here
+   * - R11
+     - The register map gave ``ID``'s reset value as 0x4F464420 although
+       bits 3:0 follow the metal revision.
+     - minor
+     - The map gives 0x4F46442M, M the metal revision.
+     - fault ``18-metal-revision-one`` (r4 reads 0x4F464421)
+   * - R12
+     - The derivation quoted the falling arc only, put the 10 ps as a share
+       of the skew, and left out the capture side.
+     - minor
+     - Both arcs are given (74.7 and 76.1 ps), and the hold cost (about
+       9 ps at SS between 20 and 75 ps of slew) is stated.
+     - plan only
+   * - R13
+     - At TT the sign-off command holds registers' clock pins to 60 ps,
+       and a wire-dominated 75 ps at SS can read about 67 ps at TT.
+     - minor
+     - The clock report also reads the registers' and macros' clock pins
+       at TT against 60 ps.
+     - ``make clocks``
+   * - R14
+     - The reach is Euclidean (43.6 um Manhattan at the farthest point),
+       1,088 spare cells are not under 1% of the block, and 1.0's count
+       was given as both 83,427 and 83,447.
+     - minor
+     - The plan states the metric, gives 1.1%, and counts standard cells
+       without the 20 macros.
+     - plan only
+   * - R15
+     - The 64 spare flops lie on no chain, so a chain check or the shift
+       simulation that counts every flop would fail, and test patterns
+       can't reach them.
+     - minor
+     - The floorplan check leaves the spare flops out of
+       ``scan_every_flop`` and counts them apart. The shift simulation
+       reads the stitch report, which is written before the spares exist.
+     - floorplan check ``scan`` in CI; ``make scan-sim``

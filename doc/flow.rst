@@ -55,9 +55,14 @@ stages that time or repair read the functional SDC too.
      - ``3_global_place.odb``
      - ``setup.tcl``
    * - scan stitch
-     - ``gplace``
+     - (with ``gplace``)
      - ``flow/scan_stitch.tcl``
      - ``4_scan_stitch.odb``, ``4_scan_stitch.chains.txt``
+     - ``setup.tcl``
+   * - spare cells
+     - ``gplace``
+     - ``flow/spares.tcl``
+     - ``4_spares.odb``, ``spares.txt``
      - ``setup.tcl``
    * - repair and detailed placement
      - ``place``
@@ -561,6 +566,54 @@ their supply on M4, a flop per register that the scan swap can replace
 ports. A block that differs in any of these needs a change
 to the library, which then reruns Mazurka-OFD to show that its DEF is
 unchanged, as run 012 did.
+
+Spare cells
+-----------
+
+The spare stage reads ``spare_grid``, ``spare_group_rows``, ``spare_reach``,
+``spare_group`` (master and count), ``spare_tie_cell``, ``spare_tie_fanout``
+and ``spare_rev_ties`` from the block's ``setup.tcl``, with ``macro_halo``.
+It lays one group at every point of the grid over the band below the table
+row, ties every input low and leaves every output open, moves the cells
+that ``spare_rev_ties`` names beside the nearest group, and stops if a point
+of the band lies farther than ``spare_reach`` from every group. Mazurka-OFD's
+mix and grid are derived in ``doc/plan.rst`` (Spare cells).
+
+Releases
+--------
+
+Release 2.0's sources are the checkout itself. Releases 1.0 and 1.1 are
+built from one tree of sources, the checkout as it stood at 1.1's last
+commit, less its documents and records. ``release/1.1/tree.patch`` turns
+this checkout into that tree, ``release/1.1/files.sha256`` holds the hash of
+each of its files, and ``release/1.1/final.sha256`` the hashes of the two
+final DEFs (run 024's and run 027's). ``make release-tree`` copies the
+checkout to ``build/release/1.1/tree``, applies the patch, writes the bench
+cases again with 1.1's model and checks every file against the list. The
+tree keeps its build folder beside it, so its stages stand between calls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``release-tree``
+     - the tree of 1.0 and 1.1, checked against its list
+   * - ``release-1.0``
+     - the tree's ``make final``, and its final DEF against run 024's hash
+   * - ``release-1.1``
+     - then the tree's ``make eco1``, and the ECO's DEF against run 027's
+   * - ``release-signoff``
+     - then the tree's ``make signoff``: both sign-off runs and their own checks
+   * - ``release-ci``
+     - the tree's ``eco1-ci``, which CI keeps of 1.1
+
+The tree's make runs with a clean environment, so nothing of this
+checkout's make reaches it. A change to any file that the patch covers
+(every file outside ``doc/``, ``runs/``, ``release/`` and the README) breaks
+the patch or the hashes, which ``make release-tree`` then reports. The
+patch is written again from the history with
+``scripts/release_patch.sh 1.1 d0597c9`` before such a change is committed.
 
 A functional change on a routed block
 -------------------------------------

@@ -10,17 +10,18 @@ and registers are specified in the *Mazurka-OFD interface* document.
 Views
 -----
 
-Release 1.1 adds the table error log (``ERR_POISONED``, ``ERR_CORRECTED``
-and ``CTRL`` bit 1, see the interface document) to 1.0's layout by an ECO
-that keeps 1.0's ports, pins, pin order, outline and every cell of 1.0 in its
-place (``doc/eco1.rst``). The chip top therefore takes 1.1 where 1.0 stood
-without any change to its floorplan or routing to the block. Its views come
-from ``make eco1-handoff`` into ``build/eco1/handoff/``, with the same files,
-names and checks as 1.0's below; the timing views, parasitics, netlist, GDS
-and scan chain list are 1.1's own and replace 1.0's, and five chains are
-longer by the 48 new flops (the chain list gives each length). 1.0's views
-still come from ``make handoff``, from the layout that ``make`` rebuilds byte
-for byte.
+Release 2.0 is a new base-layer revision with the table error log of 1.1
+in its RTL, a revision field in ``ID`` (0x4F464420), spare cells and a
+clock tree held to a slew limit (``doc/plan.rst``, Spare cells, Clock slew
+and Revisions). It keeps 1.0's die, ports, pin sides, pin order and layers.
+The west pins stand 3.88 um higher than in 1.0 and 1.1, because the clock
+pin's height is now derived from the floorplan (66.780 um against 62.9 um)
+and the other west pins keep their pitch around it. The south pins are
+where they were. The views below are 2.0's. Releases 1.0 and 1.1 are rebuilt
+from this checkout by ``make release-1.1`` (``doc/flow.rst``, Releases), and
+their own views come from the make of their tree
+(``make -C build/release/1.1/tree handoff`` for 1.0, ``eco1-handoff`` for
+1.1), as each release was handed off.
 
 ``make handoff`` writes the views into ``build/handoff/``. It builds the
 final layout first if any stage of the flow is out of date. The corners are
@@ -83,6 +84,11 @@ the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and
      - the scan chains, traced in the final DEF (see Scan)
      -
      - ``shift``
+   * - ``mazurka_ofd_spares.txt``
+     - the spare cells and the metal revision's tie cells with their
+       spares, as the final DEF places them (see Spare cells)
+     -
+     -
 
 The tables and rings have no layout in the kit, so the GDS holds them as
 empty cells, and DRC and LVS treat them as black boxes by their LEF. The
@@ -322,6 +328,20 @@ the block's own checks cover.
 ``feed_rst_n`` and ``fabric_rst_n`` reach only the first stage of their
 synchronizers. Their wire inside the block is bounded to 943 ps, and they
 have no hold check.
+
+Spare cells
+-----------
+
+The block holds 1,088 spare cells in 32 groups over the logic band, for
+metal-only changes (``doc/plan.rst``, Spare cells). Every input is tied low
+and every output is open, the spare flops take no clock and join no chain,
+and the spare gates and ties are marked don't-touch. The netlist carries
+them, and an equivalence check of the netlist against the RTL sees them as
+logic without loads. ``mazurka_ofd_spares.txt`` lists each with its master
+and place. The four tie cells of ``ID`` bits 3:0 stand beside group 19, each
+with a spare tie cell of the other level, so a metal revision moves a bit's
+net from one to the other and raises the metal revision (2.1 reads
+0x4F464421).
 
 Pins
 ----

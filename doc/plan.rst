@@ -957,6 +957,111 @@ again. The blockages are removed once global placement is done, so
 legalization and repair may still use the channels. Run 020 placed at a
 density of 0.6, which gathered the logic on about half of the band.
 
+Spare cells
+-----------
+
+Release 1.0 had no spare cells, so release 1.1's change had to be an ECO
+that placed new cells, and a later fix could not be made in the metal
+layers alone. Release 2.0 carries spare cells for a change of 1.1's size.
+That change took 48 scan flops (the log's registers), 2 clock gates, 416
+gates (333 of the log's cones and 83 for the read data and the AHB map) and
+151 repair cells (runs/026-eco1-layout.rst). Its gates were inverters and
+NOR2 (135), AND and OR gates of two to five inputs (111), OA332, OA21 and
+OA211 cells for selection (154) and 16 others, and its repair cells were
+buffers. The spares come in 32 groups on a grid of 8 columns by 4 rows over
+the logic band, each group a thirty-second of that change, rounded up by
+kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Per group
+     - In 32 groups
+     - 1.1 needed
+   * - ``SDFHx1`` scan flop
+     - 2
+     - 64
+     - 48
+   * - ``ICGx2`` clock gate
+     - 1
+     - 32
+     - 2
+   * - ``INVx1``, ``NOR2x1``
+     - 3, 2
+     - 160
+     - 135
+   * - ``AND2x2``, ``OR2x2``, ``AND4x1``, ``OR3x1``
+     - 1 each
+     - 128
+     - 111
+   * - ``OA332x1``, ``OA21x2``, ``AO21x1``, ``AO222x2``
+     - 3, 1, 1, 1
+     - 192
+     - 154
+   * - ``NAND2x1``, ``XOR2x1``
+     - 1 each
+     - 64
+     - 16
+   * - ``BUFx2``, ``BUFx4f``, ``BUFx6f``
+     - 2, 2, 1
+     - 160
+     - 151
+   * - ``HB1xp67`` delay cell
+     - 1
+     - 32
+     -
+   * - ``TIEHIx1``, and ``TIELOx1`` for the inputs
+     - 1 and 7
+     - 256
+     -
+
+A group thus holds 34 cells and the block 1,088, about 1.1% of its cells and
+well inside the ceiling of 100,000. The clock gates are one a group rather
+than two in all, because a gate must stand near the registers that it
+clocks. The cells are LVT, the block's main flavour, because a metal-only
+change can't change a cell's threshold.
+
+The grid's pitch is 55.3 um by 31.8 um over the band (442.5 by 127.1 um).
+A group whose grid point falls on a ring moves to the nearest free rows
+below or above it, which only group 0 does. Every point of the band then
+has a group within 34.4 um, measured as a straight line from the group's
+centre, and the spare script stops if any point is farther than 40 um.
+
+Every input of a spare cell, clock pins included, is tied low, 75 inputs
+to seven ``TIELOx1`` cells at most 12 each, and every output is open. The
+tied cells hold still: NAND, NOR and inverter outputs sit at 1, the clock
+gate's latch holds 0 and the flop's master is transparent to 0. The spare
+flops take no clock and join no chain, so they add no load to the clock
+tree and no bit to the chains. A change that uses one joins its CLK to a
+leaf net of the register tree that has slew to spare and no clock gate
+above it, its SE to the scan enable, and its SI and output into the
+nearest chain, as 1.1's ECO did with its new flops. The spare gates and tie
+cells are marked don't-touch, so that repair neither sizes nor removes
+them. The flops are left free, because a don't-touch flop stops the tree
+builder. The timer reports the 64 spare flops as unclocked, and test
+patterns can't reach them.
+
+The spares carry 1.1's count of each kind, not its clustering. 1.1 put 24
+flops behind each of its two clock gates. Spread over the nearest twelve
+groups, such a register needs a gate whose output runs some 500 um, which
+an ``ICGx2`` can't drive within the clock slew limit without spare buffers
+below it. A metal-only change of that size is therefore a plan for small
+registers and gates, and a larger register stays a base-layer change.
+
+The spare script (``flow/spares.tcl``) runs after the scan stitch, finds the
+band from the table row and the rings by query, lays each group in a
+cluster of three rows at its grid point and leaves the cells to detailed
+placement. It writes the list of spare cells (``pnr/spares.txt``), and
+``make handoff`` writes the list from the final layout with the views. The
+floorplan check in CI checks the count, the mix, the groups, the ties, the
+open outputs, the band and the reach on the placed layout.
+
+The metal revision's four tie cells (``ID`` bits 3:0, see Revisions) are
+moved beside the group nearest to their loads, and each gets a spare tie
+cell of the other level beside it. A metal-only revision cuts a bit's net
+from its tie cell and joins it to the spare one.
+
 Power and clock
 ---------------
 
@@ -967,10 +1072,15 @@ drop is held to 3% of the supply on each rail, with 3.5 mW on each table
 and 1.2 mW on each ring, and the analysis feeds each rail at points on its
 M9 straps 50 um apart, VDD and VSS interleaved.
 
-``feed_clk`` enters at the west edge at 62.9 um, level with the centroid of
-the registers in run 022's even placement (73.1 um in run 020's denser one),
-so that the trunk runs nearly straight to a root near the middle of its
-sinks. The other west pins keep their order around it. The tree builder would buffer that way itself with its
+``feed_clk`` enters at the west edge level with the centroid of the band's
+free area, so that the trunk runs nearly straight to a root near the middle
+of its sinks. Global placement spreads the registers evenly over that area,
+so its centroid is where theirs lands. The floorplan script derives the
+height from the outline and the macros: the band from the core's south edge
+to 1.08 um below the table row, less each ring with its halo, has 54,760 um2
+with its centroid at 66.8 um, and the pin goes on the nearest M4 track
+(66.780 um in 2.0). Release 1.0 took 62.9 um, the registers' centroid
+measured in run 022's placement. The other west pins keep their order around it. The tree builder would buffer that way itself with its
 own cells on the lower layers, which took about 160 ps of run 010's 369 ps.
 So the trunk is built by the clock script instead: one ``BUFx16f`` beside the
 pin, so that the port's driver sees no long wire, and the others evenly along
@@ -1019,6 +1129,62 @@ for the wire figure costs about 5 ps of skew and 25 ps of insertion delay.
 ``runs/014-clock-tree.rst`` gives the trunk and the earlier macro branches,
 and ``runs/023-macro-clock-spine.rst`` the macro trees. ``fabric_clk`` gets its
 own small tree at the west end.
+
+Clock slew
+~~~~~~~~~~
+
+Both SDC files limit the transition on every clock path to 75 ps
+(``set_max_transition 75 -clock_path [all_clocks]``), and the tree is built
+to meet it at SS. The value follows from the period and from the kit's SS
+tables, before any tree is built. A clock edge's slew reaches the registers'
+timing through their clock-to-output delay. For the scan flop that most
+registers are (``SDFHx1``, LVT, 1.44 fF on QN) the SS tables give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock slew
+     - 20 ps
+     - 40 ps
+     - 80 ps
+     - 160 ps
+   * - CLK to QN falling, SS
+     - 62.3 ps
+     - 67.0 ps
+     - 73.1 ps
+     - 81.2 ps
+   * - CLK to QN rising, SS
+     - 63.1 ps
+     - 67.7 ps
+     - 73.7 ps
+     - 81.6 ps
+
+A leaf next to its buffer sees about 20 ps. The limit is the slew at which
+a register clocks out 10 ps later than that, so that a slow clock edge alone
+moves a launch by no more than a third of the 30 ps skew target. The
+falling arc grows faster and gives 74.7 ps, the rising one 76.1 ps, so the
+limit is 75 ps, which is also 8% of the 943 ps period. Capture pays too: the
+hold time of ``SDFHx1`` grows by about 9 ps at SS between 20 and 75 ps of
+clock slew, which the hold repair sees on the extracted layout like any
+other delay. The clock buffers (``BUFx12``, ``BUFx8``, ``BUFx16f``, SLVT) and
+gates (``ICGx2``) take inputs up to their tables' 320 ps, and the tables'
+and rings' clock pins up to 227 ps, so no input limit binds. What binds is
+a clock gate's output: an ``ICGx2`` reaches 75 ps at SS at about 12 fF
+(LVT) or 14 fF (SLVT), about ten flops with their wire, so the tree builder
+must buffer below a gate with more registers than that. It aims at 60 ps
+at its leaves on estimated wires. Release 1.0 set no limit, and its worst
+clock slew at SS was 99.9 ps at a leaf buffer's input (run 024).
+
+The timer keeps the limit with the constraints but applies it to no pin:
+``report_check_types -max_slew`` holds clock pins to Liberty's 320 ps
+whatever ``-clock_path`` gives, so neither repair nor the sign-off
+command's electrical check enforces it. The project's clock report is the
+check. It reads the slew at every pin of both clock networks (buffers,
+inverters, gates, the trunk and the clock pins of registers and macros) at
+SS, TT and FF in both modes on the final layout, against the constraints'
+limit, and at TT also the clock pins of the registers and macros against
+the 60 ps that the sign-off command allows there. ``make signoff`` fails
+where one is over.
 
 Timing budgets
 --------------
@@ -1181,3 +1347,31 @@ and its margin is measured like the others.
 On run 020, the layout of this flow, each stage less its margin lies within
 15 ps of the extracted 30.7 ps: synthesis -11.7, placement +14.4, clock tree
 +10.8, global route +4.9 and the routed layout before the ECO +5.9 ps.
+
+Revisions
+---------
+
+Release 2.0 is a new base-layer revision of the block. Its RTL holds the
+table error log that release 1.1 added by ECO (``ofd_error_log`` and the
+changes to the update units, the configuration and the AHB map, as in
+``eco/1-rtl.patch``), and a revision field in ``ID`` (``doc/interface.rst``,
+Identity). Both changes follow from 1.1's records. The ECO had to keep every
+cell of 1.0 in place and could only add cells, and software could not tell
+1.1 from 1.0 by ``ID``, because both read 0x4F464401.
+
+``ID`` bits 7:4 give the base revision, a constant of the RTL, and bits 3:0
+the metal revision, which comes from four tie cells in ``ofd_rev_tie``, one a
+bit. Synthesis keeps those cells and their nets (they are don't-touch in its
+script), so that each bit is a net of its own from a tie cell to the read
+mux, and a metal-only revision changes it by moving that net from its tie
+cell to the spare tie cell of the other level that stands beside it.
+
+The outline and the pin plan stay those of 1.0. The error log, its taps in
+the update units and the ties add 611 standard cells at synthesis (84,038
+against 83,427) and almost no area, which puts the floorplan's utilization at 52.0%
+again, so the floorplan keeps
+1.0's core and stops for a netlist that would derive a core more than 2%
+larger or smaller. Releases 1.0 and 1.1 are rebuilt from one tree of
+sources, which ``release/1.1/tree.patch`` makes from this checkout
+(``doc/flow.rst``, Releases).
+

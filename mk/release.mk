@@ -1,0 +1,62 @@
+# Releases 1.0 and 1.1, rebuilt from this checkout
+#
+# Both are built from one tree of sources: 1.0's RTL, constraints and flow with the ECO of 1.1 in
+# eco/. release/1.1/tree.patch turns this checkout into that tree (scripts/release_patch.sh writes
+# it), and release/1.1/files.sha256 holds the hash of each of its files. The tree's own Makefile
+# then builds 1.0's final DEF (make final) and 1.1's (make eco1), and release/1.1/final.sha256 holds
+# the hashes that each must match: run 024's and run 027's.
+
+RELEASE       ?= 1.1
+RELEASE_DIR   ?= $(BUILD_DIR)/release/$(RELEASE)
+RELEASE_TREE   = $(RELEASE_DIR)/tree
+RELEASE_FILES  = release/$(RELEASE)/files.sha256
+# The tree's make starts from a clean environment, so that no variable of this checkout's make
+# reaches it.
+RELEASE_MAKE   = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
+                 $(if $(PDK),PDK="$(PDK)") $(if $(PYTHON_EXE),PYTHON_EXE="$(PYTHON_EXE)") \
+                 make -C $(RELEASE_TREE) THREADS=$(THREADS)
+
+.PHONY: release-tree release-1.0 release-1.1 release-signoff release-ci test-release-tree
+
+# The tree is copied again on every call, and its build folder, a link to one beside it, keeps
+# every stage, so the tree's make redoes only what changed.
+release-tree:
+	@rm -rf $(RELEASE_TREE)
+	@mkdir -p $(RELEASE_TREE) $(RELEASE_DIR)/build
+	rsync -a --exclude=/build --exclude=/.git --exclude=/doc --exclude=/runs --exclude=/release \
+	  --exclude=/README.md --exclude=/.ci --exclude=/.gitignore --exclude='/tests/cases/*.hex' \
+	  --exclude=__pycache__ ./ $(RELEASE_TREE)/
+	patch -s -p1 -E --no-backup-if-mismatch -d $(RELEASE_TREE) < release/$(RELEASE)/tree.patch
+	@ln -s ../build $(RELEASE_TREE)/build
+	@cd $(RELEASE_TREE) && python3 model/gen_cases.py > ../gen_cases.log
+	@scripts/release_tree_check.sh $(RELEASE_TREE) $(RELEASE_FILES)
+
+# A list with one hash changed must fail the check.
+test-release-tree: release-tree
+	@sed '2s/^./0/' $(RELEASE_FILES) > $(RELEASE_DIR)/bad_files.sha256
+	$(call expect_failure,scripts/release_tree_check.sh $(RELEASE_TREE) $(RELEASE_DIR)/bad_files.sha256,$(RELEASE_DIR)/bad_files.log,^FAIL release-tree)
+
+# $(1) DEF within the tree
+define release_def_check
+cd $(RELEASE_TREE) && grep -F '  $(1)' $(abspath release/$(RELEASE)/final.sha256) | sha256sum -c --quiet \
+  || { echo "FAIL release: $(1) is not the release's final DEF"; exit 1; }; \
+echo "PASS release: $(1) is the release's final DEF"
+endef
+
+release-1.0: release-tree
+	$(RELEASE_MAKE) final
+	@$(call release_def_check,build/final/mazurka_ofd.def)
+
+release-1.1: release-1.0
+	$(RELEASE_MAKE) eco1
+	@$(call release_def_check,build/eco1/final/mazurka_ofd.def)
+
+# Sign-off of both releases and their own checks, by the tree's make signoff
+release-signoff: release-1.1
+	$(RELEASE_MAKE) signoff
+
+# What CI keeps of 1.1: the ECO configuration's lock, design and bench groups, the start check on a
+# bad DEF and the proof of the patched synthesis against the patched RTL
+release-ci: release-tree
+	$(RELEASE_MAKE) eco1-ci
+

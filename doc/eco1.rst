@@ -13,6 +13,13 @@ applies in name order to a copy of the sources in ``build/eco1/src``
 ``eco/mutants/`` holds deliberate bugs of the new logic that the bench must
 catch.
 
+Since release 2.0 the checkout's own sources are 2.0's, with the log in the
+RTL. The ECO's targets named here (``make eco1`` and the others of
+``mk/eco1.mk``) now run in the tree of 1.1's sources that ``make
+release-tree`` rebuilds from this checkout (``doc/flow.rst``, Releases), for
+example ``make -C build/release/1.1/tree eco1``, or ``make release-1.1``
+from the root, which also checks the ECO's final DEF against run 027's.
+
 The change in the RTL
 ---------------------
 

@@ -531,9 +531,10 @@ it, name the database that it reads with ``-o``::
 
     make route BUILD_DIR=build/mine -o build/mine/pnr/7_grt.odb
 
-``make signoff`` builds the GDS, then runs the sign-off command, the clock
-report, ``make correlate`` on sign-off's own extraction and the project's own
-checks. The correlation reads sign-off's SPEF at SS for the wire figure and
+``make signoff`` builds 2.0's GDS, then runs the sign-off command, the clock
+report with its bad case, ``make correlate`` on sign-off's own extraction and
+the project's own checks. ``make release-signoff`` does the same for 1.0 and
+1.1 in their tree. The correlation reads sign-off's SPEF at SS for the wire figure and
 its functional setup report at SS beside the flow's slack. Every step runs
 even after a failure, and the target then fails. With ``SIGNOFF_RECORD=1`` the
 sign-off command also writes the run's figures into ``runs/signoff.csv``. The
@@ -619,8 +620,9 @@ A functional change on a routed block
 -------------------------------------
 
 Release 1.1 of Mazurka-OFD was added to 1.0's routed layout as an ECO, and
-its stage shows the method (``make eco1``, ``flow/eco1.tcl`` and
-``scripts/eco1_patch.py``; ``doc/eco1.rst`` gives the design). The patched
+its stage shows the method (``make eco1`` in the release tree,
+``flow/eco1.tcl`` and ``scripts/eco1_patch.py``; ``doc/eco1.rst`` gives the
+design). The patched
 RTL is synthesized with the flow's own script, and the registers that the
 old netlist lacks, with their fan-in cones back to registers and ports that
 the routed database has, are copied in with the synthesis's register names.

@@ -163,3 +163,16 @@ $(HANDOFF_WORK)/sdc_read_%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP
 	if [ $$status -ne 0 ] || grep -qiE 'warning|error' $@.part || ! grep -q '^read to the end' $@.part; then \
 	  echo "FAIL $(notdir $<): not read cleanly (see $(HANDOFF_WORK)/sdc_read_$*.log)"; exit 1; fi; \
 	mv $@.part $@
+
+# Picture of the final layout with the spare cells marked
+.PHONY: spares-figure
+spares-figure: doc/figures/spares.png
+
+doc/figures/spares.png: $(HANDOFF_DIR)/$(TOP)_spares.txt flow/picture_eco1.tcl | $(TECH_TCL)
+	@mkdir -p doc/figures $(HANDOFF_WORK)
+	grep '^spare_' $< | cut -d' ' -f1 > $(HANDOFF_WORK)/spare_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_CELLS=$(HANDOFF_WORK)/spare_cells.txt \
+	  PICTURE_FILE=$(HANDOFF_WORK)/spares_full.png PICTURE_MARKS=$(HANDOFF_WORK)/spares_marks.txt \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture_eco1.tcl > $(HANDOFF_WORK)/spares_picture.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/spares_picture.log; exit 1; }
+	convert $(HANDOFF_WORK)/spares_full.png -fill red -stroke red -draw "$$(cat $(HANDOFF_WORK)/spares_marks.txt)" -resize 1000x -colors 64 $@

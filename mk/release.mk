@@ -28,7 +28,7 @@ release-tree:
 	  --exclude=__pycache__ ./ $(RELEASE_TREE)/
 	patch -s -p1 -E --no-backup-if-mismatch -d $(RELEASE_TREE) < release/$(RELEASE)/tree.patch
 	@ln -s ../build $(RELEASE_TREE)/build
-	@cd $(RELEASE_TREE) && python3 model/gen_cases.py > ../gen_cases.log
+	@cd $(RELEASE_TREE) && python3 -B model/gen_cases.py > ../gen_cases.log
 	@scripts/release_tree_check.sh $(RELEASE_TREE) $(RELEASE_FILES)
 
 # A list with one hash changed must fail the check.

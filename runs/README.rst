@@ -325,6 +325,24 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 14,770, 14,844 (sign-off's count)
      - 130,460
+   * - 030b (release 2.0, tree built to the 75 ps clock-path limit)
+     - final, extracted as sign-off
+     - +15.3
+     - 0
+     - +2.1
+     - not read
+     - 0
+     - 15,591
+     - 130,460
+   * - 030e (030b, 34 spares a group, tree nets over 60 ps upsized)
+     - final, extracted as sign-off
+     - +15.0
+     - 0
+     - +2.0
+     - not read
+     - 0
+     - 15,528
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -384,3 +402,7 @@ that decided something:
   every table, and the mutation check of 1.1 then catches 26 of 30.
 - ``029-eco1-signoff.rst``: the whole sign-off run of 1.1 with run 028's
   bench on run 027's layout, SIGNOFF PASS with 31 checks.
+- ``030-release-2.0-layout.rst``: the first layouts of release 2.0, the
+  clock tree against the 75 ps slew limit (skew met, insertion delay 32 ps
+  later than 1.0's), the spares and the clock pin, and 1.0 and 1.1 rebuilt
+  byte for byte from this checkout.

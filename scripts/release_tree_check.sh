@@ -17,7 +17,7 @@ if ! (cd "$tree" && sha256sum -c --quiet "$work/expected") > "$work/hashes" 2>&1
   head -5 "$work/hashes"
   exit 1
 fi
-(cd "$tree" && find . -path ./build -prune -o -type f ! -path './tests/cases/*.hex' -print) \
+(cd "$tree" && find . \( -path ./build -o -name __pycache__ \) -prune -o -type f ! -path './tests/cases/*.hex' -print) \
   | sed 's|^\./||' | sort > "$work/found"
 cut -c67- "$work/expected" | sort > "$work/listed"
 if ! diff "$work/listed" "$work/found" > "$work/extra"; then

@@ -1,7 +1,7 @@
 # Releases 1.0 and 1.1, rebuilt from this checkout
 #
 # Both are built from one tree of sources: 1.0's RTL, constraints and flow with the ECO of 1.1 in
-# eco/. release/1.1/tree.patch turns this checkout into that tree (scripts/release_patch.sh writes
+# eco/, and 1.1's specification. release/1.1/tree.patch turns this checkout into that tree (scripts/release_patch.sh writes
 # it), and release/1.1/files.sha256 holds the hash of each of its files. The tree's own Makefile
 # then builds 1.0's final DEF (make final) and 1.1's (make eco1), and release/1.1/final.sha256 holds
 # the hashes that each must match: run 024's and run 027's.
@@ -23,7 +23,8 @@ RELEASE_MAKE   = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" PDK_
 release-tree:
 	@rm -rf $(RELEASE_TREE)
 	@mkdir -p $(RELEASE_TREE) $(RELEASE_DIR)/build
-	rsync -a --exclude=/build --exclude=/.git --exclude=/doc --exclude=/runs --exclude=/release \
+	rsync -a --include=/doc/ --include=/doc/interface.rst --exclude='/doc/*' \
+	  --exclude=/build --exclude=/.git --exclude=/runs --exclude=/release \
 	  --exclude=/README.md --exclude=/.ci --exclude=/.gitignore --exclude='/tests/cases/*.hex' \
 	  --exclude=__pycache__ ./ $(RELEASE_TREE)/
 	patch -s -p1 -E --no-backup-if-mismatch -d $(RELEASE_TREE) < release/$(RELEASE)/tree.patch

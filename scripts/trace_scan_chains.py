@@ -279,12 +279,20 @@ def main():
         return 1
 
     failed = False
-    scan_flops = sum(1 for master in layout.masters.values() if SCAN_FLOP.match(master))
+    # Spare flops are tied off and join no chain until a change uses them.
+    on_chains = {unescape(flop["instance"]) for chain in chains for flop in chain["flops"]}
+    spares = [name for name, master in layout.masters.items()
+              if SCAN_FLOP.match(master) and unescape(name).startswith("spare_")]
+    spares_on_chains = [name for name in spares if unescape(name) in on_chains]
+    scan_flops = sum(1 for master in layout.masters.values() if SCAN_FLOP.match(master)) - len(spares)
     chained = sum(len(chain["flops"]) for chain in chains)
     ports = sum(1 for port in layout.ports if port.startswith("scan_in["))
     print(f"{'PASS' if chained == scan_flops else 'FAIL'} flops: {chained} of {scan_flops} scan flops "
           f"in {len(chains)} chains")
     failed |= chained != scan_flops
+    print(f"{'FAIL' if spares_on_chains else 'INFO'} spares: {len(spares)} spare scan flops, "
+          f"{len(spares_on_chains)} of them on a chain")
+    failed |= bool(spares_on_chains)
     if ports != len(chains):
         print(f"FAIL ports: {ports} scan_in ports for {len(chains)} chains")
         failed = True

@@ -343,6 +343,24 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 15,528
      - 130,460
+   * - 032 (release run of 2.0, clean checkout of cdd0908)
+     - whole sign-off run, ERROR on faults (disk full)
+     - +15.58
+     - 0
+     - +1.53
+     - not read
+     - 0
+     - 15,070 (sign-off's count)
+     - 130,460
+   * - 032b (032's layout, sign-off command alone)
+     - whole sign-off run, SIGNOFF PASS
+     - +15.58
+     - 0
+     - +1.53
+     - not read
+     - 0
+     - 15,070 (sign-off's count)
+     - 130,460
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -406,3 +424,10 @@ that decided something:
   clock tree against the 75 ps slew limit (skew met, insertion delay 32 ps
   later than 1.0's), the spares and the clock pin, and 1.0 and 1.1 rebuilt
   byte for byte from this checkout.
+- ``031-wire-environment-rule.rst``: the fourth attempt at the wire figure,
+  a spacing rule on every long net with the table refitted (82.7% to 84.6%),
+  and why it was not adopted.
+- ``032-release-2.0.rst``: the release run of 2.0 on a clean checkout, its
+  fault check lost to a full disk, and the sign-off command run again on
+  the same layout, SIGNOFF PASS with 28 checks; ``runs/signoff.csv`` is its
+  record.

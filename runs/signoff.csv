@@ -1,18 +1,18 @@
 name,figure,value
 mazurka_ofd,bench_messages_per_cycle,2
-mazurka_ofd,cell_area_um2,14769.8
+mazurka_ofd,cell_area_um2,15069.6
 mazurka_ofd,core_area_um2,130460
 mazurka_ofd,die_area_um2,133663
 mazurka_ofd,excepted_endpoints,328
 mazurka_ofd,exceptions,14
-mazurka_ofd,hold_slack_ns,0.002026
+mazurka_ofd,hold_slack_ns,0.001533
 mazurka_ofd,max_delays_ns,0.943
 mazurka_ofd,period_ns,0.943
-mazurka_ofd,power_mw,143.751
-mazurka_ofd,setup_slack_ns,0.016276
-mazurka_ofd,synth_cells,83427
-mazurka_ofd,timed_endpoints,71786
-mazurka_ofd,wire_length_um,1.32482e+06
+mazurka_ofd,power_mw,143.727
+mazurka_ofd,setup_slack_ns,0.015575
+mazurka_ofd,synth_cells,84038
+mazurka_ofd,timed_endpoints,71982
+mazurka_ofd,wire_length_um,1.35214e+06
 mazurka_ofd_eco1,bench_messages_per_cycle,2
 mazurka_ofd_eco1,cell_area_um2,14844.1
 mazurka_ofd_eco1,core_area_um2,130460

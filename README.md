@@ -77,7 +77,7 @@ The test command, which `.ci/run` calls after preparing a fresh machine, is:
 make ci
 ```
 
-It runs the project's checks on their bad cases, the sign-off checks of the sources and the testbench (lock, design, bench, mutants and coverage), the flow through global placement with the scan chains stitched and the spare cells placed, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off, and the floorplan and scan check with the spare groups and the clock pin. For releases 1.0 and 1.1 it rebuilds their tree of sources and checks every file (with a bad list that must fail), and runs the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of 1.1's patched synthesis against its RTL in that tree. `make test-checks`, `make test-own-checks`, `make test-correlate`, `make test-release-tree` and `make test-clock-slew` run the project's checks on bad inputs and expect each to fail. CI passed in 929 s on commit a04a173.
+It runs the project's checks on their bad cases, the sign-off checks of the sources and the testbench (lock, design, bench, mutants and coverage), the flow through global placement with the scan chains stitched and the spare cells placed, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist against the RTL, the early sign-off, and the floorplan and scan check with the spare groups and the clock pin. For releases 1.0 and 1.1 it rebuilds their tree of sources and checks every file (with a bad list that must fail), and runs the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of 1.1's patched synthesis against its RTL in that tree. `make test-checks`, `make test-own-checks`, `make test-correlate`, `make test-release-tree` and `make test-clock-slew` run the project's checks on bad inputs and expect each to fail. CI passed in 850 s on commit 2128921, from a clean clone with an empty HOME.
 
 
 ## Building and sign-off

@@ -196,7 +196,9 @@ exactly 0 bytes are left, which is the normal end of a packet.
 A message of a type whose enable bit in ``TYPE_ENABLE`` is 0 is dropped by
 its header length and counted in ``DROPPED``. It produces no record. The
 length checks come first, so a message of a disabled type whose length is
-malformed counts in ``MALFORMED`` and not in ``DROPPED``.
+malformed counts in ``MALFORMED`` and not in ``DROPPED``. From release 2.1
+on, ``LAST_DROPPED`` also keeps the type of each lane's last dropped message
+(see Last dropped type).
 
 Layouts
 -------
@@ -576,6 +578,12 @@ Register map
      - 0
      - first corrected update read since the last clear (1.1, see Table
        error log)
+   * - 0x0E0
+     - ``LAST_DROPPED``
+     - RO
+     - 0
+     - type of each lane's last message dropped by a disabled type (2.1,
+       see Last dropped type)
    * - 0x100 to 0x1FC
      - ``LAYOUT[t][w]``
      - RO
@@ -704,6 +712,52 @@ read ``FEED_STATUS`` (OKAY, bit 0 set), probe 0x0D8, and read ``STATUS``
 again. The probe holds only if that bit is still 0. Release 2.0 has the log
 in its base layers and tells itself apart by ``ID`` (see Identity).
 
+Last dropped type
+~~~~~~~~~~~~~~~~~
+
+``DROPPED[i]`` counts the messages that lane i drops because their type is
+disabled, but not which type they had. Release 2.1 adds ``LAST_DROPPED``,
+which keeps for each lane the type of the last such message, so that
+software can find a new type on a feed without enabling the types one by
+one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4i+3:4i (i = 0 to 3)
+     - ``TYPE[i]``
+     - the type (header bits 11:8) of the last message that lane i dropped
+       by a disabled type since the last clear, 0 if it dropped none
+   * - 16+i (i = 0 to 3)
+     - ``SEEN[i]``
+     - 1 when lane i has dropped a message by a disabled type since the
+       last clear, so that type 0 can be told from none
+   * - 31:20
+     - 0
+     -
+
+The register is loaded in the feed cycle in which ``DROPPED[i]`` counts the
+drop, so a read that sees ``DROPPED[i]`` change sees ``TYPE[i]`` and
+``SEEN[i]`` of that message or of a later one. When all four lanes drop in
+one cycle, each lane's field takes its own message's type. Only drops by a
+disabled type are kept: a message of an enabled type, a malformed message
+(counted in ``MALFORMED``, even when its type is disabled) and trailing
+bytes never change the register.
+
+The register clears with the counters. A write of 1 to ``CTRL`` bit 0
+clears every field, and when that clear and a drop fall in the same feed
+cycle, the clear wins and the field reads 0 afterwards, as the counter
+does. ``CTRL`` bit 1 (the error logs' clear) leaves it alone. A feed reset
+clears it, so its first read after a feed reset ends returns 0, and a
+fabric reset alone does not touch it.
+
+Release 2.0 and earlier do not list the address: a transfer to 0x0E0 ends
+with ERROR there, as any address that the map does not list. Software tells
+2.1 apart by ``ID`` (0x4F464421, see Identity).
+
 Identity
 ~~~~~~~~
 
@@ -743,9 +797,12 @@ The release is the two revision fields read as ``base.metal``:
    * - 2.0
      - 0x4F464420
      - base revision 2, metal revision 0
+   * - 2.1
+     - 0x4F464421
+     - a metal-only change on 2.0's base layers that adds ``LAST_DROPPED``,
+       metal revision 1
 
-A metal-only revision of 2.0 raises the metal revision (2.1 reads
-0x4F464421), and only a new base-layer revision changes bits 7:4. Software
+A metal-only revision of 2.0 raises the metal revision, and only a new base-layer revision changes bits 7:4. Software
 that finds a base revision of 0 reads the low byte 0x01 as "1.0 or 1.1" and
 tells those two apart by the response at 0x0D8. ``ID`` is constant: every
 read that the feed domain serves returns the same value, before and after
@@ -771,7 +828,7 @@ is low.
      - 4 ``fabric_clk`` cycles and 8 ``feed_clk`` cycles
 
 A feed reset alone clears every feed-domain register: layouts, scales,
-``TYPE_ENABLE``, counters, error logs (1.1), window registers, the lanes, the crossbar and the
+``TYPE_ENABLE``, counters, error logs (1.1), ``LAST_DROPPED`` (2.1), window registers, the lanes, the crossbar and the
 merger. Packets, messages and records in flight are lost. The tables are
 cleared afterwards as described above. The feed domain is in reset from the
 fourth ``feed_clk`` edge after ``feed_rst_n`` falls (two synchronizer

@@ -132,6 +132,7 @@ module mazurka_ofd #(
   logic [3:0][19:0]  msg_ask_size;
   logic [3:0]        win_valid;
   logic [3:0]        ext_stall;
+  logic [3:0][3:0]   drop_type;
 
   // lanes
   for (genvar i = 0; i < 4; i++) begin : g_lane
@@ -171,6 +172,8 @@ module mazurka_ofd #(
       .win_data        (win_data),
       .ext_stall       (ext_stall[i])
     );
+
+    assign drop_type[i] = win_type;
 
     ofd_extractor #(
       .EXTRACTORS (EXTRACTORS)
@@ -420,6 +423,7 @@ module mazurka_ofd #(
     .type_enable  (type_enable),
     .ev_decoded   (ev_decoded),
     .ev_dropped   (ev_dropped),
+    .drop_type    (drop_type),
     .ev_malformed (ev_malformed),
     .ev_record    (ev_record),
     .ev_corrected (ev_corrected),

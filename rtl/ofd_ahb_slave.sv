@@ -65,7 +65,7 @@ module ofd_ahb_slave (
       end else begin
         case (word[5:4])
           2'd0:    mapped = word[3:0] <= 4'h9;
-          2'd3:    mapped = word[3:0] <= 4'h7;
+          2'd3:    mapped = word[3:0] <= 4'h8;
           default: mapped = 1'b1;
         endcase
       end

@@ -27,6 +27,7 @@ module ofd_config (
   // counter events
   input  logic [3:0]             ev_decoded,
   input  logic [3:0]             ev_dropped,
+  input  logic [3:0][3:0]        drop_type,
   input  logic [3:0]             ev_malformed,
   input  logic [1:0]             ev_record,
   input  logic [1:0]             ev_corrected,
@@ -50,10 +51,11 @@ module ofd_config (
 );
 
   // ID: the block's name "OFD" in bits 31:8, the base-layer revision in bits 7:4 and the metal
-  // revision in bits 3:0, which comes from tie cells (ofd_rev_tie). Release 2.0 reads 0x4F464420.
+  // revision in bits 3:0, which comes from tie cells (ofd_rev_tie). Release 2.0 reads 0x4F464420
+  // and release 2.1, the metal-only change that adds LAST_DROPPED, 0x4F464421.
   localparam logic [23:0] BLOCK_NAME     = 24'h4F_4644;
   localparam logic [3:0]  BASE_REVISION  = 4'h2;
-  localparam logic [3:0]  METAL_REVISION = 4'h0;
+  localparam logic [3:0]  METAL_REVISION = 4'h1;
 
   logic [3:0]  metal_revision;
   logic [31:0] block_id;
@@ -272,6 +274,26 @@ module ofd_config (
     assign counter[n] = count;
   end
 
+  // last dropped type
+  // The framer's window holds the type of the message whose drop event is in flight, so the
+  // type is taken with the event, in the same cycle as DROPPED counts it.
+  logic [3:0][3:0] last_dropped_type;
+  logic [3:0]      dropped_since_clear;
+
+  always_ff @(posedge feed_clk) begin
+    if (feed_rst | counter_clear) begin
+      last_dropped_type   <= '0;
+      dropped_since_clear <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (ev_dropped[i]) begin
+          last_dropped_type[i]   <= drop_type[i];
+          dropped_since_clear[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // window registers
   logic [14:0] window_address;
   logic [31:0] window_wdata_low;
@@ -353,6 +375,7 @@ module ofd_config (
             4'h5:    read_value = {25'd0, window_rdata[38:32]};
             4'h6:    read_value = {log_poisoned[15], 16'd0, log_poisoned[14:0]};
             4'h7:    read_value = {log_corrected[15], 16'd0, log_corrected[14:0]};
+            4'h8:    read_value = {12'd0, dropped_since_clear, last_dropped_type};
             default: read_value = 32'd0;
           endcase
         end

@@ -46,6 +46,8 @@ endef
 # Options of the layout tool's own, which the flow's repair stages add where they are set
 export LAYOUT_OPTIONS ?= tools/layout_options.tcl
 
-# Synthesis's worst setup slack in ps with clock trees, from its own estimate of the layout
-# in its log, for the stage-slack correlation. Empty when the log gives none.
-SYNTH_SLACK_PS ?= $(shell sed -n 's/.*with their trees the slack comes to \(-\{0,1\}[0-9.]*\) ps.*/\1/p' $(SYNTH_DIR)/synth.log 2>/dev/null)
+# Synthesis's worst setup slack in ps, for the stage-slack correlation: report_results, its own
+# timing of the netlist at the SDC's clock with ideal clocks. Empty when the run gives none.
+# FLOW-040 is not read. It adds the slack with clock trees in some runs only (not on 2.0's
+# netlist), and that estimate stands at a relaxed period (README.rst, Synthesis).
+SYNTH_SLACK_PS ?= $(shell sed -n 's/^worst slack \(-\{0,1\}[0-9.]*\)$$/\1/p' $(SYNTH_DIR)/results.txt 2>/dev/null)

@@ -435,27 +435,30 @@ Each setup margin is the slack that we expect the later stages to take away
 from a stage's worst setup slack. The margins are set in ps in
 ``STAGE_MARGIN_PS`` of ``flow/techsetup.py``. Each is the drift between the
 stage's slack and the extracted result, measured on runs 015 and 017 and
-averaged (``doc/plan.rst``, Stage margins). The extracted result is the slack
-after the ECO, on the layout extracted as sign-off extracts it. A negative
-margin marks a stage that reads slower than the extracted layout, as the
-clock tree and global routing do.
+averaged, and checked on the signed-off layouts of 1.0 and 2.0, whose mean
+gives synthesis's margin (``doc/plan.rst``, Stage margins). The extracted
+result is the slack after the ECO, on the layout extracted as sign-off
+extracts it. A negative margin marks a stage that reads slower than the
+extracted layout, as the clock tree and global routing do.
 
 Each stage's setup repair aims at its margin plus a reserve of 10 ps
 (``repair_margin`` in the set-up), which is the slack that we expect at the
 end. The clock tree's repair therefore stops at -5 ps of estimated slack,
 because that stage reads about 15 ps slower than the extracted layout.
-Synthesis keeps the 75 ps aim (8% of the period) with which the frozen netlist
-was made, and its margin serves only the comparison below. The hold and slew
-margins are set in the stage scripts and, for the ECO, in the block's
-``eco.tcl``. Hold margins add to the SDC's hold uncertainty (8 ps for
-Mazurka-OFD), and hold repair mends only the ends that miss.
+Synthesis has no repair, so its margin serves only the comparison below. Its
+aim of 75 ps reaches it as a share of 0, so it builds for a relaxed period
+(``runs/033-stage-slack-synthesis.rst``), and the netlists of 1.0 and 2.0 were
+made that way. The hold and slew margins are set in the stage scripts and, for
+the ECO, in the block's ``eco.tcl``. Hold margins add to the SDC's hold
+uncertainty (8 ps for Mazurka-OFD), and hold repair mends only the ends that
+miss.
 
 The last column compares each stage's slack, less its margin, with the flow's
-extracted slack on run 020 (+30.7 ps), as ``make correlate`` gives it
-(``runs/015-stage-margins.rst``). The target is 30 ps, and every stage lies
-within 15 ps. The slack of synthesis is its own estimate with clock trees,
-read from its log, and the figure fails without it. The routed stage's slack
-is the ECO's first reading, before any round.
+extracted slack on the signed-off layouts of 1.0 (+15.6 ps, run 025) and 2.0
+(+15.0 ps, run 032b), as ``make correlate`` gives it. The target is 30 ps, and
+every stage lies within 24 ps. The slack of synthesis is its own timing of the
+netlist with ideal clocks, read from its results, and the figure fails without
+it. The routed stage's slack is the ECO's first reading, before any round.
 
 .. list-table::
    :header-rows: 1
@@ -465,37 +468,37 @@ is the ECO's first reading, before any round.
      - Repair aim
      - Hold
      - Slew
-     - Run 020, less margin, against extracted
+     - 1.0 and 2.0, less margin, against extracted
    * - synthesis
-     - 45 ps
-     - 75 ps
+     - -141 ps
+     - 75 ps, given as 0
      -
      -
-     - 64.0 - 45 = 19.0 ps, -11.7 ps
+     - -22.9 ps, +23.5 ps
    * - detailed placement
      - 79 ps
      - 89 ps
      -
      -
-     - 124.1 - 79 = 45.1 ps, +14.4 ps
+     - +13.7 ps, +15.0 ps
    * - clock tree
      - -15 ps
      - -5 ps
      - 0 ps
      -
-     - 26.5 + 15 = 41.5 ps, +10.8 ps
+     - +6.0 ps, +5.5 ps
    * - global routing
      - -10 ps
      - 0 ps
      - 0 ps
      - 15%
-     - 25.6 + 10 = 35.6 ps, +4.9 ps
+     - +7.3 ps, +14.4 ps
    * - detailed routing and ECO (``drt``)
      - 5 ps
      - 15 ps
      - 2 ps (``eco.tcl``)
      - 15% (``eco.tcl``)
-     - 41.6 - 5 = 36.6 ps, +5.9 ps
+     - -9.8 ps, -20.3 ps
 
 Placement is the least steady stage. Its drift was 63 ps on run 015 and
 96 ps on run 017, because its repair went further than its aim when the aim

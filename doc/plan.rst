@@ -1304,32 +1304,37 @@ marks a stage that reads slower than the extracted layout, as the tree and
 global-route stages do, whose estimates still hold the full clock tree on
 estimated wires.
 
+The margins are measured on the signed-off layouts of both base-layer
+releases, 1.0 (run 024, signed off in run 025) and 2.0 (run 030e, signed off
+in run 032b). The table gives each stage's drift against the flow's
+extraction of that layout, 15.6 ps for 1.0 and 15.0 ps for 2.0.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Run 015
-     - Run 017
+     - 1.0, run 025
+     - 2.0, run 032b
      - Margin
-   * - synthesis (its own estimate with clock trees)
-     - 64 - 17.0 = 47.0
-     - 64 - 21.1 = 42.9
-     - 45 ps
+   * - synthesis (its own timing of the netlist, ideal clocks)
+     - -148.3 - 15.6 = -163.9
+     - -102.5 - 15.0 = -117.5
+     - -141 ps
    * - placement
-     - 79.9 - 17.0 = 62.9
-     - 117.0 - 21.1 = 95.9
+     - 108.3 - 15.6 = 92.7
+     - 109.0 - 15.0 = 94.0
      - 79 ps
    * - clock tree
-     - 3.9 - 17.0 = -13.1
-     - 5.0 - 21.1 = -16.1
+     - 6.6 - 15.6 = -9.0
+     - 5.5 - 15.0 = -9.5
      - -15 ps
    * - global route
-     - 10.3 - 17.0 = -6.7
-     - 6.9 - 21.1 = -14.2
+     - 12.9 - 15.6 = -2.7
+     - 19.4 - 15.0 = 4.4
      - -10 ps
    * - detailed route, before the ECO
-     - 26.4 - 17.0 = 9.4
-     - 21.1 - 21.1 = 0.0
+     - 10.8 - 15.6 = -4.8
+     - -0.3 - 15.0 = -15.3
      - 5 ps
 
 Each stage's setup repair aims at its margin plus a reserve of 10 ps, which
@@ -1339,14 +1344,54 @@ its margin is close to the reserve, and the figure then asks that the routed
 layout ends within 30 ps of 10 ps. Where the repair does not bind, as at
 placement, the slack stays above the aim and the figure measures the
 estimate alone. Raising a margin raises that stage's repair and can move its
-slack further than the margin, so the placement drift grew from 63 to 96 ps
-when its aim rose from 44 to 76 ps. That is why its margin is the mean of
-both runs. Synthesis aims at 75 ps, with which the frozen netlist was made,
-and its margin is measured like the others.
+slack further than the margin. The placement drift grew from 63 to 96 ps
+when its aim rose from 44 to 76 ps (runs 015 and 017).
 
-On run 020, the layout of this flow, each stage less its margin lies within
-15 ps of the extracted 30.7 ps: synthesis -11.7, placement +14.4, clock tree
-+10.8, global route +4.9 and the routed layout before the ECO +5.9 ps.
+The layout stages keep the margins that were set from the mean drift of runs
+015 and 017 (``runs/015-stage-margins.rst``). On both signed-off layouts each
+of them lies within 21 ps of the extracted result, and a new margin would
+move that stage's repair and with it every layout. The means of the two
+releases would be 93, -9, 1 and -10 ps.
+
+Synthesis has no repair of its own, so its margin is simply the mean of the
+two releases. Its figure is the worst setup slack of its own timing of the
+written netlist at the block's clock, with ideal clocks and wires estimated
+from fan-out, which synthesis gives for every netlist. Runs 015 and 017 read
+its estimate with clock trees instead (64 ps on 1.0's netlist, margin 45 ps),
+but synthesis prints that figure for some netlists only, and 2.0's has none
+(``runs/033-stage-slack-synthesis.rst``). Note that the figure moves from one
+build to the next. Four more seeds of 2.0's RTL gave -106 to -155 ps, and a
+synthesis of 2.1's RTL gave -54.5 ps, which against this margin reads about
+70 ps optimistic. Synthesis was meant to aim at 75 ps of slack, but the share
+that it is given comes out as 0, so it builds for a relaxed period. The
+netlists of 1.0 and 2.0 were made that way, and they stay so while they are
+rebuilt byte for byte.
+
+With these margins, each stage less its margin lies within 24 ps of the
+extracted result on both signed-off layouts, and within 24 ps of sign-off's
+own setup slack (16.3 ps for 1.0 and 15.6 ps for 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 1.0, run 025
+     - 2.0, run 032b
+   * - synthesis
+     - -22.9 ps
+     - +23.5 ps
+   * - placement
+     - +13.7 ps
+     - +15.0 ps
+   * - clock tree
+     - +6.0 ps
+     - +5.5 ps
+   * - global route
+     - +7.3 ps
+     - +14.4 ps
+   * - detailed route, before the ECO
+     - -9.8 ps
+     - -20.3 ps
 
 Revisions
 ---------

@@ -17,12 +17,13 @@ SLVT_CAP_PCT = 28
 # above the extracted result of the routed layout (doc/plan.rst, stage margins). A negative
 # margin is a stage that reads slower than the extracted layout. Each stage's setup repair
 # aims at its margin plus a reserve, which is then the slack expected at the end.
-# Synthesis aims at 75 ps (8% of the period), with which the frozen netlist was made, and
-# keeps that aim while the netlist stays frozen.
+# Synthesis has no repair, so its margin enters the correlation check alone. Its aim of 75 ps
+# reaches synthesis as a share of 0 (run 033), and it stays so while the netlists of 1.0 and
+# 2.0 are rebuilt byte for byte.
 REPAIR_RESERVE_PS = 10
 SYNTH_AIM_PS = 75
 STAGE_MARGIN_PS = {
-    "synth": 45,
+    "synth": -141,
     "place": 79,
     "cts": -15,
     "grt": -10,

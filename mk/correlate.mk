@@ -6,8 +6,8 @@ CORRELATE_SPEF ?= $(PNR_DIR)/9_eco.spef
 CORRELATE_TECH ?= $(TECH_TCL)
 SIGNOFF_SETUP  ?=
 
-# Synthesis gives its slack only in its own log, which the tool rules read. Without that
-# figure the stage has no slack, and the check fails.
+# Synthesis's figure is its own timing of the netlist, which the tool rules read from its
+# results. Without that figure the stage has no slack, and the check fails.
 SYNTH_SLACK_PS ?=
 CORRELATE_SYNTH = $(if $(SYNTH_SLACK_PS),--stage synth=$(SYNTH_SLACK_PS))
 

@@ -431,3 +431,7 @@ that decided something:
   fault check lost to a full disk, and the sign-off command run again on
   the same layout, SIGNOFF PASS with 28 checks; ``runs/signoff.csv`` is its
   record.
+- ``033-stage-slack-synthesis.rst``: why synthesis gives 2.0's netlist no
+  slack with clock trees, its own timing of the netlist as the stage's figure
+  with a margin of -141 ps, each stage against the extracted result of 1.0
+  and 2.0, and the synthesis aim that comes out as 0.

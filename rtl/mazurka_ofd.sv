@@ -401,6 +401,7 @@ module mazurka_ofd #(
   logic              config_done;
   logic [31:0]       config_rdata;
   logic              config_error;
+  logic [31:0]       config_rdata_late;
   logic              log_clear;
   logic [15:0]       log_poisoned;
   logic [15:0]       log_corrected;
@@ -416,6 +417,7 @@ module mazurka_ofd #(
     .config_done  (config_done),
     .config_rdata (config_rdata),
     .config_error (config_error),
+    .config_rdata_late (config_rdata_late),
     .lay_type     (lay_type),
     .lay_desc     (lay_desc),
     .scale_code   (scale_code),
@@ -474,7 +476,8 @@ module mazurka_ofd #(
     .config_wdata  (config_wdata),
     .config_done   (config_done),
     .config_rdata  (config_rdata),
-    .config_error  (config_error)
+    .config_error  (config_error),
+    .config_rdata_late (config_rdata_late)
   );
 
   ofd_ahb_slave u_ahb (

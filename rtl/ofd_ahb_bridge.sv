@@ -27,7 +27,8 @@ module ofd_ahb_bridge (
   output logic [31:0] config_wdata,
   input  logic        config_done,
   input  logic [31:0] config_rdata,
-  input  logic        config_error
+  input  logic        config_error,
+  input  logic [31:0] config_rdata_late
 );
 
   logic        request;
@@ -151,9 +152,15 @@ module ofd_ahb_bridge (
   end
 
   // reply
+  // A word that the configuration answers a cycle late is ORed in as it comes, so the reply
+  // holds the read mux's word and the late word together.
+  logic [31:0] reply_next;
+
+  assign reply_next = (busy & config_done) ? config_rdata : reply_rdata;
+
   always_ff @(posedge feed_clk) begin
+    reply_rdata <= reply_next | config_rdata_late;
     if (busy & config_done) begin
-      reply_rdata <= config_rdata;
       reply_error <= config_error;
     end
   end

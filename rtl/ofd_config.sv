@@ -16,6 +16,7 @@ module ofd_config (
   output logic                   config_done,
   output logic [31:0]            config_rdata,
   output logic                   config_error,
+  output logic [31:0]            config_rdata_late,
 
   // lane lookups
   input  logic [3:0][3:0]        lay_type,
@@ -375,13 +376,24 @@ module ofd_config (
             4'h5:    read_value = {25'd0, window_rdata[38:32]};
             4'h6:    read_value = {log_poisoned[15], 16'd0, log_poisoned[14:0]};
             4'h7:    read_value = {log_corrected[15], 16'd0, log_corrected[14:0]};
-            4'h8:    read_value = {12'd0, dropped_since_clear, last_dropped_type};
             default: read_value = 32'd0;
           endcase
         end
       endcase
     end
   end
+
+  // LAST_DROPPED reaches the bridge's reply one cycle after the read mux, through a select
+  // register of its own. Release 2.1 is a metal-only change, and this keeps the new word off
+  // the read mux, the block's tightest register path outside the tables.
+  logic last_dropped_select;
+
+  always_ff @(posedge feed_clk) begin
+    last_dropped_select <= config_req & ~config_write & (config_addr[9:6] != 4'b0001) &
+                           (config_addr[5:0] == 6'h38);
+  end
+
+  assign config_rdata_late = last_dropped_select ? {12'd0, dropped_since_clear, last_dropped_type} : 32'd0;
 
   // reply to the bridge
   always_ff @(posedge feed_clk) begin

@@ -1130,6 +1130,19 @@ for the wire figure costs about 5 ps of skew and 25 ps of insertion delay.
 and ``runs/023-macro-clock-spine.rst`` the macro trees. ``fabric_clk`` gets its
 own small tree at the west end.
 
+The register tree's size comes from the tree builder's balancing to its 15 ps
+skew bound. The builder either evens out its tree at no cost or rebuilds the
+gated branches a level deeper with smaller leaves, and which one it does moves
+with details unrelated to the clock. Release 1.0 got the first (1,101
+buffers) and 2.0 the second (1,795 with the clock slew limit, 1,643 without),
+as ``runs/034-clock-tree-buffers.rst`` shows. The next base-layer revision
+should build the register tree without the bound and balance it in the clock
+script by delay cells ahead of the early leaves, as the macro trees are
+balanced. In a trial on 2.0's placement with the limit that took 1,402 clock
+cells against 1,832, with 23.5 ps of register spread on placement wires
+against 22.3 ps (run 034). It has yet to be taken through routing and
+sign-off. Release 2.1 is metal-only and keeps 2.0's tree.
+
 Clock slew
 ~~~~~~~~~~
 

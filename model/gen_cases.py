@@ -12,7 +12,7 @@ from ofd_model import (  # noqa: E402
     MASK32, ID, CTRL, STATUS, FEED_STATUS, STAGE, COMMIT, TYPE_ENABLE, SCALE,
     DECODED, DROPPED, MALFORMED, RECORDS, CORRECTED, POISONED, TWIN_ADDR,
     TWIN_WDATA_LO, TWIN_WDATA_HI, TWIN_CMD, TWIN_RDATA_LO, TWIN_RDATA_HI, LAYOUT,
-    ERR_POISONED, ERR_CORRECTED, CLEAR_COUNTERS, CLEAR_LOGS,
+    ERR_POISONED, ERR_CORRECTED, LAST_DROPPED, SEEN_SHIFT, CLEAR_COUNTERS, CLEAR_LOGS,
     ROLE_SERIES, ROLE_CODE, ROLE_BID, ROLE_ASK, ROLE_BID_SIZE, ROLE_ASK_SIZE,
     ROLE_ABSOLUTE, ID_VALUE, OfdModel, apply_update, check_interleaving, descriptor, encode,
     layout_word, log_entry, read_events, unpack_descriptor,
@@ -27,6 +27,7 @@ OP_WRITE, OP_READ, OP_SEND, OP_DRAIN, OP_WAIT, OP_READY, OP_RESET = 1, 2, 3, 4, 
 OP_LATENCY, OP_MEASURE, OP_BLOCKED, OP_SWEEP, OP_RANDOM, OP_ORDER = 8, 9, 10, 11, 12, 13
 OP_VERSIONS, OP_END, OP_IDLE, OP_OVERTAKEN = 14, 15, 16, 17
 OP_AWAIT, OP_RACE, OP_RACE_CHECK = 18, 19, 20
+OP_SAME_EDGE, OP_DROP_RACE, OP_DROP_RACE_CHECK = 21, 22, 23
 
 F_ERROR, F_NOCHECK, F_OBSERVE_LO, F_OBSERVE_HI, F_RANGE = 0x08, 0x10, 0x20, 0x40, 0x80
 
@@ -143,6 +144,7 @@ class Case:
     def read_counters(self):
         for addr in range(DECODED, POISONED + 4, 4):
             self.read(addr)
+        self.read(LAST_DROPPED)
         self.read_logs()
 
     def read_logs(self):
@@ -619,7 +621,8 @@ def run_r4():
     case.drain()
 
     # Byte, halfword and doubleword transfers, and unaligned addresses
-    for addr in [SCALE + 8, STAGE, TYPE_ENABLE, TWIN_ADDR, ID, STATUS, CTRL, ERR_POISONED, ERR_CORRECTED]:
+    for addr in [SCALE + 8, STAGE, TYPE_ENABLE, TWIN_ADDR, ID, STATUS, CTRL, ERR_POISONED, ERR_CORRECTED,
+                 LAST_DROPPED]:
         for size in (0, 1, 3):
             case.write(addr, 0xFFFFFFFF, size)
             case.read(addr, size)
@@ -633,13 +636,14 @@ def run_r4():
     case.read_counters()
 
     # Unmapped addresses
-    for addr in [0x028, 0x02C, 0x03C, 0x0E0, 0x0E4, 0x0F0, 0x0FC, 0x200, 0x204, 0x7FC, 0x800, 0xFFC]:
+    for addr in [0x028, 0x02C, 0x03C, 0x0E4, 0x0E8, 0x0F0, 0x0FC, 0x200, 0x204, 0x7FC, 0x800, 0xFFC]:
         case.write(addr, 0x12345678)
         case.read(addr)
 
     # Read-only, write-only and unnamed bits
     for addr in [ID, FEED_STATUS, DECODED, DROPPED + 4, MALFORMED + 8, RECORDS, CORRECTED,
-                 POISONED, TWIN_RDATA_LO, TWIN_RDATA_HI, ERR_POISONED, ERR_CORRECTED, LAYOUT, LAYOUT + 0xFC]:
+                 POISONED, TWIN_RDATA_LO, TWIN_RDATA_HI, ERR_POISONED, ERR_CORRECTED, LAST_DROPPED, LAYOUT,
+                 LAYOUT + 0xFC]:
         case.write(addr, 0xFFFFFFFF)
         case.read(addr)
     for addr in [CTRL, COMMIT, TWIN_CMD]:
@@ -1093,8 +1097,141 @@ def run_malformed():
         case.drain()
     case.ready(3, READY_ALWAYS)
     case.read_counters()
+    last_dropped_phases(case)
+    case.read_counters()
     case.end()
     return case
+
+
+# Last dropped type
+
+DISABLED_TYPES = [t for t in range(16) if not ENABLED >> t & 1]
+assert DISABLED_TYPES == [0, 9, 10, 11, 12, 13, 14, 15]
+
+# A drain ends once the last beat is taken and the last record has left, but the framer
+# drops at most one message a cycle, so phases that end in short dropped messages wait longer.
+DROP_IDLE = 64
+
+
+def typed_message(rng, lane, mtype, length=None):
+    """A message of any type. Types without a layout here take a random length unless one is given."""
+    if mtype in LAYOUTS and length is None:
+        return random_message(rng, mtype, (lane << 12) | rng.getrandbits(12))
+    values = {ROLE_SERIES: (lane << 12) | rng.getrandbits(12), ROLE_CODE: rng.randrange(4),
+              ROLE_BID: rng.getrandbits(32), ROLE_ASK: rng.getrandbits(32)}
+    return build_message(rng, mtype, values, rng.randint(2, 16) if length is None else length)
+
+
+def last_dropped_value(fields):
+    """LAST_DROPPED with TYPE[i] and SEEN[i] set for each lane i of fields."""
+    return sum(mtype << 4 * lane | 1 << SEEN_SHIFT + lane for lane, mtype in fields.items())
+
+
+def last_dropped_phases(case):
+    """LAST_DROPPED for every lane and type, beside enabled and malformed messages, and its clears."""
+    rng = case.rng
+    model = case.model
+
+    def expect(fields):
+        assert model.last_dropped() == last_dropped_value(fields), (hex(model.last_dropped()), fields)
+        case.read(LAST_DROPPED)
+
+    # SEEN one lane at a time, with type 0, which only SEEN tells from none
+    case.write(CTRL, CLEAR_COUNTERS)
+    expect({})
+    fields = {}
+    for lane in (2, 0, 3, 1):
+        messages = [typed_message(rng, lane, T_QUOTE), typed_message(rng, lane, 0), typed_message(rng, lane, T_STATUS)]
+        case.send({lane: beats_of(rng, packets_of(rng, messages, (1, 2)))})
+        case.drain(idle=DROP_IDLE)
+        fields[lane] = 0
+        expect(fields)
+
+    # Every type on every lane, the four lanes on different types. Each lane first drops
+    # another lane's type, and enabled messages come before and right after its own drop.
+    for step in range(16):
+        types = [(7 * step + 4 * lane) % 16 for lane in range(4)]
+        enabled = 0xFFFF & ~sum(1 << t for t in types)
+        case.write(TYPE_ENABLE, enabled)
+        others = [t for t in range(16) if enabled >> t & 1]
+        lanes = {}
+        for lane in range(4):
+            messages = [typed_message(rng, lane, rng.choice(others)) for _ in range(rng.randint(0, 2))]
+            messages.append(typed_message(rng, lane, types[(lane + 1) % 4]))
+            messages += [typed_message(rng, lane, rng.choice(others)) for _ in range(rng.randint(0, 2))]
+            messages.append(typed_message(rng, lane, types[lane]))
+            messages.append(typed_message(rng, lane, rng.choice(others)))
+            lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 3)))
+        case.send(lanes)
+        case.drain(idle=DROP_IDLE)
+        expect(dict(enumerate(types)))
+    case.write(TYPE_ENABLE, ENABLED)
+    case.read_counters()
+
+    # All four lanes in step, so that they drop in the same cycles, each lane on its own
+    # types. The last round ends every beat with a status message, which is enabled.
+    rounds = [(0, 8), (3, 8), (5, 4), (1, 2), (6, 4)]
+    for shift, length in rounds:
+        lanes = {}
+        for lane in range(4):
+            packet = b""
+            for k in range(64 // length):
+                mtype = DISABLED_TYPES[(k + 2 * lane + shift) % 8]
+                packet += typed_message(rng, lane, mtype, length)
+            if shift == 6:
+                packet = b"".join(packet[i:i + 4] + typed_message(rng, lane, T_STATUS) for i in range(0, 64, 8))
+            lanes[lane] = beats_of(rng, [packet])
+        case.send(lanes)
+        case.drain(idle=DROP_IDLE)
+        case.cmd(OP_SAME_EDGE, 0, 0xF)
+        last = {lane: DISABLED_TYPES[(64 // length - (2 if shift == 6 else 1) + 2 * lane + shift) % 8]
+                for lane in range(4)}
+        expect(last)
+    case.read_counters()
+
+    # Malformed messages of disabled types, stray beats and trailing bytes leave the register.
+    # Each lane holds a type that none of these messages carries.
+    kept = {lane: DISABLED_TYPES[1 + lane] for lane in range(4)}
+    case.send({lane: beats_of(rng, [typed_message(rng, lane, kept[lane])]) for lane in range(4)})
+    case.drain(idle=DROP_IDLE)
+    expect(kept)
+    lanes = {}
+    for lane in range(4):
+        other = rng.choice([t for t in DISABLED_TYPES if t != kept[lane]])
+        quote = typed_message(rng, lane, T_QUOTE)
+        packets = [
+            quote + bytes([0, other]) + typed_message(rng, lane, other, 8),
+            bytes([1, other | 0xF0]) + typed_message(rng, lane, other, 4),
+            quote + bytes([17, other]) + bytes(15),
+            quote + bytes([12, other]) + bytes(5),
+            typed_message(rng, lane, T_ABS) + bytes([other]),
+            quote + bytes([255, other]) + bytes(6),
+        ]
+        rng.shuffle(packets)
+        stray = int.from_bytes(typed_message(rng, lane, other, 8), "little")
+        lanes[lane] = [beat for k, packet in enumerate(packets)
+                       for beat in beats_of(rng, [packet]) + [(1, False, True, 0xFF, stray)] * (k == lane)]
+    case.send(lanes)
+    case.drain(idle=DROP_IDLE)
+    expect(kept)
+
+    # Every other register reads as before while this one is full
+    case.read_all_registers()
+
+    # Only bit 0 of CTRL clears the register, and writes to it change nothing
+    for value in (CLEAR_LOGS, MASK32 & ~(CLEAR_COUNTERS | CLEAR_LOGS)):
+        case.write(CTRL, value)
+        expect(kept)
+    for value in (MASK32, 0):
+        case.write(LAST_DROPPED, value)
+        expect(kept)
+    case.write(CTRL, CLEAR_COUNTERS)
+    expect({})
+    case.send({lane: beats_of(rng, [typed_message(rng, lane, kept[3 - lane])]) for lane in range(4)})
+    case.drain(idle=DROP_IDLE)
+    expect({lane: kept[3 - lane] for lane in range(4)})
+    case.write(CTRL, CLEAR_COUNTERS | CLEAR_LOGS)
+    expect({})
 
 
 def run_resets():
@@ -1184,8 +1321,55 @@ def run_resets():
     case.drain()
     assert all(case.model.logs.values())
     case.read_counters()
+    last_dropped_resets(case)
     case.end()
     return case
+
+
+def last_dropped_resets(case):
+    """Each reset in mid-traffic, and LAST_DROPPED and ID read first once it has ended.
+
+    Before a fabric reset, lanes 0 and 1 drop only at the start of their traffic, so the
+    register is settled when it is read, and lanes 2 and 3 drop throughout, each lane one
+    type. Before a feed reset every lane drops random types throughout.
+    """
+    rng = case.rng
+    model = case.model
+
+    def traffic(types, spread, vary=False):
+        lanes = {}
+        for lane in range(4):
+            messages = [typed_message(rng, lane, types[lane])]
+            for _ in range(30):
+                if lane in spread and rng.random() < 0.2:
+                    messages.append(typed_message(rng, lane, rng.choice(DISABLED_TYPES) if vary else types[lane]))
+                else:
+                    messages.append(random_message(rng, T_QUOTE, (lane << 12) | rng.getrandbits(12)))
+            lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 6)))
+        return lanes
+
+    for first, second in ((LAST_DROPPED, ID), (ID, LAST_DROPPED)):
+        types = rng.sample(DISABLED_TYPES, 4)
+        case.send(traffic(types, (2, 3)))
+        case.wait(20)
+        assert model.last_dropped() == last_dropped_value(dict(enumerate(types)))
+        case.reset(RESET_FABRIC, ALIGN)
+        case.read(first)
+        case.read(second)
+        case.drain()
+        case.read_counters()
+        for which in (RESET_FEED, RESET_BOTH):
+            case.send(traffic([rng.choice(DISABLED_TYPES) for _ in range(4)], range(4), vary=True))
+            case.wait(25)
+            assert model.last_dropped() >> SEEN_SHIFT == 0xF
+            case.reset(which, LOSSY | ALIGN)
+            case.read(first)
+            case.read(second)
+            case.read(STATUS)
+            startup_feed(case)
+            case.send(traffic(rng.sample(DISABLED_TYPES, 4), ()))
+            case.drain()
+            case.read_counters()
 
 
 def error_traffic(case, plant, count):
@@ -1216,7 +1400,7 @@ def startup_feed(case):
 def check_identity(case):
     """ID reads its constant value, and writes to it end OKAY and change nothing."""
     case.read(ID)
-    for value in (0x4F464421, ~ID_VALUE & MASK32, 0, MASK32):
+    for value in (0x4F464420, ~ID_VALUE & MASK32, 0, MASK32):
         assert not case.write(ID, value)
         case.read(ID)
 
@@ -1248,8 +1432,55 @@ def run_sweep():
     case.read_counters()
     clear_race(case)
     case.read_counters()
+    drop_race(case)
+    case.read_counters()
     case.end()
     return case
+
+
+DROP_RUN = 8
+DROP_TRIALS = [(lead, wait) for wait in range(2, 8) for lead in range(3)]
+
+
+def drop_race(case):
+    """CTRL bit 0 swept over runs of drops, so that the clear meets the last drop of a lane.
+
+    Every lane drops one message a beat for DROP_RUN beats, lane by lane one beat apart,
+    first in lane order and then in the reverse order. A trial starts the runs 0 to 2 beats
+    late, because the clear moves in whole fabric cycles. The bench clears with bit 0 alone,
+    reads DROPPED and LAST_DROPPED after the drain and clears again; the command carries
+    the register as it would be without the clear. Then bit 1 alone is swept over the
+    same runs and leaves the register.
+    """
+    rng = case.rng
+    model = case.model
+
+    def runs(offsets, turn, lead=0):
+        lanes = {}
+        for lane in range(4):
+            gaps = iter([lead + offsets[lane]] + [0] * (DROP_RUN - 1))
+            messages = [typed_message(rng, lane, DISABLED_TYPES[(k + 2 * lane + turn) % 8], 8)
+                        for k in range(DROP_RUN)]
+            lanes[lane] = one_per_beat(rng, messages, DROP_RUN, lambda: next(gaps))
+        return lanes
+
+    case.write(CTRL, CLEAR_COUNTERS)
+    for group, offsets in enumerate(((0, 1, 2, 3), (3, 2, 1, 0))):
+        for turn, (lead, wait) in enumerate(DROP_TRIALS):
+            case.send(runs(offsets, turn, lead))
+            case.cmd(OP_DROP_RACE, group, 0, wait, model.last_dropped())
+            model.ahb(CTRL, True, CLEAR_COUNTERS)
+    case.cmd(OP_DROP_RACE_CHECK)
+
+    for turn, wait in enumerate((2, 5, 8, 11)):
+        case.send(runs((0, 1, 2, 3), turn))
+        case.wait(wait)
+        case.write(CTRL, CLEAR_LOGS)
+        case.drain()
+        assert model.last_dropped() >> SEEN_SHIFT == 0xF
+        case.read(LAST_DROPPED)
+        case.read_counters()
+        case.write(CTRL, CLEAR_COUNTERS)
 
 
 RACE_COUNTER, RACE_LOG, RACE_CLEAR = 0, 1, 2

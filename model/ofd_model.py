@@ -11,8 +11,8 @@ ROLE_BID_SIZE, ROLE_ASK_SIZE, ROLE_ABSOLUTE = 5, 6, 7
 WIDEST = {1: 14, 2: 4, 3: 32, 4: 32, 5: 20, 6: 20, 7: 1}
 SLOT = {1: 14, 2: 4, 3: 32, 4: 32, 5: 20, 6: 20, 7: 1}
 
-# ID: the block's name, then the base-layer and metal revisions of release 2.0
-ID_NAME, BASE_REVISION, METAL_REVISION = 0x4F4644, 2, 0
+# ID: the block's name, then the base-layer and metal revisions of release 2.1
+ID_NAME, BASE_REVISION, METAL_REVISION = 0x4F4644, 2, 1
 ID_VALUE = ID_NAME << 8 | BASE_REVISION << 4 | METAL_REVISION
 
 # Register addresses
@@ -22,11 +22,14 @@ DECODED, DROPPED, MALFORMED = 0x080, 0x090, 0x0A0
 RECORDS, CORRECTED, POISONED = 0x0B0, 0x0B8, 0x0BC
 TWIN_ADDR, TWIN_WDATA_LO, TWIN_WDATA_HI, TWIN_CMD = 0x0C0, 0x0C4, 0x0C8, 0x0CC
 TWIN_RDATA_LO, TWIN_RDATA_HI, LAYOUT = 0x0D0, 0x0D4, 0x100
-ERR_POISONED, ERR_CORRECTED = 0x0D8, 0x0DC
+ERR_POISONED, ERR_CORRECTED, LAST_DROPPED = 0x0D8, 0x0DC, 0x0E0
 
 # Error log entries
 LOG_VALID = 1 << 31
 CLEAR_COUNTERS, CLEAR_LOGS = 0x1, 0x2
+
+# Last dropped type: TYPE[i] in bits 4i+3:4i, SEEN[i] in bit 16+i
+SEEN_SHIFT = 16
 
 
 # Check bits
@@ -285,6 +288,14 @@ class OfdModel:
         self.records = [0, 0]
         self.corrected = 0
         self.poisoned = 0
+        self.dropped_type = [0] * 4
+        self.dropped_seen = [False] * 4
+
+    def last_dropped(self):
+        value = 0
+        for lane in range(4):
+            value |= self.dropped_type[lane] << (4 * lane) | int(self.dropped_seen[lane]) << (SEEN_SHIFT + lane)
+        return value
 
     # Register port
 
@@ -372,6 +383,8 @@ class OfdModel:
             return False, 0 if write else self.twin_rdata >> 32
         if addr in self.logs:
             return False, 0 if write else self.logs[addr]
+        if addr == LAST_DROPPED:
+            return False, 0 if write else self.last_dropped()
         if LAYOUT <= addr < LAYOUT + 256:
             t, w = (addr - LAYOUT) >> 4, ((addr - LAYOUT) >> 2) & 3
             return False, 0 if write else (self.layouts[t] >> (32 * w)) & MASK32
@@ -385,7 +398,7 @@ class OfdModel:
         values += [(SCALE + 4 * c, 0) for c in range(16)]
         values += [(a, 0) for a in range(DECODED, CORRECTED + 8, 4)]
         values += [(a, 0) for a in range(TWIN_ADDR, TWIN_RDATA_HI + 4, 4)]
-        values += [(ERR_POISONED, 0), (ERR_CORRECTED, 0)]
+        values += [(ERR_POISONED, 0), (ERR_CORRECTED, 0), (LAST_DROPPED, 0)]
         values += [(LAYOUT + 4 * k, 0) for k in range(64)]
         return values
 
@@ -421,6 +434,8 @@ class OfdModel:
                 messages.append((data[pos:pos + length], beats[pos + length - 1]))
             else:
                 self.dropped[lane] += 1
+                self.dropped_type[lane] = data[pos + 1] & 15
+                self.dropped_seen[lane] = True
             pos += length
         return messages
 
@@ -585,9 +600,9 @@ def _self_test():
     bad[0][0] ^= 1 << 24
     assert not check_interleaving(updates, bad)[0]
 
-    assert ID_VALUE == 0x4F464420
+    assert ID_VALUE == 0x4F464421
     model = OfdModel()
-    assert model.ahb(ID, True, 0x4F464421) == (False, 0)
+    assert model.ahb(ID, True, 0x4F464420) == (False, 0)
     assert model.ahb(ID, False) == (False, ID_VALUE)
 
     # Error logs: the first event stays, the lowest table wins a cycle, only bit 1 clears
@@ -607,6 +622,20 @@ def _self_test():
     assert read_events(planted, update) == [(ERR_CORRECTED, 4, 0x246), (ERR_POISONED, 12, 0x246)]
     update.forwarded = True
     assert read_events(planted, update) == []
+
+    # Last dropped type: per lane, only disabled types, cleared by bit 0 alone
+    model = OfdModel()
+    model.ahb(TYPE_ENABLE, True, 1 << 3)
+    model.parse_packet(1, bytes([2, 0x50, 4, 3, 0, 0, 2, 9]), [0] * 8)
+    model.parse_packet(2, bytes([3, 7, 0]) + bytes([2, 3]) + bytes([17, 6]), [0] * 7)
+    model.parse_packet(3, bytes([2, 0]), [0, 0])
+    assert model.dropped == [0, 2, 1, 1] and model.malformed == [0, 0, 1, 0]
+    assert model.ahb(LAST_DROPPED, False) == (False, 0x000E0790)
+    model.ahb(LAST_DROPPED, True, MASK32)
+    model.ahb(CTRL, True, CLEAR_LOGS)
+    assert model.ahb(LAST_DROPPED, False) == (False, 0x000E0790)
+    model.ahb(CTRL, True, CLEAR_COUNTERS)
+    assert model.ahb(LAST_DROPPED, False) == (False, 0)
     print("model self-test passed")
 
 

@@ -9,6 +9,7 @@ module tb_mazurka_ofd;
   localparam int OP_BLOCKED = 10, OP_SWEEP = 11, OP_RANDOM = 12, OP_ORDER = 13;
   localparam int OP_VERSIONS = 14, OP_END = 15, OP_IDLE = 16, OP_OVERTAKEN = 17;
   localparam int OP_AWAIT = 18, OP_RACE = 19, OP_RACE_CHECK = 20;
+  localparam int OP_SAME_EDGE = 21, OP_DROP_RACE = 22, OP_DROP_RACE_CHECK = 23;
 
   localparam int RESET_FEED = 1, RESET_FABRIC = 2;
   localparam int LOSSY = 1, CLEARING = 2, ALIGN = 8;
@@ -22,7 +23,8 @@ module tb_mazurka_ofd;
   localparam logic [11:0] A_TWIN_ADDR = 12'h0C0, A_TWIN_WDATA_LO = 12'h0C4;
   localparam logic [11:0] A_TWIN_WDATA_HI = 12'h0C8, A_TWIN_CMD = 12'h0CC;
   localparam logic [11:0] A_CTRL = 12'h004, A_POISONED = 12'h0BC, A_ERR_POISONED = 12'h0D8;
-  localparam logic [31:0] ID_VALUE = 32'h4F464420;
+  localparam logic [11:0] A_DROPPED = 12'h090, A_LAST_DROPPED = 12'h0E0;
+  localparam logic [31:0] ID_VALUE = 32'h4F464421;
 
   localparam real WATCHDOG_NS = 100000.0;
 
@@ -154,6 +156,7 @@ module tb_mazurka_ofd;
   int lane_current [4];
   bit lane_ready_seen [4];
   longint capture_cycle [4][MAX_BEATS];
+  int phase_beats [4][$];
   int lane_version [4];
   int lane_taken [4];
   int versions_seen = 0;
@@ -1018,6 +1021,101 @@ module tb_mazurka_ofd;
     if (kept < 2) fail("clear race: fewer than two clears met an event of their own cycle");
   endtask
 
+  // Drop race
+  //
+  // In every trial each lane drops one message a feed edge for DROP_RUN edges, the lanes a
+  // fixed number of edges apart, and CTRL bit 0 is written into the runs. DROPPED[i] then
+  // counts the drops after the clear, which gives what LAST_DROPPED must hold. Where two
+  // lanes both count inside their runs (1 to DROP_RUN - 1), the difference of the counts is
+  // the distance between their last drops. A lane that counts 0 while another lane's count
+  // equals that distance had its last drop at the clear's own edge.
+
+  localparam int DROP_RUN = 8;
+  localparam int DROP_TRIALS = 64;
+  int drop_count = 0;
+  int drop_group [DROP_TRIALS];
+  int drop_left [DROP_TRIALS][4];
+
+  task automatic drop_trial(input int group, input int wait_cycles, input logic [31:0] full);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] expected = '0;
+    if (drop_count >= DROP_TRIALS) begin
+      fail("drop race: too many trials");
+      return;
+    end
+    repeat (wait_cycles) @(posedge feed_clk);
+    ahb_checked(1'b1, A_CTRL, 32'h1, rdata);
+    drain(20000, 16);
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_checked(1'b0, A_DROPPED + 12'(4 * lane), 32'h0, rdata);
+      drop_left[drop_count][lane] = int'(rdata);
+      if (rdata > DROP_RUN) fail($sformatf("drop race trial %0d: lane %0d counts %0d drops", drop_count, lane, rdata));
+      if (rdata != 0) begin
+        expected[4 * lane +: 4] = full[4 * lane +: 4];
+        expected[16 + lane] = 1'b1;
+      end
+    end
+    ahb_checked(1'b0, A_LAST_DROPPED, 32'h0, value);
+    if (value !== expected)
+      fail($sformatf("drop race trial %0d: LAST_DROPPED %h after drops left %0d %0d %0d %0d, expected %h",
+                     drop_count, value, drop_left[drop_count][0], drop_left[drop_count][1],
+                     drop_left[drop_count][2], drop_left[drop_count][3], expected));
+    ahb_checked(1'b1, A_CTRL, 32'h1, rdata);
+    drop_group[drop_count] = group;
+    drop_count++;
+  endtask
+
+  task automatic drop_race_check();
+    int distance [2][4][4];
+    bit known [2][4][4];
+    int met [4] = '{0, 0, 0, 0};
+    int next_kept [4] = '{0, 0, 0, 0};
+    for (int g = 0; g < 2; g++)
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 4; j++) known[g][i][j] = 1'b0;
+
+    // Distances between the lanes' last drops, which must agree over every trial of a group
+    for (int t = 0; t < drop_count; t++) begin
+      int g = drop_group[t];
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          int left_i = drop_left[t][i];
+          int left_j = drop_left[t][j];
+          if (i == j || left_i < 1 || left_i >= DROP_RUN || left_j < 1 || left_j >= DROP_RUN) continue;
+          if (known[g][i][j] && distance[g][i][j] != left_j - left_i) begin
+            fail($sformatf("drop race trial %0d: lanes %0d and %0d are %0d drops apart, %0d before", t, i, j,
+                           left_j - left_i, distance[g][i][j]));
+            return;
+          end
+          known[g][i][j] = 1'b1;
+          distance[g][i][j] = left_j - left_i;
+        end
+      end
+    end
+
+    // Clears at a lane's last drop, and clears one edge before it
+    for (int t = 0; t < drop_count; t++) begin
+      int g = drop_group[t];
+      for (int i = 0; i < 4; i++) begin
+        if (drop_left[t][i] == 1) next_kept[i]++;
+        if (drop_left[t][i] != 0) continue;
+        for (int j = 0; j < 4; j++) begin
+          if (j != i && known[g][i][j] && drop_left[t][j] >= 1 && drop_left[t][j] < DROP_RUN
+              && drop_left[t][j] == distance[g][i][j]) begin
+            met[i]++;
+            break;
+          end
+        end
+      end
+    end
+    $display("drop race: %0d trials; clears at the last drop of lanes 0 to 3: %0d %0d %0d %0d, one edge before it: %0d %0d %0d %0d",
+             drop_count, met[0], met[1], met[2], met[3], next_kept[0], next_kept[1], next_kept[2], next_kept[3]);
+    for (int i = 0; i < 4; i++)
+      if (met[i] == 0 || next_kept[i] == 0)
+        fail($sformatf("drop race: no clear met lane %0d's last drop or fell one edge before it", i));
+  endtask
+
   // Order search over the records and window accesses of one series
 
   localparam int SEARCH_LIMIT = 200000;
@@ -1186,8 +1284,13 @@ module tb_mazurka_ofd;
   // Script commands
 
   task automatic send_phase(input int phase);
-    for (int i = 1; i <= beat_count; i++)
-      if (int'(beat_mem[i][103:96]) == phase) lane_queue[int'(beat_mem[i][79:78])].push_back(i);
+    for (int lane = 0; lane < 4; lane++) phase_beats[lane].delete();
+    for (int i = 1; i <= beat_count; i++) begin
+      if (int'(beat_mem[i][103:96]) == phase) begin
+        lane_queue[int'(beat_mem[i][79:78])].push_back(i);
+        phase_beats[int'(beat_mem[i][79:78])].push_back(beat_lane_index[i]);
+      end
+    end
     for (int m = 0; m < msg_count; m++)
       if (int'(rec_mem[msg_first[m]][151:144]) == phase) expect_queue[int'(rec_mem[msg_first[m]][155:154])].push_back(m);
     phase_records = 0;
@@ -1210,6 +1313,32 @@ module tb_mazurka_ofd;
       if (lane_taken[lane] == count - 1 && rec_valid[port] === 1'b1 && int'(rec_data[port][5:4]) == lane) return;
     end
     fail($sformatf("record %0d of lane %0d never became valid", count, lane));
+  endtask
+
+  // Every beat of the last phase on the lanes of the mask was captured at the same edge as
+  // the beat in the same place on the others.
+  task automatic same_edge(input logic [3:0] lanes);
+    int first = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane]) continue;
+      if (first < 0) begin
+        first = lane;
+        continue;
+      end
+      if (phase_beats[lane].size() != phase_beats[first].size()) begin
+        fail($sformatf("same edge: lane %0d has %0d beats, lane %0d %0d", lane, phase_beats[lane].size(), first,
+                       phase_beats[first].size()));
+        return;
+      end
+      foreach (phase_beats[lane][k]) begin
+        if (capture_cycle[lane][phase_beats[lane][k]] != capture_cycle[first][phase_beats[first][k]]) begin
+          fail($sformatf("same edge: beat %0d captured at cycle %0d on lane %0d and %0d on lane %0d", k,
+                         capture_cycle[lane][phase_beats[lane][k]], lane,
+                         capture_cycle[first][phase_beats[first][k]], first));
+          return;
+        end
+      end
+    end
   endtask
 
   function automatic bit traffic_pending();
@@ -1295,6 +1424,9 @@ module tb_mazurka_ofd;
         OP_AWAIT: await_record(int'(a[1:0]), int'(d));
         OP_RACE: race_trial(int'(flags), int'(d));
         OP_RACE_CHECK: race_check();
+        OP_SAME_EDGE: same_edge(a[3:0]);
+        OP_DROP_RACE: drop_trial(int'(flags), int'(d), m);
+        OP_DROP_RACE_CHECK: drop_race_check();
         OP_OVERTAKEN: begin
           if (overtaken < int'(a))
             fail($sformatf("%0d pairs of records left in the opposite order to their grants, expected at least %0d",

@@ -279,6 +279,68 @@ patch = "tb/faults/17-table-12-word-bit.patch"
 fails = "bench"
 
 [[fault]]
-name = "id_18_metal_revision_one"
-patch = "tb/faults/18-metal-revision-one.patch"
+name = "id_18_metal_revision_zero"
+patch = "tb/faults/18-metal-revision-zero.patch"
+fails = "bench"
+
+# The LAST_DROPPED bugs of release 2.1
+
+[[fault]]
+name = "drop_19_wrong_lane_type"
+patch = "tb/faults/19-wrong-lane-type.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_20_seen_never_set"
+patch = "tb/faults/20-seen-never-set.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_21_drop_wins_clear"
+patch = "tb/faults/21-drop-wins-clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_22_bit1_clears"
+patch = "tb/faults/22-bit1-clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_23_fabric_reset_clears"
+patch = "tb/faults/23-fabric-reset-clears.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_24_enabled_recorded"
+patch = "tb/faults/24-enabled-recorded.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_25_malformed_recorded"
+patch = "tb/faults/25-malformed-recorded.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_26_type_one_cycle_late"
+patch = "tb/faults/26-type-one-cycle-late.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_27_type_one_cycle_early"
+patch = "tb/faults/27-type-one-cycle-early.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_28_lanes_reversed"
+patch = "tb/faults/28-lanes-reversed.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_29_one_lane_a_cycle"
+patch = "tb/faults/29-one-lane-a-cycle.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_30_layout_alias"
+patch = "tb/faults/30-layout-alias.patch"
 fails = "bench"

@@ -50,4 +50,6 @@ export LAYOUT_OPTIONS ?= tools/layout_options.tcl
 # timing of the netlist at the SDC's clock with ideal clocks. Empty when the run gives none.
 # FLOW-040 is not read. It adds the slack with clock trees in some runs only (not on 2.0's
 # netlist), and that estimate stands at a relaxed period (README.rst, Synthesis).
-SYNTH_SLACK_PS ?= $(shell sed -n 's/^worst slack \(-\{0,1\}[0-9.]*\)$$/\1/p' $(SYNTH_DIR)/results.txt 2>/dev/null)
+# A metal-only release reads the synthesis of the layout it changes (SYNTH_RESULTS_DIR).
+SYNTH_RESULTS_DIR ?= $(SYNTH_DIR)
+SYNTH_SLACK_PS ?= $(shell sed -n 's/^worst slack \(-\{0,1\}[0-9.]*\)$$/\1/p' $(SYNTH_RESULTS_DIR)/results.txt 2>/dev/null)

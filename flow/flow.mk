@@ -169,9 +169,13 @@ final: $(FINAL_DIR)/$(TOP).def
 $(PNR_DIR)/10_final.sha: $(PNR_DIR)/9_eco.odb FORCE
 	$(call update_stamp,$@,$(PNR_DIR)/9_eco.odb $(TECH_TCL) flow/fill.tcl,)
 
+# A release made by a change on an earlier layout names the make file of that change in
+# FINAL_FROM, which then gives the final DEF.
+ifndef FINAL_FROM
 $(FINAL_DIR)/$(TOP).def: $(PNR_DIR)/10_final.sha
 	@mkdir -p $(FINAL_DIR)
 	$(call run_layout,flow/fill.tcl,$(PNR_DIR)/10_final.log)
+endif
 
 # Pictures of the placed and routed layout
 # The layout viewer leaves out cells under a pixel, so the picture is drawn large and scaled down.

@@ -137,6 +137,8 @@ test-checks:
 # Releases 1.0 and 1.1 are signed off by make release-signoff (mk/release.mk).
 SIGNOFF_JOBS ?= 4
 FINAL_DEF     = $(or $(FINAL_DIR),build/final)/mazurka_ofd.def
+FINAL_DB     ?= $(PNR_DIR)/10_final.odb
+FINAL_CHAINS ?= $(PNR_DIR)/4_scan_stitch.chains.txt
 SIGNOFF_OUT   = $(BUILD_DIR)/signoff/mazurka_ofd
 
 # SIGNOFF_RECORD=1 has the run write its line into runs/signoff.csv.
@@ -159,7 +161,7 @@ signoff-own:
 	$(MAKE) correlate CORRELATE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  SIGNOFF_SETUP=$(SIGNOFF_OUT)/timing/func/SS/setup.rpt || status=1; \
 	$(MAKE) check-floorplan PLACED_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) scan-sim SCAN_DB=$(PNR_DIR)/10_final.odb || status=1; \
+	$(MAKE) scan-sim SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FINAL_CHAINS) || status=1; \
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) slvt-share SLVT_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) ir-sources IR_DEF=$(FINAL_DEF) || status=1; \

@@ -3,6 +3,9 @@
 CORRELATE_DIR  ?= $(or $(BUILD_DIR),build)/correlate
 CORRELATE_DEF  ?= $(FINAL_DIR)/$(TOP).def
 CORRELATE_SPEF ?= $(PNR_DIR)/9_eco.spef
+# A metal-only release reads the stages of the layout it changes and its own ECO stage.
+CORRELATE_PNR  ?= $(PNR_DIR)
+CORRELATE_ECO  ?=
 CORRELATE_TECH ?= $(TECH_TCL)
 SIGNOFF_SETUP  ?=
 
@@ -22,7 +25,7 @@ correlate:
 	@status=0; \
 	$(WIRES_CHECK) --def $(CORRELATE_DEF) --spef $(CORRELATE_SPEF) --nets $(CORRELATE_DIR)/nets.tsv \
 	  > $(CORRELATE_DIR)/wires.txt 2>&1 || status=1; cat $(CORRELATE_DIR)/wires.txt; echo; \
-	$(SLACK_CHECK) --pnr-dir $(PNR_DIR) $(CORRELATE_SYNTH) $(if $(SIGNOFF_SETUP),--signoff-setup $(SIGNOFF_SETUP)) \
+	$(SLACK_CHECK) --pnr-dir $(CORRELATE_PNR) $(if $(CORRELATE_ECO),--eco-summary $(CORRELATE_ECO)) $(CORRELATE_SYNTH) $(if $(SIGNOFF_SETUP),--signoff-setup $(SIGNOFF_SETUP)) \
 	  > $(CORRELATE_DIR)/slack.txt 2>&1 || status=1; cat $(CORRELATE_DIR)/slack.txt; \
 	exit $$status
 

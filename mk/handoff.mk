@@ -3,6 +3,7 @@
 # The root Makefile sets FINAL_DIR after the includes, and the rules below need it now.
 FINAL_DIR ?= $(BUILD_DIR)/final
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CHAINS ?= $(PNR_DIR)/4_scan_stitch.chains.txt
 HANDOFF_WORK := $(BUILD_DIR)/handoff-work
 export HANDOFF_DIR
 
@@ -67,7 +68,7 @@ HANDOFF_CELL_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)
 $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(FINAL_DIR)/$(TOP).def scripts/trace_scan_chains.py scripts/scan_chains.py
 	@mkdir -p $(@D)
 	python3 scripts/trace_scan_chains.py --def $< --lef $(HANDOFF_CELL_LEFS) \
-	  --stitch-report $(PNR_DIR)/4_scan_stitch.chains.txt --out $@
+	  --stitch-report $(HANDOFF_CHAINS) --out $@
 
 # Spare cells and the revision ties, as the final DEF places them
 SPARE_GROUPS = $(shell echo 'source $(BLOCK_DIR)/setup.tcl; puts [expr {[lindex $$spare_grid 0] * [lindex $$spare_grid 1]}]' | tclsh)

@@ -68,6 +68,9 @@ def main():
                         help="slack of a stage that has no summary here, such as synth")
     parser.add_argument("--skip", action="append", default=[], metavar="STAGE",
                         help="a stage of the set-up that is left out on purpose")
+    parser.add_argument("--eco-summary", help="summary of a metal-only ECO stage on the routed layout, whose "
+                        "routed line is a stage of its own (with the routing margin) and whose last line "
+                        "is the flow's extracted result")
     parser.add_argument("--limit", type=float, default=30.0, help="ps")
     arguments = parser.parse_args()
 
@@ -91,6 +94,17 @@ def main():
 
     # Extracted results
     references = [("flow extracted", summary_slack(pnr / EXTRACTED_SUMMARY, "worst"))]
+    if arguments.eco_summary:
+        path = Path(arguments.eco_summary)
+        if not path.is_file():
+            fail(f"no ECO summary {path}")
+        text = path.read_text()
+        routed = re.search(r"^routed\s+setup WNS\s+(\S+) ps", text, re.M)
+        after = re.search(r"^after\s+setup WNS\s+(\S+) ps", text, re.M)
+        if not routed or not after:
+            fail(f"{path} gives no routed or after line")
+        rows.append(("eco", f"{path.name}, routed", float(routed.group(1))))
+        references = [("flow extracted", float(after.group(1)))]
     if arguments.signoff_setup:
         references.append(("sign-off", signoff_setup(arguments.signoff_setup)))
 
@@ -106,9 +120,11 @@ def main():
 
     failures = []
     for stage, source, slack in rows:
-        if stage not in stage_margins:
+        # The ECO stage reads a routed layout, as the routing stage does.
+        margin_stage = "drt" if stage == "eco" else stage
+        if margin_stage not in stage_margins:
             fail(f"the set-up gives no margin for stage {stage}")
-        margin = stage_margins[stage]
+        margin = stage_margins[margin_stage]
         reduced = slack - margin
         line = f"{stage:<6} {source:<36} {slack:7.1f} {margin:7.1f} {reduced:7.1f}"
         for label, value in references:

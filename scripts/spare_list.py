@@ -16,7 +16,11 @@ def main():
 
     units = None
     in_components = False
+    in_nets = False
     entry = ""
+    net_entry = ""
+    # A spare with a pin on any net but its group's low ties carries a change.
+    used = set()
     cells = []
     with open(args.def_file) as handle:
         for line in handle:
@@ -26,7 +30,22 @@ def main():
                 in_components = True
                 continue
             if line.startswith("END COMPONENTS"):
+                in_components = False
+                continue
+            if line.startswith("NETS"):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
                 break
+            if in_nets:
+                net_entry += " " + line.strip()
+                if net_entry.rstrip().endswith(";"):
+                    words = net_entry.split()
+                    net_entry = ""
+                    if len(words) > 1 and not re.match(r"spare_\d+_tie_\d+$", words[1]):
+                        for instance in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", " ".join(words)):
+                            used.add(instance.replace("\\", ""))
+                continue
             if not in_components:
                 continue
             entry += " " + line.strip()
@@ -62,12 +81,16 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("# Spare cells and the metal revision's tie cells of mazurka_ofd, from the final DEF\n")
-        out.write("# Every spare input is tied low, every spare output is open (doc/plan.rst, Spare cells).\n")
-        out.write("# instance master x_um y_um orientation\n")
+        out.write("# A free spare has every input tied low and every output open (doc/plan.rst, Spare cells);\n")
+        out.write("# a used one carries a metal-only change (doc/eco2.rst).\n")
+        out.write("# instance master x_um y_um orientation state\n")
         for name, master, x, y, orient in sorted(cells):
-            out.write(f"{name} {master} {x / units:.3f} {y / units:.3f} {orient}\n")
-    print(f"PASS spare_list: {len(cells) - len(revision)} spare cells in {len(groups)} groups and "
-          f"{len(revision)} revision tie cells with their spares written to {args.out}")
+            state = "used" if name in used else "free"
+            out.write(f"{name} {master} {x / units:.3f} {y / units:.3f} {orient} {state}\n")
+    spares = [cell for cell in cells if cell not in revision]
+    taken = sum(1 for cell in spares if cell[0] in used)
+    print(f"PASS spare_list: {len(spares)} spare cells in {len(groups)} groups ({taken} used, "
+          f"{len(spares) - taken} free) and {len(revision)} revision tie cells with their spares written to {args.out}")
     return 0
 
 

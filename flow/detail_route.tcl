@@ -19,16 +19,11 @@ write_db $::env(PNR_DIR)/8_route.odb
 write_def $::env(PNR_DIR)/8_route.def
 
 # Violations left
-set violations 0
-if {[file exists $::env(PNR_DIR)/8_route.drc.rpt]} {
-  set report [open $::env(PNR_DIR)/8_route.drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
+# The check exits 1 on a violation, so its line comes back as the error text.
+catch {exec python3 scripts/router_violations.py $::env(PNR_DIR)/8_route.drc.rpt} router_check
+set router_check [lindex [split $router_check \n] 0]
+set violations -
+regexp {(\d+) violations} $router_check -> violations
 set wire_length 0
 foreach net [[ord::get_db_block] getNets] {
   set wire [$net getWire]
@@ -40,6 +35,10 @@ set summary [open $::env(PNR_DIR)/8_route.drc.txt w]
 puts $summary "router violations  $violations"
 puts $summary [format "signal wire        %.0f um" [ord::dbu_to_microns $wire_length]]
 close $summary
+puts $router_check
+if {![string match "PASS *" $router_check]} {
+  error $router_check
+}
 
 # Extraction for the ECO stage
 extract_as_signoff $::env(PNR_DIR)/8_route.def $::env(PNR_DIR)/8_route.spef

@@ -83,6 +83,15 @@ proc eco_round {} {
   detailed_route -output_drc $::env(PNR_DIR)/9_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
   write_def $::env(PNR_DIR)/9_eco.def
+
+  # Each round writes the same report, so the check's line names the round.
+  catch {exec python3 scripts/router_violations.py $::env(PNR_DIR)/9_eco.drc.rpt --stage 9_eco_round[expr {$::round + 1}]} router_check
+  set router_check [lindex [split $router_check \n] 0]
+  puts $router_check
+  if {![string match "PASS *" $router_check]} {
+    error $router_check
+  }
+
   extract_as_signoff $::env(PNR_DIR)/9_eco.def $::env(PNR_DIR)/9_eco.spef
   read_spef -corner slow $::env(PNR_DIR)/9_eco.spef
   read_spef -corner fast $::env(PNR_DIR)/9_eco.spef

@@ -788,30 +788,23 @@ proc destroy_wires {names} {
   }
 }
 
+# The check exits 1 on a violation, so its line comes back as the error text.
 proc router_violations {report} {
-  set count 0
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr count
-      }
-    }
-    close $file
-  }
-  return $count
+  catch {exec python3 scripts/router_violations.py $report} line
+  return [lindex [split $line \n] 0]
 }
 
 set route_lines {}
 proc route_changes {label} {
   global_route -end_incremental
   detailed_route -output_drc $::out_dir/$label.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  set violations [router_violations $::out_dir/$label.drc.rpt]
-  lappend ::route_lines "$label: router violations $violations"
+  set router_check [router_violations $::out_dir/$label.drc.rpt]
+  puts $router_check
+  lappend ::route_lines $router_check
   write_def $::out_dir/$label.def
-  if {$violations > 0} {
+  if {![string match "PASS *" $router_check]} {
     write_db $::out_dir/$label.failed.odb
-    error "ECO: $violations router violations left after $label ($::out_dir/$label.drc.rpt)"
+    error "ECO: $router_check"
   }
   extract_as_signoff $::out_dir/$label.def $::out_dir/$label.spef
   read_spef -corner slow $::out_dir/$label.spef

@@ -8,7 +8,7 @@ PLACED_DEF   ?= $(PNR_DIR)/5_detail_place.def
 include tools/checks.mk
 
 .PHONY: own-checks scan-sim reset-check slvt-share ir-sources
-.PHONY: test-own-checks test-scan-sim test-reset-check test-slvt-share test-ir-sources
+.PHONY: test-own-checks test-scan-sim test-reset-check test-slvt-share test-ir-sources test-router-stop test-trace-spare
 
 own-checks: scan-sim reset-check slvt-share ir-sources
 
@@ -118,5 +118,31 @@ test-ir-sources:
 	@mkdir -p $(IR_DIR)
 	$(call expect_failure,python3 scripts/ir_sources.py --def tests/cases/ir_bad_no_vss.def --out $(IR_DIR)/bad.toml,$(IR_DIR)/bad.log,^FAIL straps_VSS:)
 
-test-own-checks: test-scan-sim test-reset-check test-slvt-share test-ir-sources
+# Router violations
+# The router leaves an empty report when nothing is left, and every routing stage stops on this check.
+ROUTER_DIR   = $(CHECKS_DIR)/router
+ROUTER_CHECK = python3 scripts/router_violations.py
+
+test-router-stop:
+	@mkdir -p $(ROUTER_DIR)
+	@: > $(ROUTER_DIR)/clean.drc.rpt
+	@rm -f $(ROUTER_DIR)/absent.drc.rpt
+	$(ROUTER_CHECK) $(ROUTER_DIR)/clean.drc.rpt
+	$(call expect_failure,$(ROUTER_CHECK) tests/cases/router_bad.drc.rpt,$(ROUTER_DIR)/bad.log,^FAIL router: router_bad 2 violations)
+	$(call expect_failure,$(ROUTER_CHECK) tests/cases/router_garbled.drc.rpt,$(ROUTER_DIR)/garbled.log,^FAIL router: router_garbled report unreadable at line 6)
+	$(call expect_failure,$(ROUTER_CHECK) $(ROUTER_DIR)/absent.drc.rpt,$(ROUTER_DIR)/absent.log,^FAIL router: absent report missing)
+
+# Spare flops on the scan chains
+# The cases read the cell LEFs that the hand-off's chain trace reads. The bad case must fail on
+# the spare alone, so its chain keeps the length and last flop of the stitch report.
+TRACE_DIR   = $(CHECKS_DIR)/trace
+TRACE_CHECK = python3 scripts/trace_scan_chains.py --lef $(HANDOFF_CELL_LEFS) --stitch-report tests/cases/trace_stitch.chains.txt
+
+test-trace-spare:
+	@mkdir -p $(TRACE_DIR)
+	@$(TRACE_CHECK) --def tests/cases/trace_good.def --out $(TRACE_DIR)/good.txt > $(TRACE_DIR)/good.log 2>&1; $(call check_lines,$(TRACE_DIR)/good.log)
+	$(call expect_failure,$(TRACE_CHECK) --def tests/cases/trace_bad_spare.def --out $(TRACE_DIR)/bad.txt,$(TRACE_DIR)/bad.log,^FAIL spares:)
+	@! grep '^FAIL' $(TRACE_DIR)/bad.log | grep -v '^FAIL spares:' || { echo "$@: the bad case fails other checks too"; exit 1; }
+
+test-own-checks: test-scan-sim test-reset-check test-slvt-share test-ir-sources test-router-stop test-trace-spare
 	@echo "test-own-checks: every bad case was caught"

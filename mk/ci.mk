@@ -19,17 +19,22 @@ FLOORPLAN_SETTINGS ?= $(TECH_TCL) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/floorplan.
 # The bench passes and the RTL is frozen, so its mutants and coverage run too.
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci bench early equiv check-placed check-floorplan test-checks FORCE
+.PHONY: ci bench early equiv equiv-synth equiv-synth-proof check-placed check-floorplan test-checks FORCE
 
 # The whole CI sequence, stopping at the first failure
 ci:
 	$(MAKE) test-checks
+	$(MAKE) test-correlate
+	$(MAKE) test-router-stop
+	$(MAKE) test-trace-spare
 	$(MAKE) bench
+	$(MAKE) equiv-synth
 	$(MAKE) gplace
 	$(MAKE) -j2 check-placed PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) equiv PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) early PLACED_DEF=$(GPLACE_DEF)
 	$(MAKE) check-floorplan PLACED_DEF=$(GPLACE_DEF) FLOORPLAN_OPTIONS=--global-placement
+	$(MAKE) test-release-tree RELEASE=2.0
 	$(MAKE) test-release-tree
 	$(MAKE) release-ci
 
@@ -55,6 +60,14 @@ equiv: $(EQUIV_DIR)/in/ref.v
 	  $(OPENROAD_CHECK) scripts/write_netlist.tcl > $(CI_DIR)/write_netlist.log 2>&1 \
 	  || { tail -5 $(CI_DIR)/write_netlist.log; exit 1; }
 	$(call equiv_proof,$(EQUIV_NETLIST))
+
+# Equivalence of release 2.1's synthesis with its RTL. The metal-only change is proved against
+# this netlist at sign-off, register by register.
+equiv-synth: synth
+	$(MAKE) equiv-synth-proof EQUIV_DIR=$(CI_DIR)/equiv-synth EQUIV_REF_PORTS=
+
+equiv-synth-proof: $(EQUIV_DIR)/in/ref.v
+	@$(call equiv_proof,$(NETLIST))
 
 # Constraints, macros and supplies of the placed design, once for each mode
 PLACED_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -44,3 +44,16 @@ SYNTH_RESULTS_DIR := $(ECO2_START)/synth
 CORRELATE_PNR     := $(ECO2_START)/pnr
 CORRELATE_ECO     := $(ECO2_PNR_DIR)/eco2.summary.txt
 HANDOFF_CHAINS    := $(FINAL_CHAINS)
+
+# Picture of 2.1's layout with the spares that the change uses marked
+.PHONY: eco2-figure
+eco2-figure: doc/figures/eco2_spares.png
+
+doc/figures/eco2_spares.png: $(HANDOFF_DIR)/$(TOP)_spares.txt flow/picture_eco1.tcl | $(TECH_TCL)
+	@mkdir -p doc/figures
+	grep '^spare_.* used$$' $< | cut -d' ' -f1 > $(ECO2_PNR_DIR)/used_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_CELLS=$(ECO2_PNR_DIR)/used_cells.txt \
+	  PICTURE_FILE=$(ECO2_PNR_DIR)/used_full.png PICTURE_MARKS=$(ECO2_PNR_DIR)/used_marks.txt \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture_eco1.tcl > $(ECO2_PNR_DIR)/used_picture.log 2>&1 \
+	  || { tail -5 $(ECO2_PNR_DIR)/used_picture.log; exit 1; }
+	convert $(ECO2_PNR_DIR)/used_full.png -fill red -stroke red -draw "$$(cat $(ECO2_PNR_DIR)/used_marks.txt)" -resize 1000x -colors 64 $@

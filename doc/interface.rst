@@ -740,8 +740,10 @@ one:
      -
 
 The register is loaded in the feed cycle in which ``DROPPED[i]`` counts the
-drop, so a read that sees ``DROPPED[i]`` change sees ``TYPE[i]`` and
-``SEEN[i]`` of that message or of a later one. When all four lanes drop in
+drop. So when a read of ``DROPPED[i]`` returns a new count, a later read of
+``LAST_DROPPED`` returns ``TYPE[i]`` and ``SEEN[i]`` of that message or of
+a later one. A lane decides at most one message a cycle, so it drops at
+most one. When all four lanes drop in
 one cycle, each lane's field takes its own message's type. Only drops by a
 disabled type are kept: a message of an enabled type, a malformed message
 (counted in ``MALFORMED``, even when its type is disabled) and trailing
@@ -751,8 +753,9 @@ The register clears with the counters. A write of 1 to ``CTRL`` bit 0
 clears every field, and when that clear and a drop fall in the same feed
 cycle, the clear wins and the field reads 0 afterwards, as the counter
 does. ``CTRL`` bit 1 (the error logs' clear) leaves it alone. A feed reset
-clears it, so its first read after a feed reset ends returns 0, and a
-fabric reset alone does not touch it.
+clears it, so its first read after a feed reset ends returns 0 unless a
+lane has dropped a message since, and a fabric reset alone does not touch
+it. A write to ``LAST_DROPPED`` ends with OKAY and changes nothing.
 
 Release 2.0 and earlier do not list the address: a transfer to 0x0E0 ends
 with ERROR there, as any address that the map does not list. Software tells

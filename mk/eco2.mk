@@ -14,9 +14,12 @@ FINAL_CHAINS := $(ECO2_PNR_DIR)/chains.txt
 
 .PHONY: eco2-start eco2-cells eco2
 
-# make release-2.0 rebuilds only what changed in the tree, and checks the DEF's hash.
+# make release-2.0 builds 2.0 in its tree when its final DEF is missing; the DEF's hash is
+# checked on every call. make release-2.0 itself brings the tree up to date.
 eco2-start:
-	@$(MAKE) --no-print-directory release-2.0
+	@test -f $(ECO2_START)/final/$(TOP).def || $(MAKE) --no-print-directory release-2.0
+	@cd $(BUILD_DIR)/release/2.0/tree && grep -F '  build/final/$(TOP).def' $(abspath release/2.0/final.sha256) \
+	  | sha256sum -c --quiet || { echo "FAIL eco2-start: $(ECO2_START)/final/$(TOP).def is not 2.0's final DEF"; exit 1; }
 
 $(ECO2_CELLS): scripts/eco2_patch.py eco2-start
 	@mkdir -p $(@D)

@@ -30,6 +30,7 @@ release-tree:
 	  --exclude=__pycache__ ./ $(RELEASE_TREE)/
 	patch -s -p1 -E --no-backup-if-mismatch -d $(RELEASE_TREE) < release/$(RELEASE)/tree.patch
 	@ln -s ../build $(RELEASE_TREE)/build
+	@mkdir -p $(RELEASE_TREE)/runs && cp release/$(RELEASE)/signoff.csv $(RELEASE_TREE)/runs/signoff.csv
 	@cd $(RELEASE_TREE) && python3 -B model/gen_cases.py > ../gen_cases.log
 	@scripts/release_tree_check.sh $(RELEASE_TREE) $(RELEASE_FILES)
 

@@ -487,3 +487,154 @@ installed timer. Runs named below are in ``runs/``.
        ``scan_every_flop`` and counts them apart. The shift simulation
        reads the stitch report, which is written before the spares exist.
      - floorplan check ``scan`` in CI; ``make scan-sim``
+
+Review of release 2.1
+---------------------
+
+Release 2.1's change was reviewed by a reviewer who had only the new and
+changed sections of the specification (the drop rule, Last dropped type,
+Identity, Resets, the register map), the ECO's plan (``doc/eco2.rst``) and
+the base-layer plan's sections on the spare cells, the revision ties and
+the clock slew. The reviewer read no source and ran nothing. Review R5 and
+R8 of release 2.0 (using a spare flop, and moving a revision bit to its
+spare tie) are covered by this change's runs: E4, E5, E6 and E12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new flops are named ``spare_NN_SDFHx1_N`` and store through QN,
+       so the equivalence check might leave them without a partner and
+       pass with their fan-out unproved. Against 2.0's synthesis it did
+       report 21 registers without a partner.
+     - serious
+     - The check is run against the synthesis of 2.1's RTL, where it pairs
+       every new flop with its RTL register (no register without a partner,
+       no point unproved), and against the RTL. A fault swaps two pins of
+       one new gate in the final DEF and must fail the check.
+     - sign-off ``equiv`` and ``rtl``; fault ``eco_31_pins_swapped``
+   * - E2
+     - The reply register takes its next value ORed with the late word, so
+       a select two cycles long, or a reply register that holds in the
+       select cycle, would merge two words.
+     - serious
+     - The select is set only in the cycle after ``config_req``, which the
+       bridge raises for one cycle a transfer, and the reply loads in that
+       cycle (``config_done`` follows ``config_req`` by one cycle for every
+       read). The RTL has exactly this structure, and the netlist is proved
+       equal to it. A select delayed by up to three more cycles is not
+       seen at the ports (``tb/README.rst``).
+     - bench runs ``malformed`` and ``sweep`` (every register read while
+       ``LAST_DROPPED`` is full, reads during drops); ``equiv``
+   * - E3
+     - A tap buffer stands up to 45 um from the driver, so a tapped net of
+       2.0 gains a wire stub. The read data register's path had 58 ps.
+     - serious
+     - The change taps no net of the read mux (the word goes to the reply
+       register), and where a tapped net keeps loads of 2.0 the change
+       hangs on one buffer. The ECO stage times every path of 2.0 again on
+       the extracted layout.
+     - the ECO stage's routed line (setup 14.8 ps against 2.0's 15.0, no
+       negative endpoint); sign-off ``slack`` at every corner and mode
+       (run 036)
+   * - E4
+     - Leaves are taken without a slew or load budget, and several flops
+       can land on one leaf.
+     - serious
+     - The clock report reads every clock pin of the final layout at SS,
+       TT and FF in both modes against the 75 ps limit and fails over it.
+       A leaf is taken only under the tree's ungated root
+       (``clknet_leaf_*_feed_clock_tree*``); no cap per leaf was set.
+     - ``make clocks`` in ``make signoff`` (run 036)
+   * - E5
+     - Hold in shift mode is not timed by the ECO stage, and its hold
+       repair has no failure rule.
+     - serious
+     - Sign-off times hold at FF in both modes, and the stage repairs any
+       negative endpoint of functional mode. A stage that leaves negative
+       hold passes it on to sign-off, which fails. The shift simulation is
+       zero-delay.
+     - sign-off ``slack`` (shift mode at FF); ``make scan-sim`` on the
+       final database with the ECO's chain list
+   * - E6
+     - Each inserted flop inverts the rest of its chain, and two new flops
+       may cut the same link.
+     - moderate
+     - A second flop after the same neighbour goes in between the
+       neighbour and the first, so every link keeps one driver. The chain
+       list carries the new lengths, the shift simulation flushes every
+       chain through it, and the hand-off traces the chains from the final
+       DEF and compares them with that list.
+     - ``make scan-sim``; ``make handoff`` (chain trace)
+   * - E7
+     - The map steering must decode select, ready, transfer, size,
+       alignment and the whole address, in the right states only.
+     - moderate
+     - It ANDs ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1]``,
+       ``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0, ``ahb_haddr[11:2]`` =
+       0x038, the idle or second error state, the fabric-side feed reset
+       flag of 2.0's synchronizer and the fabric reset, and proves it equal
+       to the RTL's map. Bursts (SEQ) to 0x0E0 are not in the bench.
+     - ``equiv``, ``rtl``; bench run ``r4`` (unmapped addresses 0x0E4 and
+       0x0E8)
+   * - E8
+     - The read mux and write decode were never defined at word 0x038, and
+       the select must stay off at 0x1E0.
+     - moderate
+     - The specification says that a write to ``LAST_DROPPED`` ends with
+       OKAY and changes nothing. The write decode compares whole
+       addresses, and the select decodes bits 9:6 as the RTL does.
+     - bench (writes to the register, all registers read back); fault 30
+       (the word at 0x1E0)
+   * - E9
+     - ``win_type`` might belong to the next message.
+     - moderate
+     - A drop needs the window to advance, and the window register is
+       clocked in the same cycle, so the type is the dropped message's.
+       A lane decides one message a cycle (specification).
+     - bench run ``malformed`` (every type on every lane between enabled
+       messages); fault 26 and 27 (a cycle late or early)
+   * - E10
+     - The frozen check compares DEFs, not mask layers, and 2.0's spare
+       check would fail on used spares.
+     - moderate
+     - Sign-off's frozen check is the judge (base layers, pins, outline);
+       the project writes no check of its own for it. The GDS is merged
+       from the same cell layouts at the same places. No layer-by-layer
+       comparison of the two GDS files was made. The hand-off spare list
+       marks each spare used or free.
+     - sign-off ``frozen``; ``make handoff``
+   * - E11
+     - The choice of spares is greedy, and a net may find no buffer in
+       reach.
+     - moderate
+     - The order is fixed, so the stage repeats exactly (trial g of run 035
+       and run 036 alike). Nets left without a buffer are listed in the
+       stage's summary; timing, slew and capacitance are then judged on the
+       extracted layout.
+     - run 035; sign-off ``electrical`` and ``slack``
+   * - E12
+     - The revision bit's move is shown only by the value read.
+     - minor
+     - ``ID`` is read by the bench on the final netlist, and ``rtl``
+       compares the netlist with the RTL's metal revision 1.
+     - sign-off ``gatesim``, ``rtl``; fault 18 (metal revision 0)
+   * - E13
+     - Some sentences of the specification could not be tested as written
+       (a read that "sees" two registers; the first read after a feed
+       reset).
+     - minor
+     - Both are written again in terms of reads.
+     - specification only
+   * - E14
+     - Routed detours and antennas are taken on trust.
+     - minor
+     - The kit has no antenna rules (sign-off's antenna check is not
+       applicable). Routed against estimated length was not reported.
+     - sign-off ``routing`` and ``drc``

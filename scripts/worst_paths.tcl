@@ -17,9 +17,12 @@ read_spef $::env(WORST_SPEF)
 
 set check [expr {$::env(WORST_CORNER) eq "slow" ? "max" : "min"}]
 set label [expr {$check eq "max" ? "setup" : "hold"}]
-foreach end [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
-  set path [$end path]
-  set pins [$path pins]
-  puts [format "%s %-60s %-60s %8s ps" $label [get_full_name [lindex $pins 0]] [get_full_name [$end pin]] \
-    [sta::format_time [$end slack] 1]]
+set rows {}
+foreach end [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1] {
+  set pins [[$end path] pins]
+  lappend rows [list [$end slack] [get_full_name [lindex $pins end]] [get_full_name [$end pin]]]
+}
+foreach row [lrange [lsort -real -index 0 $rows] 0 4] {
+  lassign $row slack start end
+  puts [format "%s %-60s %-60s %8s ps" $label $start $end [sta::format_time $slack 1]]
 }

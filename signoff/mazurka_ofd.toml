@@ -352,3 +352,9 @@ fails = "bench"
 name = "drop_30_layout_alias"
 patch = "tb/faults/30-layout-alias.patch"
 fails = "bench"
+
+# The metal-only change itself, damaged in the final layout
+[[fault]]
+name = "eco_31_pins_swapped"
+build = "python3 tb/faults/31-eco-pins-swapped.py"
+fails = "equiv"

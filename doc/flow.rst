@@ -586,8 +586,12 @@ mix and grid are derived in ``doc/plan.rst`` (Spare cells).
 Releases
 --------
 
-Release 2.0's sources are the checkout itself. Releases 1.0 and 1.1 are
-built from one tree of sources, the checkout as it stood at 1.1's last
+Release 2.1's sources are the checkout itself, and its layout is a
+metal-only change on release 2.0's (``doc/eco2.rst``). Release 2.0 is built
+from a tree of its own, ``build/release/2.0/tree``, made the same way from
+``release/2.0``: ``make release-2.0`` builds its final DEF there and checks
+it against run 032's hash, and ``make eco2`` starts from that database.
+Releases 1.0 and 1.1 are built from one tree of sources, the checkout as it stood at 1.1's last
 commit, less its documents and records. ``release/1.1/tree.patch`` turns
 this checkout into that tree, ``release/1.1/files.sha256`` holds the hash of
 each of its files, and ``release/1.1/final.sha256`` the hashes of the two
@@ -611,13 +615,20 @@ tree keeps its build folder beside it, so its stages stand between calls.
      - then the tree's ``make signoff``: both sign-off runs and their own checks
    * - ``release-ci``
      - the tree's ``eco1-ci``, which CI keeps of 1.1
+   * - ``release-2.0``
+     - the tree of 2.0 (``RELEASE=2.0``), its ``make final`` and its final
+       DEF against run 032's hash
 
 The tree's make runs with a clean environment, so nothing of this
 checkout's make reaches it. A change to any file that the patch covers
 (every file outside ``doc/``, ``runs/``, ``release/`` and the README) breaks
 the patch or the hashes, which ``make release-tree`` then reports. The
-patch is written again from the history with
-``scripts/release_patch.sh 1.1 d0597c9`` before such a change is committed.
+patches are written again from the history with
+``scripts/release_patch.sh 1.1 d0597c9`` and
+``scripts/release_patch.sh 2.0 5f86dcf`` before such a change is committed.
+Each tree also gets its release's sign-off record
+(``release/NAME/signoff.csv``) as ``runs/signoff.csv``, which sign-off's
+record check reads.
 
 A functional change on a routed block
 -------------------------------------

@@ -10,6 +10,14 @@ and registers are specified in the *Mazurka-OFD interface* document.
 Views
 -----
 
+Release 2.1 is a metal-only change on release 2.0's layout that adds
+``LAST_DROPPED`` and reads 0x4F464421 in ``ID`` (``doc/eco2.rst``). Its
+die, ports, pins, cells and base layers are 2.0's; only the wires and vias
+of M1 to M7 differ, so a top that holds 2.0 takes 2.1's views in its place.
+The hand-off's spare list marks the spares that 2.1 uses, and its chain
+list has the 21 new flip-flops on the feed chains. The views below were
+measured on 2.0 and are written again for 2.1 by ``make handoff``.
+
 Release 2.0 is a new base-layer revision with the table error log of 1.1
 in its RTL, a revision field in ``ID`` (0x4F464420), spare cells and a
 clock tree held to a slew limit (``doc/plan.rst``, Spare cells, Clock slew

@@ -435,3 +435,10 @@ that decided something:
   slack with clock trees, its own timing of the netlist as the stage's figure
   with a margin of -141 ps, each stage against the extracted result of 1.0
   and 2.0, and the synthesis aim that comes out as 0.
+- ``034-clock-tree-buffers.rst``: why 2.0's clock tree has some 540 more
+  buffers than 1.0's (the tree builder's balancing to its 15 ps skew bound),
+  and the delay-cell balancing that the next base-layer revision should use.
+- ``035-eco2-trials.rst``: the trials of release 2.1's metal-only change on
+  2.0's spares, from a 1.1 ns miss to closure at 2.0's slack.
+- ``036-release-2.1.rst``: the release run of 2.1 on a clean checkout, 2.0
+  against 2.1, and the sign-off of 1.0 and 1.1 in their tree.

@@ -144,8 +144,8 @@ test-checks:
 	done
 	@echo "test-checks: every bad case was caught"
 
-# Whole sign-off of the level: release 2.0's layout through GDS, the sign-off command on it and
-# the project's own checks
+# Whole sign-off of the level: release 2.1's layout through GDS, the synthesis of its RTL that
+# sign-off's equivalence check compares with, the sign-off command and the project's own checks
 # Every step runs even after a failure, so one pass lists all that is open; the target then fails.
 # Releases 1.0 and 1.1 are signed off by make release-signoff (mk/release.mk).
 SIGNOFF_JOBS ?= 4
@@ -160,7 +160,7 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-own
 
 signoff:
-	$(MAKE) gds
+	$(MAKE) gds synth
 	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) signoff-own || status=1; \

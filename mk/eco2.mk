@@ -29,7 +29,7 @@ $(ECO2_CELLS): scripts/eco2_patch.py eco2-start
 
 eco2-cells: $(ECO2_CELLS)
 
-$(ECO2_PNR_DIR)/eco2.sha: $(ECO2_CELLS) FORCE
+$(ECO2_PNR_DIR)/eco2.sha: $(ECO2_CELLS) $(TECH_TCL) FORCE
 	$(call update_stamp,$@,$(ECO2_START_DB) $(ECO2_START)/pnr/9_eco.spef $(ECO2_CELLS) $(TECH_TCL) $(SDC_FILE) \
 	  flow/eco2.tcl flow/reports.tcl flow/extract.tcl $(BLOCK_SETUP) $(ECO2_START)/pnr/4_scan_stitch.chains.txt,)
 

@@ -279,10 +279,12 @@ def main():
         return 1
 
     failed = False
-    # Spare flops are tied off and join no chain until a change uses them.
+    # A free spare flop has its D on its group's low tie and joins no chain. A change that uses
+    # one drives its D and stitches it in, and it then counts as any scan flop.
     on_chains = {unescape(flop["instance"]) for chain in chains for flop in chain["flops"]}
     spares = [name for name, master in layout.masters.items()
-              if SCAN_FLOP.match(master) and unescape(name).startswith("spare_")]
+              if SCAN_FLOP.match(master) and unescape(name).startswith("spare_")
+              and re.match(r"spare_\d+_tie_\d+$", layout.pins[name].get("D") or "")]
     spares_on_chains = [name for name in spares if unescape(name) in on_chains]
     scan_flops = sum(1 for master in layout.masters.values() if SCAN_FLOP.match(master)) - len(spares)
     chained = sum(len(chain["flops"]) for chain in chains)
@@ -290,7 +292,7 @@ def main():
     print(f"{'PASS' if chained == scan_flops else 'FAIL'} flops: {chained} of {scan_flops} scan flops "
           f"in {len(chains)} chains")
     failed |= chained != scan_flops
-    print(f"{'FAIL' if spares_on_chains else 'INFO'} spares: {len(spares)} spare scan flops, "
+    print(f"{'FAIL' if spares_on_chains else 'INFO'} spares: {len(spares)} free spare scan flops, "
           f"{len(spares_on_chains)} of them on a chain")
     failed |= bool(spares_on_chains)
     if ports != len(chains):

@@ -587,7 +587,7 @@ set buffer_ways {
   {OR2x2_ASAP7_75t_L {a A} {}} {AND2x2_ASAP7_75t_L {a A} {B}} {AO21x1_ASAP7_75t_L {a B} {}}
   {OR3x1_ASAP7_75t_L {a A} {}}
 }
-proc spare_buffer {point} {
+proc spare_buffer {point {reach 45.0}} {
   foreach ways [list [lrange $::buffer_ways 0 1] [lrange $::buffer_ways 2 end]] {
     set label eco2_buffer_[incr ::buffer_count]
     dict set ::eco_masters $label buf
@@ -598,7 +598,7 @@ proc spare_buffer {point} {
       continue
     }
     set spare [dict get $::chosen $label]
-    if {[distance $point [center $spare]] > [ord::microns_to_dbu 45.0]} {
+    if {[distance $point [center $spare]] > [ord::microns_to_dbu $reach]} {
       set master [[$spare getMaster] getName]
       dict lappend ::free $master $spare
       dict unset ::chosen $label
@@ -748,7 +748,13 @@ proc buffer_net {net} {
       return
     }
     set out [eco_net ${root}_y]
+    # A scan link follows only a true buffer, so that every chain runs through flops,
+    # buffers and inverters alone, as the hand-off's chain trace reads it.
+    set true_buffer [string match BUF* [[[dict get $::chosen $root] getMaster] getName]]
     foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] in {SI SE CLK} && !$true_buffer} {
+        continue
+      }
       if {$term ne $driver && ([dict exists $::used_names [[$term getInst] getName]] || ![dict exists $::start_nets [$net getName]])} {
         $term disconnect
         $term connect $out

@@ -14,7 +14,7 @@ if {[info exists ::env(HANDOFF_DEF)]} {
   }
   read_def $::env(HANDOFF_DEF)
 } else {
-  read_db $::env(PNR_DIR)/10_final.odb
+  read_db $::env(HANDOFF_DB)
 }
 
 # The parasitics go in ahead of the constraints, because the port budgets take their

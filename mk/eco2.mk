@@ -47,6 +47,7 @@ SYNTH_RESULTS_DIR := $(ECO2_START)/synth
 CORRELATE_PNR     := $(ECO2_START)/pnr
 CORRELATE_ECO     := $(ECO2_PNR_DIR)/eco2.summary.txt
 HANDOFF_CHAINS    := $(FINAL_CHAINS)
+HANDOFF_DB        := $(FINAL_DB)
 
 # Picture of 2.1's layout with the spares that the change uses marked
 .PHONY: eco2-figure

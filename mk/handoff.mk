@@ -6,6 +6,9 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CHAINS ?= $(PNR_DIR)/4_scan_stitch.chains.txt
 HANDOFF_WORK := $(BUILD_DIR)/handoff-work
 export HANDOFF_DIR
+# The layout tool reads the final database: the flow's, or a change's (mk/eco2.mk).
+HANDOFF_DB ?= $(PNR_DIR)/10_final.odb
+export HANDOFF_DB
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift

@@ -122,6 +122,11 @@ test-checks:
 	  grep -q "^$$expected:" $$log || { echo "test-checks: $$case does not give $$expected"; cat $$log; exit 1; }; \
 	  echo "$$case: $$(grep -m1 "^$$expected:" $$log)"; \
 	done
+	@log=$(CI_DIR)/cases/floorplan_bad_spares_after_change.log; \
+	if $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad_spares_float.def --settings tests/cases/floorplan_good_settings.tcl \
+	  --only spares --after-change > $$log; then echo "test-checks: a floating spare input passes after a change"; exit 1; fi; \
+	grep -q "^FAIL spares_ties" $$log || { cat $$log; exit 1; }; \
+	echo "tests/cases/floorplan_bad_spares_float.def after a change: $$(grep -m1 '^FAIL spares_ties' $$log)"
 	@log=$(CI_DIR)/cases/floorplan_bad_layers.log; \
 	if $(FLOORPLAN_CHECK) --def tests/cases/floorplan_good.def --settings tests/cases/floorplan_bad_layers_settings.tcl \
 	  --only layers > $$log; then echo "test-checks: the bad layer settings pass"; exit 1; fi; \

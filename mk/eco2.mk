@@ -61,3 +61,7 @@ doc/figures/eco2_spares.png: $(HANDOFF_DIR)/$(TOP)_spares.txt flow/picture_eco1.
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture_eco1.tcl > $(ECO2_PNR_DIR)/used_picture.log 2>&1 \
 	  || { tail -5 $(ECO2_PNR_DIR)/used_picture.log; exit 1; }
 	convert $(ECO2_PNR_DIR)/used_full.png -fill red -stroke red -draw "$$(cat $(ECO2_PNR_DIR)/used_marks.txt)" -resize 1000x -colors 64 $@
+
+# 2.1's final layout is checked as a layout after a metal-only change: its used spares drive
+# loads, and only the free ones must stay tied off.
+FLOORPLAN_OPTIONS ?= --after-change

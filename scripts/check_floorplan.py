@@ -1030,7 +1030,7 @@ def farthest_point(band, obstacles, centres):
     return best
 
 
-def check_spares(report, design, masters, tcl, netlist):
+def check_spares(report, design, masters, tcl, netlist, after_change=False):
     words = tcl_setting(tcl, "spare_group").split()
     if len(words) % 2:
         raise Fault("spare_group is no list of masters and counts")
@@ -1087,9 +1087,21 @@ def check_spares(report, design, masters, tcl, netlist):
     floating = []
     foreign = []
     loads = Counter()
+    # After a metal-only change, a spare whose output drives loads carries the change, and
+    # only the free ones must still be tied off and open.
+    used = set()
+    if after_change:
+        for names in groups.values():
+            for name in names:
+                if design.components[name]["master"] == tie_master:
+                    continue
+                for pin in netlist.outputs(name):
+                    net = netlist.pin_net.get((name, pin))
+                    if net is not None and netlist.loads.get(net):
+                        used.add(name)
     for group, names in sorted(groups.items()):
         for name in sorted(names):
-            if design.components[name]["master"] == tie_master:
+            if design.components[name]["master"] == tie_master or name in used:
                 continue
             for pin in netlist.inputs(name):
                 net = netlist.pin_net.get((name, pin))
@@ -1134,7 +1146,7 @@ def check_spares(report, design, masters, tcl, netlist):
     open_count = 0
     for names in groups.values():
         for name in names:
-            if design.components[name]["master"] == tie_master:
+            if design.components[name]["master"] == tie_master or name in used:
                 continue
             for pin in netlist.outputs(name):
                 net = netlist.pin_net.get((name, pin))
@@ -1143,7 +1155,8 @@ def check_spares(report, design, masters, tcl, netlist):
                 else:
                     open_count += 1
     report.line("spares_outputs", not driving,
-                f"{open_count} outputs open" if not driving else
+                f"{open_count} outputs open" + (f", {len(used)} spares used by a change" if after_change else "")
+                if not driving else
                 f"{len(driving)} outputs drive loads, e.g. " + ", ".join(sorted(driving)[:4]))
 
     # Band
@@ -1257,6 +1270,8 @@ def main():
     parser.add_argument("--synth", help="synthesized netlist, for utilization at the floorplan")
     parser.add_argument("--settings", action="append", default=[], help="flow settings file (repeatable)")
     parser.add_argument("--lef", action="append", default=[], help="LEF file or glob (repeatable)")
+    parser.add_argument("--after-change", action="store_true",
+                        help="a final layout after a metal-only change: spares that drive loads are used")
     parser.add_argument("--global-placement", action="store_true",
                         help="the DEF is a global placement: cells are not yet held to the keep-outs")
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
@@ -1310,7 +1325,7 @@ def main():
         "pins": lambda: check_pins(report, design),
         "layers": lambda: check_layers(report, design, signal_layers),
         "scan": lambda: check_scan(report, design, masters, netlist()),
-        "spares": lambda: check_spares(report, design, masters, tcl, netlist()),
+        "spares": lambda: check_spares(report, design, masters, tcl, netlist(), args.after_change),
         "clock_pin": lambda: check_clock_pin(report, design, masters, tcl),
     }
     for name in selected:

@@ -87,6 +87,46 @@ that had ended all passed::
    PASS  coverage     3 of 3 items passed, 3850 s
    PASS  routing      6 of 6 items passed, 5293 s
 
+The project's own checks (``make signoff-own``, started by hand in the same
+checkout while the sign-off command ran its last checks, on sign-off's
+extraction and setup report):
+
+::
+
+   feed_clk skew 28.1 ps (target 30 ps)                         PASS
+   feed_clk insertion delay 367.3 ps (target 300 ps)            FAIL
+   clock slew, func mode, slow corner: worst 66.5 ps at clkbuf_2_2__f_u_merger__01720_/A (limit 75 ps) PASS
+   clock slew at the sinks, func mode, typical corner: worst 42.4 ps at u_config.g_layout\[6\].entry\[114\]$_SDFF_PP0_/CLK (limit 60 ps) PASS
+   clock slew, func mode, fast corner: worst 56.6 ps at macro_clock_tables_branch_7/A (limit 75 ps) PASS
+   test-clock-slew: ... (limit 10 ps) FAIL                       (the bad case, as it must)
+   FAIL wire_capacitance: 11037 of 17678 nets (62.4%) within 15%, median ratio 0.945
+   PASS setup_slack: 6 stages within 30 ps of flow extracted and sign-off
+   FLOORPLAN FAIL: 2 checks failed (spares_ties, spares_outputs)
+   PASS scan_shift: 17 chains, 17145 flops, 1270 shift cycles at 10 ns
+   PASS reset_check: 4 resets, 8 control outputs
+   PASS slvt_share: 12464 of 97158 cells are SLVT (12.8%, limit 28%)
+   PASS points_VDD: 54 feed points, 50 um apart, 0 bumps without a strap of the rail in reach
+
+The floorplan check of dbe7cb1 held every spare to be tied off with its
+output open, which a used spare can't be (review E10). Commit 6c3968f gives
+it ``--after-change``, which 2.1's own checks now pass: a spare whose output
+drives loads carries the change, and the free ones must still be tied off.
+On the same final DEF it reads ``PASS spares_outputs: 614 outputs open, 250
+spares used by a change`` and ``FLOORPLAN PASS``; a floating input of a free
+spare still fails with the option. The own checks were not run again from
+that commit.
+
+Stage slack of 2.1 against sign-off's 14.5 ps and the flow's 13.9 ps:
+
+::
+
+   place  5_detail_place.summary.txt             109.0    79.0    30.0              +16.1              +15.5
+   cts    6_cts.summary.txt                        5.5   -15.0    20.5               +6.6               +6.0
+   grt    7_grt.summary.txt                       19.4   -10.0    29.4              +15.5              +14.9
+   drt    9_eco.summary.txt, before the ECO       -0.3     5.0    -5.3              -19.2              -19.8
+   synth  given                                 -102.5  -141.0    38.5              +24.6              +24.0
+   eco    eco2.summary.txt, routed                14.1     5.0     9.1               -4.8               -5.4
+
 ``make handoff`` wrote every view and passed its checks (LEF, SDC, chain
 trace: 17,145 flops in 17 chains, the 43 free spare flops on none; spare
 list: 250 used, 838 free). Its timer read, functional mode: setup +14.45,

@@ -17,15 +17,19 @@ Every figure comes from release 2.1's layout and its release run 036b (`make gds
 |---|---|---|---|
 | Sign-off command | SIGNOFF PASS | run 036b not ended at this commit; every check that ended passed | sign-off run 036b |
 | Metal-only change | base layers, pins and outline of 2.0 | frozen check passed (5 of 5) from 2.0's final DEF | sign-off run 036b |
-| Feed clock setup at SS | 943 ps, met | met (slack check 36 of 36); +14.45 ps in the hand-off's timer, 2.0 +15.6 ps | sign-off and hand-off, run 036b |
+| Feed clock setup at SS | 943 ps, met | met, +14.5 ps (slack check 36 of 36; 2.0 +15.6 ps) | sign-off run 036b |
 | Hold at SS, TT and FF | met | met (slack check); worst +0.82 ps at FF in the hand-off's timer, 2.0 +1.5 ps | sign-off and hand-off, run 036b |
 | Equivalence | final netlist equal to 2.1's synthesis and RTL | passed, every new flop paired with its RTL register | sign-off run 036b |
 | Spare cells | 2.0's only | 250 of 1,088 used (135 logic cells, 21 flops among them, 99 buffers, 2 delay cells, 14 high ties), 838 free, in 20 of 32 groups | ECO stage and hand-off spare list, run 036b |
 | Nets rerouted | | 229 nets of 2.0 and 250 new | ECO stage, run 036b |
 | Scan chains | full scan | 16 and 1, 17,145 flops (2.0's 17,124 and the 21 new), traced in the final DEF | hand-off chain trace, run 036b |
-| Stage-slack correlation | each stage within 30 ps | every stage within 24.6 ps of the ECO's extraction (synthesis of 2.0 +24.6, the ECO stage −4.8) | correlation script on the working checkout's layout, same DEF |
-| Wire-capacitance correlation | 90% of nets over 20 um within 15% | 62.4% on the ECO's extraction, open | correlation script on the working checkout's layout, same DEF |
-| Feed clock insertion delay at SS | 300 ps | 367.3 ps on an earlier trial of the change (2.0's tree unchanged), open | clock report |
+| Stage-slack correlation | each stage within 30 ps | every stage within 24.6 ps of the flow's and sign-off's extraction (synthesis of 2.0 +24.6, the ECO stage −5.4 against sign-off) | correlation script, run 036b |
+| Wire-capacitance correlation | 90% of nets over 20 um within 15% | 62.4% of 17,678 nets on sign-off's extraction, open | correlation script, run 036b |
+| Feed clock insertion delay at SS | 300 ps | 367.3 ps (2.0's tree kept), open | clock report, run 036b |
+| Feed clock skew at SS | 30 ps | 28.1 ps | clock report, run 036b |
+| Clock slew, every clock-network pin | 75 ps at every corner and mode | 66.5 ps at SS, 59.1 ps at TT, 56.6 ps at FF; sinks at TT 42.4 ps against 60 | clock report, run 036b |
+| Scan shift, reset, SLVT share, IR feed points | as 2.0 | pass: 17,145 flops shifted, 4 resets, 12.8% SLVT, 54 points a rail | own checks, run 036b |
+| Floorplan and spares | as the plan | pass with `--after-change` (250 used, every free spare tied off); the check of dbe7cb1 failed on used spares | floorplan check on run 036b's DEF, commit 6c3968f |
 
 2.0's figures (run 032b) stand in `runs/032-release-2.0.rst`; 2.0 against 2.1 is in `runs/036-release-2.1.rst`.
 

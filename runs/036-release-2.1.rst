@@ -86,6 +86,15 @@ that had ended all passed::
    PASS  ir           2 of 2 items passed, 3698 s
    PASS  coverage     3 of 3 items passed, 3850 s
    PASS  routing      6 of 6 items passed, 5293 s
+   PASS  exceptions   3 of 3 items passed, 7389 s
+   PASS  clocks       16 of 16 items passed, 7390 s
+   PASS  constrained  19 of 19 items passed, 7390 s
+   PASS  sdc          23 of 23 items passed, 7391 s
+   PASS  gatesim      24 of 24 items passed, 7655 s
+
+Mutants, DRC, faults and record had not ended; the run was at two jobs so
+that it could share the machine with run 036a, and took about twice as long
+as run 032b's four.
 
 The project's own checks (``make signoff-own``, started by hand in the same
 checkout while the sign-off command ran its last checks, on sign-off's

@@ -7,7 +7,7 @@ It is built in ASAP7 as one flat block, `mazurka_ofd`, with 20 SRAM macros, cloc
 
 The picture is release 2.1's routed layout with the 250 spare cells that the change uses marked in red, drawn by `make eco2-figure` from the final DEF of run 036b. They lie in 20 of the 32 groups, the western columns where the tapped registers stand, because a group holds two flip-flops and one to three of each gate (`doc/eco2.rst`, run 035).
 
-**Release 2.1 is not signed off.** Its release run (run 036b: `make gds synth` and `make signoff` on a clean checkout of commit dbe7cb1) rebuilt release 2.0's final DEF byte for byte in its tree and the ECO's final DEF as in the working checkout. At this commit the sign-off command was still running there: its checks so far passed (design, size, structure, frozen, equivalence with 2.1's synthesis, RTL, LVS, placement, grid, crossings, slack at every corner and mode, electrical, IR, power, macros, bench, coverage, routing), and the rest (clocks, gate-level runs, mutants, DRC, faults, record) and the project's own checks had not ended. The project's insertion-delay and wire-capacitance rows stay open as in 2.0 (see Status), so 2.1 is not signed off whatever the command prints.
+**Release 2.1 is not signed off.** Its release run (run 036b: `make gds synth` and `make signoff` on a clean checkout of commit dbe7cb1) rebuilt release 2.0's final DEF byte for byte in its tree and the ECO's final DEF as in the working checkout. At this commit the sign-off command was still running there, at two jobs so that it could share the machine: the 25 checks that had ended all passed (design, size, structure, frozen, equivalence with 2.1's synthesis, RTL, LVS, placement, grid, crossings, slack at every corner and mode, electrical, parasitics, corners, IR, power, macros, bench, coverage, routing, exceptions, clocks, constrained, SDC, gate-level runs), and mutants, DRC, faults and record had not ended, so there is no verdict. The project's own checks were run beside it (see Status). The project's insertion-delay and wire-capacitance rows stay open as in 2.0 (see Status), so 2.1 is not signed off whatever the command prints.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Every figure comes from release 2.1's layout and its release run 036b (`make gds
 
 | Target | Specification | Measured, release 2.1 | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | run 036b not ended at this commit; every check that ended passed | sign-off run 036b |
+| Sign-off command | SIGNOFF PASS | no verdict: run 036b had not ended at this commit; the 25 checks that ended passed, mutants, DRC, faults and record not ended | sign-off run 036b |
 | Metal-only change | base layers, pins and outline of 2.0 | frozen check passed (5 of 5) from 2.0's final DEF | sign-off run 036b |
 | Feed clock setup at SS | 943 ps, met | met, +14.5 ps (slack check 36 of 36; 2.0 +15.6 ps) | sign-off run 036b |
 | Hold at SS, TT and FF | met | met (slack check); worst +0.82 ps at FF in the hand-off's timer, 2.0 +1.5 ps | sign-off and hand-off, run 036b |
@@ -70,7 +70,7 @@ The test command, which `.ci/run` calls after preparing a fresh machine, is:
 make ci
 ```
 
-It runs the project's checks on their bad cases (the floorplan, placement and correlation checks, the router-violation stop and the hand-off chain trace's spare-flop check), 2.1's sign-off groups of the sources and the testbench (lock, design, bench, mutants and coverage), the proof of 2.1's synthesis against its RTL, the flow through global placement on 2.1's RTL with the scan chains stitched and the spare cells placed, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist, the early sign-off and the floorplan and scan check. For releases 2.0, 1.0 and 1.1 it rebuilds their trees of sources and checks every file (with a bad list that must fail), and for 1.1 it runs the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of 1.1's patched synthesis in its tree. The ECO of 2.1 itself needs 2.0's routed layout, which takes longer than CI allows, so CI does not run it; the faults of the configuration run in `make signoff`. `make test-checks`, `make test-own-checks`, `make test-correlate`, `make test-release-tree`, `make test-router-stop`, `make test-trace-spare` and `make test-clock-slew` run the project's checks on bad inputs and expect each to fail. CI passed in 1126 s on commit dbe7cb1, from a clean clone with an empty HOME.
+It runs the project's checks on their bad cases (the floorplan, placement and correlation checks, the router-violation stop and the hand-off chain trace's spare-flop check), 2.1's sign-off groups of the sources and the testbench (lock, design, bench, mutants and coverage), the proof of 2.1's synthesis against its RTL, the flow through global placement on 2.1's RTL with the scan chains stitched and the spare cells placed, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist, the early sign-off and the floorplan and scan check. For releases 2.0, 1.0 and 1.1 it rebuilds their trees of sources and checks every file (with a bad list that must fail), and for 1.1 it runs the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of 1.1's patched synthesis in its tree. The ECO of 2.1 itself needs 2.0's routed layout, which takes longer than CI allows, so CI does not run it; the faults of the configuration run in `make signoff`. `make test-checks`, `make test-own-checks`, `make test-correlate`, `make test-release-tree`, `make test-router-stop`, `make test-trace-spare` and `make test-clock-slew` run the project's checks on bad inputs and expect each to fail. CI passed in 1132 s on commit 80674f5, from a clean clone with an empty HOME.
 
 ## Building and sign-off
 

@@ -608,8 +608,10 @@ spare tie) are covered by this change's runs: E4, E5, E6 and E12.
        the project writes no check of its own for it. The GDS is merged
        from the same cell layouts at the same places. No layer-by-layer
        comparison of the two GDS files was made. The hand-off spare list
-       marks each spare used or free.
-     - sign-off ``frozen``; ``make handoff``
+       marks each spare used or free, and the floorplan check reads 2.1's
+       layout with ``--after-change`` (its first form failed on the used
+       spares in run 036b).
+     - sign-off ``frozen``; ``make handoff``; floorplan check
    * - E11
      - The choice of spares is greedy, and a net may find no buffer in
        reach.

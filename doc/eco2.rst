@@ -129,7 +129,9 @@ reads the slew of every clock pin again on the final layout against the
 
 Each new flip-flop joins the feed chain (0 to 15) of its nearest feed chain
 flip-flop, right after it, and takes that flip-flop's scan enable net, so
-full scan stays full. The chain list with the new lengths
+full scan stays full. A link that a long net's buffer would carry stays on
+the flip-flop unless that buffer is a true buffer, so every chain runs
+through flip-flops, buffers and inverters alone. The chain list with the new lengths
 (``chains.txt``) drives the shift simulation of the final layout, and the
 hand-off's chain list is traced from the final DEF.
 
@@ -155,4 +157,8 @@ base layers, so sign-off judges that only the metal changed. The rest are
 2.0's checks on 2.1's layout, with ``files.synth`` the synthesis of 2.1's
 RTL, which the equivalence check compares register by register with the
 final netlist. Mutants of the new logic are faults of the configuration
-(``tb/faults/19`` to ``30``).
+(``tb/faults/19`` to ``30``), and fault 31 swaps two pins of one new gate in
+the final DEF, which the equivalence check must catch. The project's
+floorplan check reads the final layout with ``--after-change``: a spare
+whose output drives loads carries the change, and the free ones must still
+be tied off with their outputs open.

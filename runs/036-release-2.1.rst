@@ -91,8 +91,10 @@ that had ended all passed::
    PASS  constrained  19 of 19 items passed, 7390 s
    PASS  sdc          23 of 23 items passed, 7391 s
    PASS  gatesim      24 of 24 items passed, 7655 s
+   PASS  mutants      2 of 2 items passed, 11696 s
 
-Mutants, DRC, faults and record had not ended; the run was at two jobs so
+The mutants' survivors are 2.0's known ones (``tb/README.rst``). DRC,
+faults and record had not ended at the last commit; the run was at two jobs so
 that it could share the machine with run 036a, and took about twice as long
 as run 032b's four.
 

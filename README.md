@@ -7,7 +7,7 @@ It is built in ASAP7 as one flat block, `mazurka_ofd`, with 20 SRAM macros, cloc
 
 The picture is release 2.1's routed layout with the 250 spare cells that the change uses marked in red, drawn by `make eco2-figure` from the final DEF of run 036b. They lie in 20 of the 32 groups, the western columns where the tapped registers stand, because a group holds two flip-flops and one to three of each gate (`doc/eco2.rst`, run 035).
 
-**Release 2.1 is not signed off.** Its release run (run 036b: `make gds synth` and `make signoff` on a clean checkout of commit dbe7cb1) rebuilt release 2.0's final DEF byte for byte in its tree and the ECO's final DEF as in the working checkout. At this commit the sign-off command was still running there, at two jobs so that it could share the machine: the 25 checks that had ended all passed (design, size, structure, frozen, equivalence with 2.1's synthesis, RTL, LVS, placement, grid, crossings, slack at every corner and mode, electrical, parasitics, corners, IR, power, macros, bench, coverage, routing, exceptions, clocks, constrained, SDC, gate-level runs), and mutants, DRC, faults and record had not ended, so there is no verdict. The project's own checks were run beside it (see Status). The project's insertion-delay and wire-capacitance rows stay open as in 2.0 (see Status), so 2.1 is not signed off whatever the command prints.
+**Release 2.1 is not signed off.** Its release run (run 036b: `make gds synth` and `make signoff` on a clean checkout of commit dbe7cb1) rebuilt release 2.0's final DEF byte for byte in its tree and the ECO's final DEF as in the working checkout. At this commit the sign-off command was still running there, at two jobs so that it could share the machine: the 26 checks that had ended all passed (design, size, structure, frozen, equivalence with 2.1's synthesis, RTL, LVS, placement, grid, crossings, slack at every corner and mode, electrical, parasitics, corners, IR, power, macros, bench, coverage, routing, exceptions, clocks, constrained, SDC, gate-level runs, mutants with 2.0's four known survivors), and DRC, faults and record had not ended, so there is no verdict. The project's own checks were run beside it (see Status). The project's insertion-delay and wire-capacitance rows stay open as in 2.0 (see Status), so 2.1 is not signed off whatever the command prints.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Every figure comes from release 2.1's layout and its release run 036b (`make gds
 
 | Target | Specification | Measured, release 2.1 | Source |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | no verdict: run 036b had not ended at this commit; the 25 checks that ended passed, mutants, DRC, faults and record not ended | sign-off run 036b |
+| Sign-off command | SIGNOFF PASS | no verdict: run 036b had not ended at this commit; the 26 checks that ended passed, DRC, faults and record not ended | sign-off run 036b |
 | Metal-only change | base layers, pins and outline of 2.0 | frozen check passed (5 of 5) from 2.0's final DEF | sign-off run 036b |
 | Feed clock setup at SS | 943 ps, met | met, +14.5 ps (slack check 36 of 36; 2.0 +15.6 ps) | sign-off run 036b |
 | Hold at SS, TT and FF | met | met (slack check); worst +0.82 ps at FF in the hand-off's timer, 2.0 +1.5 ps | sign-off and hand-off, run 036b |

@@ -278,9 +278,9 @@ its address phase falls at least 4 ``fabric_clk`` cycles after the third
 ``feed_clk`` edge that follows the rise of ``feed_rst_n``. An earlier one
 may end with ERROR.
 
-The tables are cleared after every feed reset, which takes 2,048
-``feed_clk`` cycles and a few more. The lanes stay not ready until then,
-and the packet engine can present a beat in the first cycle in which
+The tables are cleared after every feed reset, and the lanes stay not
+ready until then. The interface gives the edge at which ``lane{i}_ready``
+rises. The packet engine can present a beat in the first cycle in which
 ``lane{i}_ready`` is 1.
 
 Record order

@@ -16,7 +16,9 @@ Ports
 -----
 
 All lane and record ports are synchronous to ``feed_clk``, and the AHB-Lite
-port to ``fabric_clk``. The two clocks are asynchronous.
+port to ``fabric_clk``. The two clocks are asynchronous. An output that is
+said to be valid, or set, at an edge changes at that edge, so it is first
+sampled at the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +196,9 @@ next packet. Trailing bytes of a packet are dropped without error when
 exactly 0 bytes are left, which is the normal end of a packet.
 
 A message of a type whose enable bit in ``TYPE_ENABLE`` is 0 is dropped by
-its header length and counted in ``DROPPED``. It produces no record. The
+its header length and counted in ``DROPPED``. It produces no record. It is
+dropped and counted in the cycle in which an enabled message in its place
+would be passed to extraction and counted in ``DECODED``. The
 length checks come first, so a message of a disabled type whose length is
 malformed counts in ``MALFORMED`` and not in ``DROPPED``. From release 2.1
 on, ``LAST_DROPPED`` also keeps the type of each lane's last dropped message
@@ -337,6 +341,9 @@ and never sets the corrected flag.
 After a feed reset the tables are cleared to encoded zero, one word per
 cycle in every table at once, which takes 2,048 cycles. The lanes stay not
 ready, and table window commands wait, until the clearing has ended.
+``lane{i}_ready`` rises at the 2,051st ``feed_clk`` edge after
+``feed_rst_n`` rises, one edge later when a synchronizer stage resolves
+late.
 
 Update order
 ~~~~~~~~~~~~
@@ -365,8 +372,9 @@ Records
 -------
 
 A record is transferred at a rising edge of ``feed_clk`` where
-``rec{p}_valid`` and ``rec{p}_ready`` are both 1. ``rec{p}_data`` holds
-still while ``rec{p}_valid`` is 1 and ``rec{p}_ready`` is 0. Record port p
+``rec{p}_valid`` and ``rec{p}_ready`` are both 1. Once ``rec{p}_valid`` is
+1, it stays 1 and ``rec{p}_data`` holds still until the record is
+transferred. Record port p
 carries the records of lanes 2p and 2p+1, each lane's records in its message
 order. When both lanes have a record, the port alternates between them.
 
@@ -413,9 +421,11 @@ order. When both lanes have a record, the port alternates between them.
 A message that carries neither a bid nor an ask still gives a record, with
 both valid bits 0, and reads no table.
 
-Without contention and with the record port ready, a record is valid on its
-port 11 cycles after the edge that captured the last beat of its message,
-and at most 14.
+Without contention and with the record port ready, ``rec{p}_valid`` is set
+at the 11th ``feed_clk`` edge after the edge that captured the last beat of
+the record's message, so it is first sampled 1 at the 12th. It is set one
+edge later for each earlier message of the lane that ends in the same beat,
+and at the 14th edge at most.
 
 Order between lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -556,7 +566,8 @@ Register map
      - ``TWIN_CMD``
      - WO
      -
-     - 1 reads, 2 writes the word at ``TWIN_ADDR``; other values give ERROR
+     - 1 reads, 2 writes the word at ``TWIN_ADDR``; any other value of the
+       whole word gives ERROR
    * - 0x0D0
      - ``TWIN_RDATA_LO``
      - RO
@@ -848,12 +859,17 @@ with a two-cycle ERROR response and changes nothing, and ``STATUS`` bit 0 is
 set. A transfer already in flight when a feed reset begins ends with OKAY if
 the feed domain answered it first, and with ERROR otherwise. Whatever it
 wrote is cleared by the reset. A write of 1 to ``STATUS`` bit 0 that meets a
-feed reset leaves the bit set.
+feed reset leaves the bit set. So may a write whose address phase falls less
+than 4 ``fabric_clk`` cycles after the third ``feed_clk`` edge following the
+rise of ``feed_rst_n``.
 
 A fabric reset alone clears the AHB-Lite slave and ``STATUS`` (to 0x1). It
 does not touch any feed-domain register. While the fabric domain is in
 reset, from the fourth ``fabric_clk`` edge after ``fabric_rst_n`` falls,
 ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is taken.
+A transfer in its data phase when ``fabric_rst_n`` falls ends by that
+fourth edge with OKAY and undefined read data. The master is reset with the
+port and discards that response.
 A transfer that the reset cuts is carried out whole in the feed domain or
 not at all. A register write is never carried out after the reset has ended.
 A ``TWIN_CMD`` that the feed domain has already taken still makes its table
@@ -867,6 +883,6 @@ count includes one edge for a synchronizer stage that resolves late. After a
 feed reset alone, a transfer whose address phase falls at least 4
 ``fabric_clk`` cycles after the third ``feed_clk`` edge following the rise
 of ``feed_rst_n`` is served; an earlier one may end with ERROR. After a feed
-reset, the lanes become ready once the table clearing has ended, which is
-2,048 cycles and a few more after ``feed_rst_n`` rises, and a beat may be
-presented in the first cycle in which ``lane{i}_ready`` is 1.
+reset, the lanes become ready once the table clearing has ended (see
+Prices and tables), and a beat may be presented in the first cycle in which
+``lane{i}_ready`` is 1.

@@ -17,8 +17,12 @@ if {[llength $tables] != $table_count || [llength $rings] != $ring_count} {
 
 # Outline
 # The synthesized cell area and the macros fill 52% of the core, 1.5 times as wide as tall.
+# The die must also stay within the specification's 134,000 um2. Where 52% would give a larger
+# die, the core is the largest of the same aspect that fits, and utilization rises above 52%.
 set utilization 0.52
 set aspect 1.5
+set die_area_limit 134000.0
+set margin 2.16
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,29 +35,42 @@ foreach inst [$block getInsts] {
   }
 }
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_side [expr {sqrt($core_target / $aspect)}]
+if {($aspect * $core_side + 2 * $margin) * ($core_side + 2 * $margin) > $die_area_limit} {
+  set b [expr {2 * $margin * ($aspect + 1)}]
+  set c [expr {4 * $margin * $margin - $die_area_limit}]
+  set core_side [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+  set core_target [expr {$aspect * $core_side * $core_side}]
+}
 set core_width [expr {floor(sqrt($core_target * $aspect) / $site_width) * $site_width}]
 set rows [expr {round($core_target / $core_width / $row_height)}]
 
 # The tables are flipped top to bottom and flush with the north edge, so their bottom edge must
 # put the M4 pins on the M4 tracks (pitch 48 nm, offset 12 nm). The row count is moved to the
-# nearest height that does that.
-set margin 2.16
+# nearest height that does that and keeps the die within its limit.
 set table_width [ord::dbu_to_microns [[[ord::get_db] findMaster $table_master] getWidth]]
 set table_height [ord::dbu_to_microns [[[ord::get_db] findMaster $table_master] getHeight]]
 proc table_on_track {rows} {
-  global margin row_height table_height
+  global margin row_height table_height core_width die_area_limit
   set bottom_nm [expr {round(($margin + $rows * $row_height - $table_height) * 1000)}]
-  expr {($bottom_nm - 32) % 48 == 0}
+  set die_area [expr {($core_width + 2 * $margin) * ($rows * $row_height + 2 * $margin)}]
+  expr {($bottom_nm - 32) % 48 == 0 && $die_area <= $die_area_limit}
 }
+set found 0
 for {set step 0} {$step < 8} {incr step} {
   if {[table_on_track [expr {$rows + $step}]]} {
     set rows [expr {$rows + $step}]
+    set found 1
     break
   }
   if {[table_on_track [expr {$rows - $step}]]} {
     set rows [expr {$rows - $step}]
+    set found 1
     break
   }
+}
+if {!$found} {
+  error "no row count near $rows puts the tables on the M4 tracks within the die limit"
 }
 set core_height [expr {$rows * $row_height}]
 start_floorplan $core_width $rows $margin

@@ -368,6 +368,22 @@ order. Between lanes on one bank pair the order is free, with two rules:
   update whose word was granted one or two cycles before needs no table
   read and takes the newer value by forwarding.
 
+Each table takes one access per cycle. An update that needs a read reads
+its table at its grant. A write-back that meets a read waits in a queue of
+four words for that table and is written in a later cycle, and every later
+read of the word, by an update or the window, sees the queued value. A
+request that needs a read is refused only in a cycle in which its table's
+queue is full and a write-back is due on it. The queue gains a word in each
+cycle in which its table has both a read and a due write-back, and loses one
+in each cycle in which it has neither, unless a window write waits for that
+table.
+
+So a lane alone is granted one message per cycle except where its messages
+keep one bank pair busy with a read and a write-back each. Messages that
+each read a new word of one bank pair, sent back to back, are granted seven
+in a row and then three in every six cycles, 0.5 messages per cycle. This is
+a limit of the single-port tables.
+
 Records
 -------
 

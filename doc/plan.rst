@@ -119,15 +119,35 @@ edge n, counted from the edge that captures the beat.
 
 The tables are single-port. An update granted at edge G reads its word at
 G, has its corrected value at G+1 and its result at G+2, and writes back at
-G+3, so it reserves its bank's port at G+3. No read is granted into a
-reserved slot. The update unit keeps the result register and a second
-register that holds each result one cycle longer, and forwards the newer of
-the updates granted at G-1 and G-2 to the same word. The crossbar finds these
-matches from the words it granted and passes them to the unit with the
-grant. An update whose word matches one granted at G-1 or G-2 needs
-no read, so it is granted even into a reserved slot and takes its value by
-forwarding. Other updates take a read slot and a write slot, so a bank
-serves one of them every two cycles.
+G+3. Reads have the port first. When a read meets a due write-back, the
+write-back goes into a queue of four words in the update unit, and a queued
+word is written in a later cycle that has neither a read nor a due
+write-back. A write-back whose word is already queued replaces the queued
+copy, and one written straight to the table drops it. A read of a queued
+word takes the queued word in place of the table's, so the table behaves as
+if every write-back had been done at G+3. The crossbar refuses a read only
+in a cycle in which the bank's queue is full and a write-back is due.
+
+The update unit keeps the result register and a second register that holds
+each result one cycle longer, and forwards the newer of the updates granted
+at G-1 and G-2 to the same word. The crossbar finds these matches from the
+words it granted and passes them to the unit with the grant. An update
+whose word matches one granted at G-1 or G-2 needs no read and takes its
+value by forwarding.
+
+A table serves one read and one write-back per update that reads it, so a
+run of updates that each read a new word of one bank pair can only be
+granted one every two cycles once the queue is full. The queue gains a word
+in each cycle in which the bank has both a read and a due write-back, and
+loses one in each cycle in which it has neither. A lone lane that sends
+such a run back to back is granted seven messages in a row and then three in
+every six cycles (0.500 records per cycle), which misses the one message per
+cycle of the specification. With random series the queue is rarely full,
+and a lane alone gives one record per cycle (r2). The depth of four comes
+from a model of the arbiter's rule for a lone lane (``model/queue_depth.py
+--messages 1000000 --seed 2``), which refuses 125,323 reads of a million
+random messages without a queue, 613 with two words, 99 with three and 17
+with four.
 
 Units
 -----
@@ -156,14 +176,14 @@ Units
    * - Crossbar
      - ``ofd_xbar``
      - 1
-     - one arbiter per bank pair with the write-slot reservations and aging,
+     - one arbiter per bank pair with the queue-full refusal and aging,
        the table window, request and return paths
    * - Update unit
      - ``ofd_bank_update``, ``ofd_table_ram``, ``ofd_secded_enc``,
        ``ofd_secded_dec``
      - 16
      - reads the table, corrects, adds with forwarding, encodes and writes
-       back; clears the table after reset
+       back through the write-back queue; clears the table after reset
    * - Merger
      - ``ofd_merger``
      - 1
@@ -313,12 +333,14 @@ edge 9. It is written into its slot all the same, because the merger needs
 its fields for the record. Each pair arbiter takes the heads that target its
 pair and the table window, and grants one of them round-robin. A head is
 eligible when, for each side it carries, its word matches the update
-granted on that bank at G-1 or G-2, or the bank's slot at G is not reserved
-by a grant at G-3. The crossbar keeps the granted words of the last two
-cycles for each pair and a grant bit per bank for the last three, which is
-all the state the reservations and forwarding need. The window is eligible
-once ``init_done`` is set and its bank has had no update granted in the
-three cycles before.
+granted on that bank at G-1 or G-2, or the bank's queue is not full, or no
+write-back is due at G (no grant at G-3). The crossbar keeps the granted
+words of the last two cycles for each pair and a grant bit per bank for the
+last three, and each update unit reports whether its queue is full. The
+window is eligible once ``init_done`` is set and its bank has had no update
+granted in the three cycles before. It does not wait for the queue: a window
+read sees queued words as an update read does, and a window write drops the
+queued copy of its word in the next cycle, in which nothing is drained.
 
 Each requester has a wait counter that counts the cycles it is presented
 without a grant. There are no result credits: a result always has room,
@@ -327,11 +349,12 @@ cycle that a lane presents its head counts as waiting. When any requester
 on a pair has waited 8 cycles, it blocks every newer requester on that pair,
 and ties rank lane 0 first and the window last. The worst case is the window
 behind three aged reads that arrived with it, while a forwarded run on the
-fourth lane keeps every read slot reserved. The reads are granted 3, 4 and 5
-cycles after the block starts, their write-backs take the next three slots,
-and the window must then see three cycles without an update, so it is
-granted 9 cycles after it aged, 17 in all. The unit smoke test reaches
-exactly 17 in that case.
+fourth lane writes back in every cycle and the bank's queue is full. The
+run's last three write-backs are due in the three cycles after the block
+starts, so the reads are granted 3, 4 and 5 cycles after it, and the window
+must then see three cycles without an update, so it is granted 9 cycles
+after it aged, 17 in all. No testbench run builds this case; the bound is
+derived here.
 
 Ring and hold
 ~~~~~~~~~~~~~
@@ -508,33 +531,44 @@ payload bit takes its prices or its result through a mux, and the ring has
 two read muxes. The crossbar lost its queues, the result credits, a copy of
 the window's read word and the one-hot form of its return stages.
 
-The workload run below uses the feed's two-sided quote of six fields in 8
-bytes (series 14 bits at offset 16, code 2 bits at 30, bid and ask deltas 8
-bits signed at 32 and 40, bid and ask sizes 8 bits at 48 and 56) in place of
-the four-field quote of the testbench's generator. At EXTRACTORS 4 and 5 that
-quote takes two extractor cycles, so each lane offers about 0.55 messages a
-cycle and the ports are only just saturated.
+The rate runs (``make rates``) use the feed's two-sided quote of six fields
+in 8 bytes (series 14 bits at offset 16, code 2 bits at 30, bid and ask
+deltas 8 bits signed at 32 and 40, bid and ask sizes 8 bits at 48 and 56) in
+place of the mix of the testbench's workload, on all four lanes with random
+series, 320 messages a lane, counted over records 100 to 1,180. At
+EXTRACTORS 4 and 5 that quote takes two extractor cycles, so each lane offers
+exactly half a message per cycle and the ports are exactly saturated. Any
+cycle in which a lane's head is not granted is then a port cycle lost, when
+two lanes meet on one bank pair or when a full queue refuses a read.
 
 .. list-table::
    :header-rows: 1
 
    * - EXTRACTORS
      - Records per cycle
-     - With the earlier queues
+     - With tables that never refuse (queue of 32, trial)
    * - 6
      - 2.000
-     - 1.995
+     - 2.000
    * - 5
-     - 2.000
-     - 1.974
+     - 1.989
+     - 1.996
    * - 4
-     - 2.000
-     - 1.958
+     - 1.989
+     - 1.996
 
-Every testbench run passes in the simulator and the four-state simulator.
-A lone lane still gives one record per cycle (r2), the latency without
-contention stays at 11 to 12 cycles (r2, r10), and lane 1 under a streaming
-lane 0 leaves within 24 cycles (starvation, bound 31).
+So the ports reach 2.0 records per cycle only at EXTRACTORS 6, and the
+specification's 1.8 holds at every value. The rate runs list the two
+figures under 2.000 as misses (``tests/rates_misses.txt``).
+
+A lone lane gives one record per cycle with random series, with the eight
+banks in turn and with one side at a time, at every EXTRACTORS value (the
+run ``lone`` of ``make rates``, and r2 at 6). Messages that each read a new
+word of one bank pair give 0.499 (``lone_bank``, a listed miss, see
+Pipeline). Every testbench run passes in the simulator and the four-state
+simulator. The latency without contention stays at 11 to 12 cycles (r2,
+r10), and lane 1 under a streaming lane 0 leaves within 23 cycles
+(starvation, bound 31).
 
 AHB-Lite bridge
 ---------------
@@ -883,18 +917,20 @@ holds 393, which is the 132-bit window register, eight 16-bit descriptors
 (six for the field units and two for the upper ones), 130 bits of fields and
 3 of control. The merger holds 4,948, which is 4 x 9 x 126 = 4,536 in the
 rings, 258 in the record registers and 154 in pointers and counts. An update
-unit holds 208, which is five 32-bit words (read delta, corrected value, its
-delta, result and hold value), three 11-bit words and 15 flags.
+unit holds 418, which is five 32-bit words (read delta, corrected value, its
+delta, result and hold value), three 11-bit words and 16 flags, and the
+write-back queue's four slots of 51 bits (word, encoded word and poisoned
+flag), their four valid bits and one flag (release 3.0's synthesis).
 
 The sign-off's size check holds the synthesized count to 1.5 times the
 100,000 cells of the specification's limits. It counts 82,688 cells without
 buffers and ties and passes (sign-off run 011). The flow reports the placed
 count at every stage but holds it to no figure.
 
-EXTRACTORS stays at 6. At 4 and 5 the workload still reaches 2.0 records
-per cycle, because the record ports cap it there, but a six-field two-sided
-quote then takes two cycles and a lane alone falls to 0.5 messages per
-cycle.
+EXTRACTORS stays at 6. At 4 and 5 a six-field two-sided quote takes two
+extractor cycles, so a lane alone falls to 0.5 messages per cycle of that
+quote, and four lanes of it give 1.989 records per cycle instead of 2.000
+(see the rate runs above).
 
 Floorplan
 ---------

@@ -264,6 +264,7 @@ module mazurka_ofd #(
   logic [15:0]       bank_win_read;
   logic [15:0]       bank_win_write;
   logic [38:0]       bank_win_wdata;
+  logic [15:0]       bank_win_hold;
   logic [15:0][31:0] bank_result;
   logic [15:0]       bank_result_poisoned;
   logic [15:0]       bank_result_corrected;
@@ -271,6 +272,7 @@ module mazurka_ofd #(
   logic [15:0]       bank_log_uncorrectable;
   logic [15:0][10:0] bank_log_word;
   logic [15:0][38:0] bank_ram_rdata;
+  logic [15:0]       bank_queue_full;
 
   ofd_xbar u_xbar (
     .feed_clk              (feed_clk),
@@ -308,10 +310,12 @@ module mazurka_ofd #(
     .bank_win_read         (bank_win_read),
     .bank_win_write        (bank_win_write),
     .bank_win_wdata        (bank_win_wdata),
+    .bank_win_hold         (bank_win_hold),
     .bank_result           (bank_result),
     .bank_result_poisoned  (bank_result_poisoned),
     .bank_result_corrected (bank_result_corrected),
-    .bank_ram_rdata        (bank_ram_rdata)
+    .bank_ram_rdata        (bank_ram_rdata),
+    .bank_queue_full       (bank_queue_full)
   );
 
   // update units, 0 to 7 bid bank k, 8 to 15 ask bank k
@@ -331,12 +335,14 @@ module mazurka_ofd #(
       .win_read         (bank_win_read[b]),
       .win_write        (bank_win_write[b]),
       .win_wdata        (bank_win_wdata),
+      .win_hold         (bank_win_hold[b]),
       .result           (bank_result[b]),
       .result_poisoned  (bank_result_poisoned[b]),
       .result_corrected (bank_result_corrected[b]),
       .log_valid         (bank_log_valid[b]),
       .log_uncorrectable (bank_log_uncorrectable[b]),
       .log_word          (bank_log_word[b]),
+      .queue_full       (bank_queue_full[b]),
       .ram_rdata        (bank_ram_rdata[b])
     );
   end

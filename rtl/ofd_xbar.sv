@@ -1,10 +1,11 @@
 // Crossbar between the four lanes and the sixteen update units. The merger
 // presents each lane's oldest ungranted message, and one arbiter per bank pair
 // grants one head per cycle, round-robin, with every side of the message at the
-// same edge. A head that needs a table read waits for a free read slot, while
-// one that matches a grant of the last two cycles on its bank is forwarded and
-// may take a reserved slot. The crossbar also runs the table window and the
-// clearing, and returns each lane's results to the merger in grant order.
+// same edge. A head that needs a table read is refused only while its bank's
+// write-back queue is full and a write-back is due, and one that matches a
+// grant of the last two cycles on its bank is forwarded without a read. The
+// crossbar also runs the table window and the clearing, and returns each lane's
+// results to the merger in grant order.
 module ofd_xbar #(
   parameter int AGE_LIMIT = 8
 ) (
@@ -52,10 +53,12 @@ module ofd_xbar #(
   output logic [15:0]            bank_win_read,
   output logic [15:0]            bank_win_write,
   output logic [38:0]            bank_win_wdata,
+  output logic [15:0]            bank_win_hold,
   input  logic [15:0][31:0]      bank_result,
   input  logic [15:0]            bank_result_poisoned,
   input  logic [15:0]            bank_result_corrected,
-  input  logic [15:0][38:0]      bank_ram_rdata
+  input  logic [15:0][38:0]      bank_ram_rdata,
+  input  logic [15:0]            bank_queue_full
 );
 
   localparam int WINDOW = 4;
@@ -123,8 +126,8 @@ module ofd_xbar #(
       bid_older[lane] = granted_2[{1'b0, lane_pair[lane]}] && same_2;
       ask_newer[lane] = granted_1[{1'b1, lane_pair[lane]}] && same_1;
       ask_older[lane] = granted_2[{1'b1, lane_pair[lane]}] && same_2;
-      bid_ok = bid_newer[lane] || bid_older[lane] || !granted_3[{1'b0, lane_pair[lane]}];
-      ask_ok = ask_newer[lane] || ask_older[lane] || !granted_3[{1'b1, lane_pair[lane]}];
+      bid_ok = bid_newer[lane] || bid_older[lane] || !(granted_3[{1'b0, lane_pair[lane]}] && bank_queue_full[{1'b0, lane_pair[lane]}]);
+      ask_ok = ask_newer[lane] || ask_older[lane] || !(granted_3[{1'b1, lane_pair[lane]}] && bank_queue_full[{1'b1, lane_pair[lane]}]);
       lane_eligible[lane] = requesting[lane] && !blocked[lane] && (!head_has_bid[lane] || bid_ok) && (!head_has_ask[lane] || ask_ok);
     end
   end
@@ -246,6 +249,14 @@ module ofd_xbar #(
   end
 
   assign bank_win_wdata = twin_wdata;
+
+  // A waiting window write keeps its table's queue from draining, so that the
+  // table's write data can be chosen before the grant.
+  always_comb begin
+    for (int bank = 0; bank < 16; bank++) begin
+      bank_win_hold[bank] = twin_req && twin_write && !window_served && twin_table == 4'(bank);
+    end
+  end
 
   // bank history
   always_ff @(posedge feed_clk) begin

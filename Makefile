@@ -15,6 +15,7 @@ include flow/flow.mk
 -include mk/handoff.mk
 -include mk/correlate.mk
 -include mk/release.mk
+-include mk/rates.mk
 
 # GDS merge of the final DEF with the kit's cell layouts
 gds: $(FINAL_DIR)/$(TOP).gds

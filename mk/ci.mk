@@ -30,6 +30,7 @@ ci:
 	$(MAKE) test-router-stop
 	$(MAKE) test-trace-spare
 	$(MAKE) bench
+	$(MAKE) rates
 	$(MAKE) equiv-synth
 	$(MAKE) gplace
 	$(MAKE) -j2 check-placed PLACED_DEF=$(GPLACE_DEF)

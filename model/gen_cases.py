@@ -29,6 +29,7 @@ OP_VERSIONS, OP_END, OP_IDLE, OP_OVERTAKEN = 14, 15, 16, 17
 OP_AWAIT, OP_RACE, OP_RACE_CHECK = 18, 19, 20
 OP_SAME_EDGE, OP_DROP_RACE, OP_DROP_RACE_CHECK = 21, 22, 23
 OP_IDENTITY, OP_BURST, OP_BEAT = 24, 25, 26
+OP_RATE, OP_LANE_READY = 27, 28
 
 F_ERROR, F_NOCHECK, F_OBSERVE_LO, F_OBSERVE_HI, F_RANGE = 0x08, 0x10, 0x20, 0x40, 0x80
 
@@ -209,6 +210,16 @@ class Case:
 
     def latency(self, bound, lanes=0xF, one_per_cycle=False):
         self.cmd(OP_LATENCY, 0, lanes | (0x10 if one_per_cycle else 0), bound)
+
+    def rate(self, lanes, first, last, minimum=0):
+        """Records per cycle of the lanes from their record first to last in the phase just sent.
+
+        minimum is in thousandths of a record per cycle; 0 only prints the figure.
+        """
+        self.cmd(OP_RATE, lanes, minimum, first, last)
+
+    def await_ready(self, lanes, timeout=1000):
+        self.cmd(OP_LANE_READY, 0, lanes, timeout)
 
     def set_order_free(self, on):
         self.order_free = on
@@ -541,6 +552,13 @@ def run_r2():
     case.drain()
     case.latency(0)
     case.read_counters()
+
+    # The lone-lane streams of the rate runs, with their one-record-per-cycle checks
+    lone_startup(case)
+    lone_streams(case)
+    for lane, table in enumerate((0, 13, 6, 11)):
+        lone_queue_streams(case, lane, table)
+    case.read_counters()
     case.end()
     return case
 
@@ -589,8 +607,160 @@ def run_r3():
             case.window_read(pair, series >> 3)
             case.window_read(8 + pair, series >> 3)
     case.read_counters()
+    queue_phases(case)
+    case.read_counters()
     case.end()
     return case
+
+
+# Write-back queue
+
+QUEUE_KINDS = [T_QUOTE] * 4 + [T_BID, T_ASK] * 2 + [T_ABS, T_QUOTE16]
+
+
+def queue_series(rng, pair, fresh, count, share=0.45):
+    """One lane's series on one bank pair, back to back: new words, and returns to words whose last
+    update was 3 to 10 messages before, so that their write-backs may still be queued.
+
+    No word comes back sooner, so every update reads its table.
+    """
+    series = []
+    last = {}
+    for k in range(count):
+        back = [word for word, at in last.items() if 3 <= k - at <= 10]
+        word = rng.choice(back) if back and rng.random() < share else fresh.pop()
+        last[word] = k
+        series.append(bank_series(pair, word))
+    return series
+
+
+def queue_messages(rng, series, kinds=QUEUE_KINDS):
+    messages = [random_message(rng, rng.choice(kinds), number) for number in series]
+    return beats_of(rng, packets_of(rng, messages, (4, 8)))
+
+
+def read_back(case, lane, series):
+    """One two-sided quote to every word of the series, back to back, so that every stored word is read."""
+    rng = case.rng
+    words = sorted(set(series))
+    rng.shuffle(words)
+    case.send({lane: queue_messages(rng, words, [T_QUOTE])})
+    case.drain()
+
+
+def queue_phases(case):
+    rng = case.rng
+    fresh = {pair: rng.sample(range(0x100, 0x800), 700) for pair in range(8)}
+
+    # One lane returns to words that are still queued, with every message type
+    for pair in (5, 3):
+        series = queue_series(rng, pair, fresh[pair], 160)
+        case.send({0: queue_messages(rng, series)})
+        case.drain()
+        read_back(case, 0, series)
+
+    # Four lanes share one pair's queues, each on words of its own
+    lanes = {lane: queue_series(rng, 6, fresh[6], 80) for lane in range(3)}
+    lanes[3] = queue_series(rng, 6, fresh[6], 40, share=0.3)
+    case.send({lane: queue_messages(rng, series, QUEUE_KINDS if lane < 3 else [T_BID, T_ASK])
+               for lane, series in lanes.items()})
+    case.drain()
+    case.send({lane: queue_messages(rng, sorted(set(series)), [T_QUOTE]) for lane, series in lanes.items()})
+    case.drain()
+
+    # Window accesses while the queues still hold the words of a burst, with one lane on each
+    # pair and then with three
+    for pair in (4, 1, 0, 2, 3, 5, 6, 7):
+        queued_window_phase(case, pair, [0], fresh[pair])
+    queued_window_phase(case, 7, [0, 1, 2], fresh[7])
+    window_write_after_run(case, 0, fresh[0])
+
+
+def window_write_after_run(case, pair, fresh, run=40):
+    """Window writes of a queued word granted where a run of updates on its pair ends.
+
+    Lane 0 sends four new words and then a run of quotes to one more word, which is forwarded
+    and so needs no table read. The write-backs of the first two words meet reads and stay
+    queued while the run writes back in every cycle. Then the lane goes on with another pair.
+    The window write of the first word, the oldest queued word, waits for three cycles
+    without a grant on its table, after the run or, once it has waited eight cycles, in the
+    run. Each trial sends the command three records later than the one before, so that some
+    trials have it granted just after the run's end, where the table is idle in the cycle
+    after the write. The word must then read as written, and not as its queued copy.
+    """
+    rng = case.rng
+    for trial, offset in enumerate(range(16, run + 10, 3)):
+        table = pair + 8 * (trial % 2)
+        group = [bank_series(pair, fresh.pop()) for _ in range(4)]
+        repeated = bank_series(pair, fresh.pop())
+        after = [bank_series((pair + 1 + k % 7) % 8, 0x7C0 + trial) for k in range(28)]
+        messages = [random_message(rng, T_QUOTE, series) for series in group + [repeated] * run + after]
+        raw = encode(rng.getrandbits(32))
+        case.write(TWIN_ADDR, table << 11 | group[0] >> 3)
+        case.write(TWIN_WDATA_LO, raw & MASK32)
+        case.write(TWIN_WDATA_HI, raw >> 32)
+        case.send({0: one_per_beat(rng, messages, 16)})
+        case.cmd(OP_AWAIT, 0, 0, offset)
+        case.write(TWIN_CMD, 2)
+        case.drain()
+        case.window_read(table, group[0] >> 3)
+
+
+def queued_window_phase(case, pair, lanes, fresh, tail=240):
+    """Window reads and writes of words that a burst on one pair has just queued.
+
+    Each lane sends a head of returns and new words, waits until the pair is idle and its
+    queues are empty, then sends two-sided quotes to new words G0 to G3 and a tail of more
+    new words. The write-backs of G0 to G3 meet reads and fill both queues in that order, and
+    the tail keeps them full. The window commands follow the records of G0 to G3, so they
+    reach the pair during the tail, after every update of their words, and are granted in a
+    gap of three cycles without a grant on their table. In that cycle the other table has
+    neither a read nor a write-back and writes its oldest queued word, so the commands take
+    the words in an order that finds each of them still queued: a write of G1 to one table,
+    while G0 waits to be written, and a read of it, a read of G2 and a write and read of G3
+    in the other table, and a read of G2 in the first. A window write must drop the queued
+    copy of its word and must not lose the other queued words. Every word of the phase is
+    then updated once more.
+    """
+    rng = case.rng
+    model = case.model
+    heads = {lane: queue_series(rng, pair, fresh, 24) for lane in lanes}
+    groups = {lane: [bank_series(pair, fresh.pop()) for _ in range(4 if len(lanes) == 1 else 2)] for lane in lanes}
+    tails = {lane: [bank_series(pair, fresh.pop()) for _ in range(tail // len(lanes))] for lane in lanes}
+    words = [series >> 3 for lane in lanes for series in groups[lane]]
+    first, second = rng.sample([pair, pair + 8], 2)
+
+    lane_beats = {}
+    for lane in lanes:
+        heads_beats = queue_messages(rng, heads[lane])
+        gaps = iter([60 * len(lanes)])
+        messages = [random_message(rng, T_QUOTE, series) for series in groups[lane] + tails[lane]]
+        lane_beats[lane] = heads_beats + beats_of(rng, packets_of(rng, messages, (4, 8)), lambda: next(gaps, 0))
+    written = [encode(rng.getrandbits(32)) for _ in range(2)]
+    case.write(TWIN_ADDR, first << 11 | words[1])
+    case.write(TWIN_WDATA_LO, written[0] & MASK32)
+    case.write(TWIN_WDATA_HI, written[0] >> 32)
+    results = case.send(lane_beats)
+    for lane in lanes:
+        count = len(heads[lane]) + len(groups[lane])
+        assert [u.series for u, _ in results[lane][:count]] == heads[lane] + groups[lane]
+        case.cmd(OP_AWAIT, 0, lane, count)
+    case.write(TWIN_CMD, 2)
+    case.write(TWIN_CMD, 1)
+    case.read(TWIN_RDATA_LO)
+    case.read(TWIN_RDATA_HI)
+    case.window_read(second, words[2])
+    case.window_write(second, words[3], written[1])
+    case.write(TWIN_CMD, 1)
+    case.read(TWIN_RDATA_LO)
+    case.read(TWIN_RDATA_HI)
+    case.window_read(first, words[2])
+    case.drain()
+    case.window_read(first, words[1])
+    case.window_read(second, words[3])
+    assert model.tables[(first, words[1])] == written[0] and model.tables[(second, words[3])] == written[1]
+    for lane in lanes:
+        read_back(case, lane, heads[lane] + groups[lane] + tails[lane])
 
 
 def run_r4():
@@ -921,8 +1091,89 @@ def run_r10():
     case.read_counters()
     error_log_words(case)
     case.read_counters()
+    for pair in range(8):
+        queued_error_phase(case, pair)
+    case.read_counters()
     case.end()
     return case
+
+
+def queued_error_phase(case, pair):
+    """Planted errors through the write-back queue, one lane on one bank pair.
+
+    Four words carry errors: S a single error on each side, D a double error on each side,
+    E a single error on the bid side and a double one on the ask side, and A a double error on
+    both sides. The burst opens with S, D, A, S, D, A, E, a new word and A, so that the second
+    update of S and of D reads the write-back of the first from the queue, and the last
+    update of A reads the write-back of an absolute quote from the queue while the table
+    still holds A poisoned. Then it returns to each of them 3 to 10 messages after its last
+    update, between new words. A poisoned word must stay poisoned and a corrected word must
+    read clean. The second part returns only to D among the poisoned words, and both logs are
+    cleared once the first part has left, so ERR_POISONED must name D again and ERR_CORRECTED
+    must stay empty.
+    """
+    rng = case.rng
+    model = case.model
+    words = [w for w in rng.sample(range(0x800), 600)
+             if (pair, w) not in model.tables and (8 + pair, w) not in model.tables]
+    single, double, mixed, absolute = (bank_series(pair, words.pop()) for _ in range(4))
+    for table, series, flips in ((pair, single, 1 << rng.randrange(32)),
+                                 (8 + pair, single, 1 << (32 + rng.randrange(7))),
+                                 (pair, double, 1 << 4 | 1 << 21),
+                                 (8 + pair, double, 1 << 12 | 1 << 38),
+                                 (pair, mixed, 1 << rng.randrange(32)),
+                                 (8 + pair, mixed, 1 << 9 | 1 << 35),
+                                 (pair, absolute, 1 << 0 | 1 << 31),
+                                 (8 + pair, absolute, 1 << 33 | 1 << 34)):
+        case.window_write(table, series >> 3, encode(rng.getrandbits(32)) ^ flips)
+
+    def extend(series, count, returns):
+        for _ in range(count):
+            k = len(series)
+            last = {number: at for at, number in enumerate(series)}
+            back = [number for number in returns if 3 <= k - last[number] <= 10]
+            if k - last[double] >= 8:
+                number = double
+            elif back and rng.random() < 0.6:
+                number = rng.choice(back)
+            else:
+                number = bank_series(pair, words.pop())
+            series.append(number)
+        return series
+
+    opening = [(T_QUOTE, single), (T_QUOTE, double), (T_QUOTE, absolute), (T_QUOTE, single), (T_QUOTE, double),
+               (T_ABS, absolute), (T_QUOTE, mixed), (T_QUOTE, bank_series(pair, words.pop())), (T_QUOTE, absolute)]
+    first = extend([number for _, number in opening], 21, [single, double, mixed, absolute])
+    second = extend(list(first), 40, [single, double, absolute])[len(first):]
+    assert double in second[-8:]
+    kinds = {double: [T_QUOTE, T_QUOTE, T_BID], mixed: [T_QUOTE, T_BID, T_ASK], single: [T_QUOTE, T_BID, T_ASK]}
+    messages = []
+    for number in first[len(opening):] + second:
+        if number in kinds:
+            messages.append(random_message(rng, rng.choice(kinds[number]), number))
+        else:
+            messages.append(random_message(rng, rng.choice([T_QUOTE, T_QUOTE, T_QUOTE16]), number, absolute=False))
+    packet = b"".join(random_message(rng, mtype, number) for mtype, number in opening)
+
+    tables = dict(model.tables)
+    results = case.send({0: beats_of(rng, [packet] + packets_of(rng, messages, (4, 8)))})
+    for k, (update, _) in enumerate(results[0]):
+        events = read_events(tables, update)
+        if k >= len(first):
+            assert all(event in ((ERR_POISONED, pair, double >> 3), (ERR_POISONED, 8 + pair, double >> 3))
+                       for event in events), (k, events)
+        apply_update(tables, update)
+
+    # The second part reads no corrected word and reads D to its end. Every update of D reads
+    # its bid side, whose table wins over the ask side in one cycle.
+    case.cmd(OP_AWAIT, 0, 0, len(first))
+    case.write(CTRL, CLEAR_LOGS)
+    case.drain()
+    model.logs[ERR_POISONED] = log_entry(pair, double >> 3)
+    case.read_logs()
+    for series in (single, double, mixed, absolute):
+        case.window_read(pair, series >> 3)
+        case.window_read(8 + pair, series >> 3)
 
 
 class Planter:
@@ -1803,6 +2054,8 @@ def run_window():
     case.window_read(4, near >> 3)
     case.drain()
     case.read_counters()
+    shared_queue_window(case)
+    case.read_counters()
     case.set_order_free(False)
 
     # Window commands right after a feed reset wait for the clearing
@@ -1820,8 +2073,182 @@ def run_window():
     return case
 
 
+def shared_queue_window(case, pair=6):
+    """Window accesses to queued words that several lanes update, checked by the order search.
+
+    Three lanes on one pair return to queued words, lanes 0 and 1 also to two shared words
+    and lane 2 to a word of its own. After a pause each lane sends one of those three words
+    and a new word, which fill both queues, and then a tail of new words that keeps them
+    full. The window writes and reads the three words once their records have left, and the
+    tails come back to them at their ends, so an update after a window write must start from
+    the written word. The reads after the drain must give the words that the found order
+    leaves.
+    """
+    rng = case.rng
+    fresh = rng.sample(range(0x100, 0x800), 500)
+    shared = [bank_series(pair, fresh.pop()) for _ in range(2)]
+    own = bank_series(pair, fresh.pop())
+    heads = {lane: queue_series(rng, pair, fresh, 40) for lane in range(3)}
+    for lane in range(2):
+        for k in range(2 + lane, 40, 5):
+            heads[lane][k] = shared[k % 2]
+    for k in range(4, 40, 6):
+        heads[2][k] = own
+    chosen = {0: shared[0], 1: shared[1], 2: own}
+    returns = {0: shared[1], 1: shared[0], 2: own}
+    lane_beats = {}
+    for lane in range(3):
+        tail = [chosen[lane], bank_series(pair, fresh.pop())] + [bank_series(pair, fresh.pop()) for _ in range(70)]
+        tail[-9] = tail[-2] = returns[lane]
+        gaps = iter([200])
+        messages = [random_message(rng, T_QUOTE, series) for series in tail]
+        lane_beats[lane] = queue_messages(rng, heads[lane]) + beats_of(rng, packets_of(rng, messages, (4, 8)),
+                                                                       lambda: next(gaps, 0))
+    case.send(lane_beats)
+    for lane in range(3):
+        case.cmd(OP_AWAIT, 0, lane, len(heads[lane]) + 2)
+    case.window_write(pair, shared[0] >> 3, encode(rng.getrandbits(32)))
+    case.window_read(8 + pair, shared[1] >> 3)
+    case.window_write(8 + pair, own >> 3, encode(rng.getrandbits(32)))
+    case.window_read(pair, shared[0] >> 3)
+    case.drain()
+    for series in shared + [own]:
+        case.window_read(pair, series >> 3)
+        case.window_read(8 + pair, series >> 3)
+    case.drain()
+
+
+# Lane rates
+
+# One 8-byte message a beat on lane 0: series at bit 16, 16-bit deltas at 32 (bid) and 48 (ask)
+LONE_LAYOUTS = {
+    T_QUOTE: [descriptor(16, 14, ROLE_SERIES), descriptor(32, 16, ROLE_BID, True),
+              descriptor(48, 16, ROLE_ASK, True)],
+    T_BID: [descriptor(16, 14, ROLE_SERIES), descriptor(32, 16, ROLE_BID, True)],
+    T_ASK: [descriptor(16, 14, ROLE_SERIES), descriptor(48, 16, ROLE_ASK, True)],
+}
+LONE_PACKET = 128
+
+# Series 8, 16, 24 and on: bank pair 0, a new word for every message
+BANK_PAIR_STREAM = [8 * (k + 1) for k in range(4 * LONE_PACKET)]
+
+
+def lone_message(rng, mtype, series):
+    data = rng.getrandbits(64)
+    data &= ~(0x3FFF << 16 | 0xFFFF)
+    return (data | series << 16 | mtype << 8 | 8).to_bytes(8, "little")
+
+
+def lone_startup(case):
+    case.reset(RESET_BOTH, CLEARING)
+    case.await_ready(0x1)
+    words = [layout_word(LONE_LAYOUTS[T_QUOTE]) >> (32 * w) & MASK32 for w in range(4)]
+    assert words == [0x77A02690, 0x000097B0, 0, 0]
+    case.set_layout(T_QUOTE, layout_word(LONE_LAYOUTS[T_QUOTE]))
+    case.set_scale(0, 7)
+    case.write(TYPE_ENABLE, 1 << T_QUOTE)
+    case.ready(3, READY_ALWAYS)
+
+
+def lone_stream(case, mtype, series, minimum=0, one_per_cycle=True, lane=0):
+    """One lane alone, one message a beat in packets of 128 beats, with the rate of records 16 to the end."""
+    rng = case.rng
+    messages = [lone_message(rng, mtype, s) for s in series]
+    case.latency(0, 1 << lane, one_per_cycle=one_per_cycle)
+    case.send({lane: one_per_beat(rng, messages, LONE_PACKET)})
+    case.rate(1 << lane, 16, len(messages), minimum)
+    case.drain()
+    case.latency(0)
+
+
+def lone_streams(case):
+    rng = case.rng
+
+    # Stream b: random series, so consecutive messages often read new words of one bank
+    lone_stream(case, T_QUOTE, [rng.randrange(0x4000) for _ in range(8 * LONE_PACKET)])
+
+    # The eight banks in turn, a new word each time
+    lone_stream(case, T_QUOTE, [bank_series(k % 8, 0x400 + k // 8) for k in range(2 * LONE_PACKET)])
+
+    # One side at a time, on every bank
+    for mtype in (T_BID, T_ASK):
+        case.set_layout(mtype, layout_word(LONE_LAYOUTS[mtype]))
+    case.write(TYPE_ENABLE, 1 << T_QUOTE | 1 << T_BID | 1 << T_ASK)
+    for mtype in (T_BID, T_ASK):
+        series = [rng.randrange(0x4000) for _ in range(2 * LONE_PACKET)]
+        assert len({s & 7 for s in series}) == 8
+        lone_stream(case, mtype, series)
+
+    # Stream a: every message reads and writes back a new word of bank pair 0
+    # Three grants in every six cycles; the ends of the measured records cut that pattern.
+    lone_stream(case, T_QUOTE, BANK_PAIR_STREAM, minimum=495, one_per_cycle=False)
+
+
+def lone_queue_streams(case, lane, table):
+    """Lone-lane streams in which only a refusal that the specification does not allow breaks the
+    one record per cycle. A window write to the table comes first, and it must leave that
+    table's queue free to drain."""
+    rng = case.rng
+    case.window_read(table, 0x7FF)
+    case.window_write(table, 0x7FF, encode(rng.getrandbits(32)))
+
+    # Blocks of a, b, c, d, d, d, d, e on each pair in turn. The last three d are forwarded,
+    # so the write-backs of b, c and the first d meet no read, and the queues hold two words
+    # when e is read.
+    series = []
+    for block in range(32):
+        words = [bank_series(block % 8, 0x100 + 5 * block + k) for k in range(5)]
+        series += words[:3] + [words[3]] * 4 + words[4:]
+    lone_stream(case, T_QUOTE, series, lane=lane)
+
+    # Seven new words fill the queues of pair 5. Then three messages on other pairs and three
+    # new words of pair 5 take turns, so the reads of pair 5 never meet a due write-back and
+    # are granted although its queues stay full.
+    series = [bank_series(5, 0x200 + k) for k in range(7)]
+    others = itertools.cycle([pair for pair in range(8) if pair != 5])
+    for k in range(40):
+        series += [bank_series(next(others), 0x300 + 3 * k + j) for j in range(3)]
+        series += [bank_series(5, 0x207 + 3 * k + j) for j in range(3)]
+    lone_stream(case, T_QUOTE, series, lane=lane)
+
+
+def run_lone():
+    case = Case("lone", 1313)
+    lone_startup(case)
+    lone_streams(case)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_lone_bank():
+    case = Case("lone_bank", 1414)
+    lone_startup(case)
+    lone_stream(case, T_QUOTE, BANK_PAIR_STREAM)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def run_workload6():
+    case = Case("workload6", 1515)
+    startup(case)
+    rng = case.rng
+    count = 320
+    lanes = {}
+    for lane in range(4):
+        messages = [random_message(rng, T_QUOTE, lane << 12 | rng.getrandbits(12)) for _ in range(count)]
+        lanes[lane] = beats_of(rng, packets_of(rng, messages, (1, 8)))
+    case.send(lanes)
+    case.rate(0xF, 100, 4 * count - 100, 2000)
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
 RUNS = [run_workload, run_r1, run_r2, run_r3, run_r4, run_r10, run_malformed, run_resets,
-        run_r9, run_starvation, run_window, run_sweep]
+        run_r9, run_starvation, run_window, run_sweep, run_lone, run_lone_bank, run_workload6]
 
 
 def main():

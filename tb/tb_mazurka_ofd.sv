@@ -11,6 +11,7 @@ module tb_mazurka_ofd;
   localparam int OP_AWAIT = 18, OP_RACE = 19, OP_RACE_CHECK = 20;
   localparam int OP_SAME_EDGE = 21, OP_DROP_RACE = 22, OP_DROP_RACE_CHECK = 23;
   localparam int OP_IDENTITY = 24, OP_BURST = 25, OP_BEAT = 26;
+  localparam int OP_RATE = 27, OP_LANE_READY = 28;
 
   // Flags of a burst beat
   localparam int BEAT_IDLE_ON_ERROR = 8'h04, BEAT_ERROR = 8'h08, BEAT_NOCHECK = 8'h10, BEAT_ZERO_WAIT = 8'h20;
@@ -73,7 +74,12 @@ module tb_mazurka_ofd;
   // A single slave on the bus sees its own HREADYOUT as HREADY
   assign ahb_hready = ahb_hreadyout;
 
-  mazurka_ofd dut (
+  // OFD_EXTRACTORS sizes the extractors for the rate runs. Without it the DUT keeps its default of 6.
+  mazurka_ofd
+`ifdef OFD_EXTRACTORS
+    #(.EXTRACTORS (`OFD_EXTRACTORS))
+`endif
+    dut (
     .feed_clk         (feed_clk),
     .fabric_clk       (fabric_clk),
     .feed_rst_n       (feed_rst_n),
@@ -189,6 +195,13 @@ module tb_mazurka_ofd;
   int measure_last = -1;
   longint measure_first_cycle = 0;
   longint measure_last_cycle = 0;
+  int late_records [4];
+  logic [3:0] rate_lanes = '0;
+  int rate_first = 0;
+  int rate_last = 0;
+  int rate_minimum = 0;
+  longint rate_first_cycle = 0;
+  longint rate_last_cycle = 0;
 
   // Trials of the clear race
   localparam int RACE_LENGTH = 8;
@@ -444,6 +457,12 @@ module tb_mazurka_ofd;
     return mask;
   endfunction
 
+  function automatic int rate_taken();
+    int taken = 0;
+    for (int lane = 0; lane < 4; lane++) if (rate_lanes[lane]) taken += lane_taken[lane];
+    return taken;
+  endfunction
+
   task automatic take_record(input int port, input logic [127:0] data, input longint since);
     int lane = int'(data[5:4]);
     int message;
@@ -486,15 +505,23 @@ module tb_mazurka_ofd;
     if (latency_bound > 0 && latency_lanes[lane] && latency > latency_bound)
       fail($sformatf("lane %0d record %h left %0d cycles after its beat (bound %0d)",
                      lane, data, latency, latency_bound));
-    if (one_per_cycle && latency_lanes[lane] && last_transfer[lane] >= 0 && feed_cycle + 1 - last_transfer[lane] != 1)
-      fail($sformatf("lane %0d records %0d cycles apart in a one-per-cycle run", lane,
-                     feed_cycle + 1 - last_transfer[lane]));
+    // Only the first late record of a phase fails, so that the run goes on to its rate figures.
+    if (one_per_cycle && latency_lanes[lane] && last_transfer[lane] >= 0 && feed_cycle + 1 - last_transfer[lane] != 1) begin
+      if (late_records[lane] == 0)
+        fail($sformatf("lane %0d records %0d cycles apart in a one-per-cycle run", lane,
+                       feed_cycle + 1 - last_transfer[lane]));
+      late_records[lane]++;
+    end
     last_transfer[lane] = feed_cycle + 1;
     if (race_active && lane == 0 && lane_taken[0] < RACE_LENGTH) begin
       race_edge[race_count][lane_taken[0]] = feed_cycle + 1;
       race_series[race_count][lane_taken[0]] = int'(data[23:10]);
     end
     lane_taken[lane]++;
+    if (rate_lanes[lane]) begin
+      if (rate_taken() == rate_first) rate_first_cycle = feed_cycle + 1;
+      if (rate_taken() == rate_last) rate_last_cycle = feed_cycle + 1;
+    end
     phase_records++;
     total_records++;
     port_records[port]++;
@@ -1405,10 +1432,41 @@ module tb_mazurka_ofd;
     port_records = '{0, 0};
     measure_first = -1;
     measure_last = -1;
+    rate_lanes = '0;
     for (int lane = 0; lane < 4; lane++) begin
       last_transfer[lane] = -1;
       lane_taken[lane] = 0;
+      late_records[lane] = 0;
     end
+  endtask
+
+  // Records per cycle of the rate lanes between two of their records, rounded to thousandths
+  task automatic report_rate();
+    longint records = longint'(rate_last) - longint'(rate_first);
+    longint cycles = rate_last_cycle - rate_first_cycle;
+    longint milli;
+    if (finished) return;
+    if (rate_taken() < rate_last || cycles <= 0) begin
+      fail($sformatf("rate of lanes %b: %0d records of %0d to %0d left", rate_lanes, rate_taken(), rate_first,
+                     rate_last));
+      return;
+    end
+    milli = (1000 * records + cycles / 2) / cycles;
+    $display("FIGURE records_per_cycle %0d.%03d", milli / 1000, milli % 1000);
+    $display("rate of lanes %b: records %0d to %0d, %0d records in %0d cycles", rate_lanes, rate_first, rate_last,
+             records, cycles);
+    if (milli < longint'(rate_minimum))
+      fail($sformatf("lanes %b gave %0d.%03d records per cycle over records %0d to %0d, below the minimum %0d.%03d",
+                     rate_lanes, milli / 1000, milli % 1000, rate_first, rate_last, rate_minimum / 1000,
+                     rate_minimum % 1000));
+  endtask
+
+  task automatic await_ready(input logic [3:0] lanes, input int timeout);
+    for (int waited = 0; waited < timeout; waited++) begin
+      @(negedge feed_clk);
+      if ((lane_ready & lanes) === lanes) return;
+    end
+    fail($sformatf("lanes %b not ready within %0d cycles", lanes, timeout));
   endtask
 
   // Returns in the first cycle in which record number count of the phase on this lane is valid.
@@ -1479,6 +1537,14 @@ module tb_mazurka_ofd;
                measure_last_cycle - measure_first_cycle);
       measure_first = -1;
     end
+    for (int lane = 0; lane < 4; lane++)
+      if (late_records[lane] > 1)
+        $display("lane %0d: %0d records of the phase left later than one cycle after the one before", lane,
+                 late_records[lane]);
+    if (rate_lanes != 0) begin
+      report_rate();
+      rate_lanes = '0;
+    end
     if (order_free) search_order();
   endtask
 
@@ -1514,6 +1580,13 @@ module tb_mazurka_ofd;
           measure_first = int'(d);
           measure_last = int'(m);
         end
+        OP_RATE: begin
+          rate_lanes = flags[3:0];
+          rate_minimum = int'(a);
+          rate_first = int'(d);
+          rate_last = int'(m);
+        end
+        OP_LANE_READY: await_ready(a[3:0], int'(d));
         OP_BLOCKED: begin
           @(negedge feed_clk);
           for (int lane = 0; lane < 4; lane++)
@@ -1595,6 +1668,9 @@ module tb_mazurka_ofd;
     load_cases();
     $display("run %s: %0d commands, %0d beats, %0d messages, feed clock %.3f ns", test_name, cmd_count,
              beat_count, msg_count, feed_period);
+`ifdef OFD_EXTRACTORS
+    $display("run %s: EXTRACTORS %0d", test_name, `OFD_EXTRACTORS);
+`endif
     run_script();
     if (!finished) begin
       fail("script ended without END");

@@ -74,6 +74,13 @@ set clock_cell_sizes {
 set clock_passes 3
 set clock_eco_lines {}
 
+# A tree whose latest sink lies far over the aim is left as the clock stage built it. Sizing
+# moves a branch by a few ps: on a tree 20 ps over the aim the step sized 791 cells in about
+# 35 minutes for 0.7 ps (run 039), and on one 32 ps over it took 35 minutes for 6.5 ps in its
+# first round (run 042). clock_reach bounds the lateness that the step takes on. Beyond it the
+# cells are sized for the slew aim alone, which then alone holds the rounds.
+set clock_reach 20.0
+
 namespace eval clock_tree {}
 
 # Tree of every clock from its source ports: each cell's parent, children, the sinks it drives,
@@ -279,7 +286,7 @@ proc clock_tree::resize {} {
     }
   }
   set changes {}
-  for {set pass 1} {$pass <= $::clock_passes} {incr pass} {
+  for {set pass 1} {$::clock_sizing && $pass <= $::clock_passes} {incr pass} {
     set found [pass latency]
     lappend changes {*}$found
     if {![llength $found]} {
@@ -376,7 +383,7 @@ proc clock_line {label} {
 
 proc clock_missing {} {
   lassign [without_derates { clock_tree::figures }] late slew
-  expr {$late > $::clock_latency_aim || $slew > $::clock_slew_aim}
+  expr {($::clock_sizing && $late > $::clock_latency_aim) || $slew > $::clock_slew_aim}
 }
 
 proc eco_failing {} {
@@ -451,6 +458,11 @@ set before [eco_line before]
 puts $before
 set clock_lines [list [clock_line before]]
 puts [lindex $clock_lines end]
+set clock_sizing [expr {[lindex [without_derates { clock_tree::figures }] 0] <= $clock_latency_aim + $clock_reach}]
+if {!$clock_sizing} {
+  lappend clock_lines [format "clock: the latest sink is more than %.1f ps over the aim, so the clock cells are sized for slew alone" $clock_reach]
+  puts [lindex $clock_lines end]
+}
 
 # Rounds
 # A round that leaves a miss on its new wires is followed by another, three rounds at most.

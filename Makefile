@@ -16,6 +16,7 @@ include flow/flow.mk
 -include mk/correlate.mk
 -include mk/release.mk
 -include mk/rates.mk
+-include mk/queue.mk
 
 # GDS merge of the final DEF with the kit's cell layouts
 gds: $(FINAL_DIR)/$(TOP).gds

@@ -31,6 +31,7 @@ ci:
 	$(MAKE) test-trace-spare
 	$(MAKE) bench
 	$(MAKE) rates
+	$(MAKE) test-queue
 	$(MAKE) equiv-synth
 	$(MAKE) gplace
 	$(MAKE) -j2 check-placed PLACED_DEF=$(GPLACE_DEF)

@@ -787,3 +787,92 @@ was seen to break the layouts of runs 041b and 041c.
      - low
      - The plan now says what the code does.
      - plan text fixed
+
+Review of the tables' write-back queue
+--------------------------------------
+
+The write-back queue changes the pipeline of release 3.0, so it was
+reviewed by a reviewer who had no part in it, with the requirements, the
+changed plan sections (Pipeline, Arbitration, the rate runs and the
+EXTRACTORS paragraph), the interface's Update order and Table window, the
+two changed RTL files and the pending row of the one-bank limit. The
+reviewer wrote a unit bench of the crossbar and the sixteen update units
+with a reference that applies each update and window access at its grant
+edge, ran 1,020 seeded runs of it with window accesses aimed at queued
+words, poisoned and corrected words and a feed reset with full queues, and
+found no stale read, lost write-back or overflow. The aging worst case
+built in that bench gives exactly 17 cycles for the window and 16 for a
+lane. Seven findings came back, none of them a fault of the queue's
+function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q-1
+     - The queues add 1,915.9 um2 of cells at the floorplan. At 52% the die
+       would be about 137,000 um2, over the specification's 134,000, and
+       no document said that the floorplan now caps the die and runs at
+       53.3%.
+     - medium
+     - The plan's Floorplan section derives the capped outline and gives
+       53.3% against 52%, and the README's target row says so. A queue of
+       three would save about a quarter of the queues' area but refuses
+       six times as many random reads (model/queue_depth.py); no depth
+       gets back to 52% within the die limit.
+     - floorplan check in CI (within 2 points of 52%)
+   * - Q-2
+     - The feed clock's latest register moved from 297.2 ps (run 041d) to
+       332.7 ps at SS, and the clock slew was 84.8 ps before the ECO. The
+       queues add 3,264 registers and 64 clock gates in the tables' row.
+     - medium
+     - The pending row of the insertion delay gives the new figure; the
+       ECO sizes the clock cells for slew (73.7 ps after it, run 042).
+     - open: clock report, ``signoff/pending``
+   * - Q-3
+     - The late grant now reaches the table's write enable, its address
+       select and the 64 slot gates' enables. After the ECO timing is met
+       by 14.3 ps (3.0 before the queue: 15.3 ps), with 8 of the 10 worst
+       endpoints at table pins. Synthesis's estimate fell from +55.3 to
+       +27.2 ps, so with its 40 ps margin the synthesis stage lies 27 ps
+       from the extracted result against the 30 ps limit.
+     - low
+     - Load a slot on any due write-back (``result_valid`` with the slot
+       chosen), which takes the grant off the gate enables; measure the
+       synthesis margin again.
+     - open; sign-off slack check and ``make correlate``
+   * - Q-4
+     - The interface's rule for the queue (a word gained per cycle with a
+       read and a due write-back, lost per cycle with neither) predicted
+       a grant at cycle 12 where the RTL grants at 9, because a write-back
+       that goes to the table at once drops the queued copy of its word.
+       Replacing, the cycle after a window write and the drain order were
+       not stated.
+     - low
+     - The interface now states replacing, dropping, when a queued word is
+       written and that the order is free.
+     - interface text fixed
+   * - Q-5
+     - The interface said that only cycles with room for the lane's result
+       count as waiting, while the crossbar counts every cycle in which
+       the head is presented, as the plan says.
+     - low
+     - Sentence removed.
+     - interface text fixed
+   * - Q-6
+     - The plan said that no testbench run builds the 17-cycle case, but
+       the reviewer's unit bench does.
+     - low
+     - The unit bench is a project test (``make test-queue``).
+     - ``make test-queue``
+   * - Q-7
+     - The testbench notes gave 24 cycles for the starvation run, which
+       gives 23.
+     - low
+     - Corrected.
+     - starvation run

@@ -357,9 +357,8 @@ order. Between lanes on one bank pair the order is free, with two rules:
 - A request that has waited 8 cycles or more for a grant blocks every newer
   grant on its bank pair until it is granted. Every request is therefore
   granted at most 17 cycles after it reaches the arbiter, with four lanes
-  and the table window contending. Only the cycles in which the merger has
-  room for the lane's result count as waiting, and requests that reach the
-  arbiter in the same cycle rank lane 0 first and the table window last.
+  and the table window contending. Requests that reach the arbiter in the
+  same cycle rank lane 0 first and the table window last.
   Seen at the record port, a record whose only contention is in its bank
   pair's arbiter is valid at most 31 cycles after the edge that captured its
   last beat (the 14 below, 16 more cycles of waiting and one cycle of the
@@ -370,13 +369,16 @@ order. Between lanes on one bank pair the order is free, with two rules:
 
 Each table takes one access per cycle. An update that needs a read reads
 its table at its grant. A write-back that meets a read waits in a queue of
-four words for that table and is written in a later cycle, and every later
-read of the word, by an update or the window, sees the queued value. A
-request that needs a read is refused only in a cycle in which its table's
-queue is full and a write-back is due on it. The queue gains a word in each
-cycle in which its table has both a read and a due write-back, and loses one
-in each cycle in which it has neither, unless a window write waits for that
-table.
+four words for that table, and every later read of the word, by an update
+or the window, sees the queued value. A write-back of a word that is
+already queued replaces the queued copy, and a write-back that goes to the
+table at once, in a cycle without a read, drops it. A queued word is
+written in a cycle in which its table has neither a read, nor a due
+write-back, nor a window write waiting, and which does not follow a window
+write. The order in which queued words are written is free. A window write
+drops the queued copy of its word. An update that needs a read is refused
+only in a cycle in which its table's queue is full and a write-back is due
+on it (the window keeps its own rule, see Table window).
 
 So a lane alone is granted one message per cycle except where its messages
 keep one bank pair busy with a read and a write-back each. Messages that

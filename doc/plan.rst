@@ -353,8 +353,10 @@ fourth lane writes back in every cycle and the bank's queue is full. The
 run's last three write-backs are due in the three cycles after the block
 starts, so the reads are granted 3, 4 and 5 cycles after it, and the window
 must then see three cycles without an update, so it is granted 9 cycles
-after it aged, 17 in all. No testbench run builds this case; the bound is
-derived here.
+after it aged, 17 in all. The unit bench of the crossbar and tables
+(``make test-queue``) builds this case and reads exactly 17 cycles for the
+window, and 16 for lane 0 when it arrives one cycle after the others, which
+gives the 31 cycles at the record port.
 
 Ring and hold
 ~~~~~~~~~~~~~
@@ -936,22 +938,33 @@ Floorplan
 ---------
 
 Utilization is the synthesized standard-cell area plus the macro area over
-the core area, 52% at the floorplan. The sixteen tables are 20.33 by
+the core area, 52% at the floorplan, unless the die would then pass the
+specification's 134,000 um2. The sixteen tables are 20.33 by
 166.6 um (54,192 um2 in all) and the four rings 8.36 by 33.6 um (1,124 um2).
 From release 3.0 on the outline is derived from each netlist at its
 floorplan, 1.5 times as wide as tall, so a smaller netlist gives a smaller
 die. Releases 1.0 to 2.1 kept the core derived once from 1.0's frozen
-netlist (442.476 by 294.840 um). 3.0's netlist of 81,477 cells takes
-12,306.5 um2 at the floorplan:
+netlist (442.476 by 294.840 um). 3.0's netlist of 94,201 cells, with the
+tables' write-back queues, takes 14,222.4 um2 at the floorplan. At 52% that
+would need a core of 133,726 um2 and a die of about 137,000 um2, so the
+core is the largest of the same aspect whose die stays within the limit,
+with a margin of 2.16 um on each side:
 
 .. code-block:: text
 
-   core area = (12,306.5 + 55,315.2) um2 / 0.52 = 130,042 um2
-   width     = floor(sqrt(1.5 x 130,042) / 0.054) x 0.054 = 441.612 um
-   rows      = 1,091, moved to 1,092 so that the flipped tables' M4 pins
-               fall on the M4 tracks (294.840 um)
-   core      = 441.612 by 294.840 um = 130,205 um2 (width over height 1.498)
-   die       = 445.932 by 299.160 um
+   core side = h, where (1.5 h + 4.32) (h + 4.32) = 134,000 um2: h = 295.29 um
+   core area = 1.5 h^2 = 130,792 um2
+   width     = floor(sqrt(1.5 x 130,792) / 0.054) x 0.054 = 442.908 um
+   rows      = 1,094, moved to 1,092, the nearest count that puts the
+               flipped tables' M4 pins on the M4 tracks and keeps the die
+               within the limit (294.840 um)
+   core      = 442.908 by 294.840 um = 130,587 um2 (width over height 1.502)
+   die       = 447.228 by 299.160 um = 133,793 um2
+   utilization = (14,222.4 + 55,315.2) / 130,587 = 53.3%
+
+Utilization is then 53.3% against the specification's 52%. The floorplan
+check holds it within 2 points of 52%. Without the queues the netlist took
+12,306.5 um2 and the 52% outline was 441.612 by 294.840 um.
 
 The floorplan check in CI measures these figures on every placed layout.
 
@@ -964,7 +977,7 @@ band below. Each channel is
 .. code-block:: text
 
    channel = floor(((core width - 16 x 20.33 um) / 8) / 0.054 um) x 0.054 um
-           = floor((441.612 - 325.28) / 8 / 0.054) x 0.054 = 14.526 um
+           = floor((442.908 - 325.28) / 8 / 0.054) x 0.054 = 14.688 um
 
 and the last channel takes the remainder. Channels of 14 um and
 more get their taps from the tap command; the floorplan script places the

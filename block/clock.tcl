@@ -71,11 +71,14 @@ puts [format "feed_clk root at %.1f %.1f um, %d sinks" $root_x $root_y $sinks]
 # the bound alone took it from 1,141 buffers to 1,832 (run 039). The skew is set below by
 # delay cells instead. -no_timing keeps the builder from spending skew on data paths, and
 # -no_gate_clones keeps the root a single buffer, so that the way from the pin to it stays
-# one chain for the trunk. Leaves aim at 60 ps of slew at the slow corner, which stays under
-# the 60 ps that sign-off allows at the typical one. The tree builder holds every net of
-# the tree to the constraints' clock-path limit. fabric_clk gets its tree from the same
-# call, and the bound had made that tree 13 buffers on 2.0's placement against 7 without.
-set max_clock_slew 60
+# one chain for the trunk. The tree aims at 50 ps of slew at the slow corner on estimated
+# wires. With the tables' write-back queues, a tree built to 60 ps read up to 84.8 ps at SS
+# once routed, and 67.4 ps at a register's clock pin at the typical corner, over the 60 ps
+# that sign-off allows there; built to 50 ps it read 72.3 and 49.2 ps (run 042). The tree
+# builder holds every net of the tree to the constraints' clock-path limit. fabric_clk gets
+# its tree from the same call, and the bound had made that tree 13 buffers on 2.0's
+# placement against 7 without.
+set max_clock_slew 50
 set_cts_config -buf_list $tree_cells -root_buf $root_cell
 clock_tree_synthesis -max_slew $max_clock_slew -no_timing -no_gate_clones
 report_cts -out_file $::env(PNR_DIR)/6_cts.tree.rpt

@@ -1288,9 +1288,10 @@ the tables' and rings' clock pins up to 227 ps, so no input limit binds.
 What binds is a clock gate's output: an ``ICGx5`` reaches 75 ps at SS at
 about 34 fF, some 25 flops with their wire, where the ``ICGx2`` of releases
 1.0 to 2.1 reached it at about 12 fF (LVT) or 14 fF (SLVT), so the tree
-builder must buffer below a gate with more registers than that. It aims at 60 ps
-at its leaves on estimated wires. Release 1.0 set no limit, and its worst
-clock slew at SS was 99.9 ps at a leaf buffer's input (run 024).
+builder must buffer below a gate with more registers than that. It aims at 50 ps
+on estimated wires, because routing adds up to 25 ps on the long nets of the
+gated branches in the tables' row (run 042). Release 1.0 set no limit, and
+its worst clock slew at SS was 99.9 ps at a leaf buffer's input (run 024).
 
 The sign-off command's timer keeps the limit with the constraints but
 applies it to no pin: ``report_check_types -max_slew`` holds clock pins to

@@ -831,9 +831,11 @@ function.
        332.7 ps at SS, and the clock slew was 84.8 ps before the ECO. The
        queues add 3,264 registers and 64 clock gates in the tables' row.
      - medium
-     - The pending row of the insertion delay gives the new figure; the
-       ECO sizes the clock cells for slew (73.7 ps after it, run 042).
-     - open: clock report, ``signoff/pending``
+     - The tree is now built to 50 ps of slew on estimated wires: 72.3 ps
+       at SS, 49.2 ps at the registers' clock pins at TT against sign-off's
+       60 ps, and 29.9 ps of skew at SS (run 042c). The insertion delay,
+       324.3 ps, stays in the pending row.
+     - open for the insertion delay: clock report, ``signoff/pending``
    * - Q-3
      - The late grant now reaches the table's write enable, its address
        select and the 64 slot gates' enables. After the ECO timing is met

@@ -2,7 +2,7 @@ Mazurka-OFD integration notes
 =============================
 
 Mazurka-OFD is hardened in ASAP7 as one flat block, ``mazurka_ofd``, with a
-die of 445.932 by 299.160 um from release 3.0 on (446.796 by 299.160 um in
+die of 447.228 by 299.160 um from release 3.0 on (446.796 by 299.160 um in
 releases 1.0 to 2.1). It contains the sixteen SEC-DED tables
 (``fakeram7_2048x39``) and the four lane rings (``fakeregfile_128x64``).
 The chip top places it as one hard macro from the views below. Its ports
@@ -12,15 +12,17 @@ Views
 -----
 
 Release 3.0 is a new base-layer revision with 2.1's function, reading
-0x4F464430 in ``ID``. Its footprint changes: the outline is derived from
-3.0's own netlist, so the die is 0.864 um narrower than 2.x's (445.932 by
-299.160 um), the south pins are spread again over the narrower edge, and
-the cells, spares and clock tree are new. The west pins stand around a feed
-clock pin one M4 track higher than in 2.x, because the pin follows the
-centroid of the narrower band (66.828 um against 66.780 um), at a pitch of
-0.720 um against 0.672 um. The pin sides, order and layers are 2.0's. A top that holds 2.x must take 3.0's abstract and place it again.
-3.0's views come from ``make handoff`` on its release run, which has not
-been made at this commit. The figures below are 2.0's and 2.1's.
+0x4F464430 in ``ID``, and a write-back queue in each table, which changes
+only when updates are granted (interface, Update order). Its footprint
+changes: the outline is derived from 3.0's own netlist and capped at the
+specification's die area, so the die is 0.432 um wider than 2.x's (447.228
+by 299.160 um), the south pins are spread again over the wider edge, and the
+cells, spares and clock tree are new. The west pins stand where they stood
+in 2.x, around the feed clock pin at 66.780 um with a pitch of 0.672 um. The
+pin sides, order and layers are 2.0's. A top that holds 2.x must take 3.0's
+abstract and place it again. 3.0's views come from ``make handoff`` on the
+layout of its release run (run 042d), which was not run at this commit. The
+figures below are 2.0's and 2.1's.
 
 Release 2.1 is a metal-only change on release 2.0's layout that adds
 ``LAST_DROPPED`` and reads 0x4F464421 in ``ID`` (``doc/eco2.rst``). Its

@@ -1001,9 +1001,11 @@ the band's free area:
                placement counts it with the channels kept out
    density   = 15,249 um2 after the ECO (run 022) / 54,567 um2 = 0.28, set to 0.30
 
-The target is rounded up so that it never lies below the mean that repair
-ends at. Global placement then spreads its 14,284 um2 over about 87% of the
-band. It also keeps the eight table channels free of logic (every gap under
+The target was rounded up so that it never lay below the mean that repair
+ends at. With the tables' write-back queues it does: global placement
+spreads 15,731 um2 (its minimum feasible density is 0.3008), but the cells
+take 17,984 um2 after the ECO, 0.33 of the free area (run 042c). The target
+was left at 0.30 for release 3.0, whose layout closes with it. It also keeps the eight table channels free of logic (every gap under
 20 um between macros side by side), because each channel carries the pins of
 two tables over its full height. With the channels open, the placer put about
 11,000 cells into six of them and left the east end of the band nearly empty
@@ -1224,18 +1226,18 @@ a sink is later than 293 ps or a clock pin is over 70 ps at SS without
 derates. Each cell tries the other sizes of its kind and keeps the one that
 cuts the lateness of its parent's branch most, with the branch no earlier
 than the clock's earliest sink and the slew around the cell under the aim.
-On the outline derived from 3.0's netlist the final layout puts the
-registers and macros at 274.7 to 297.2 ps, a skew of 22.5 ps, with 1,354
-clock buffers and delay cells behind the 280 gates, 262 of them sized again
-by the ECO. That meets the target but is 2.2 ps over the 295 ps that we aim
-at, because the latest registers there lie below a root with a single load
-and a branch net of 205 um. The earlier clock script gave 312.8 ps on that
-placement (run 041c). On 1.0's kept outline (run 041b's placement) the same
-scripts give 290.7 ps and 23.9 ps with no change by the ECO, against
-300.8 ps and 22.4 ps before (``runs/039-clock-trees-3.0.rst``, Routed
-layout). At FF the skew is 31.6 ps on the kept outline and 35.2 ps on the
-derived one, because branches fed from the trunk are balanced by delay
-cells, which are faster at FF, in place of wire, which is not. No target
+Sizing moves a branch by a few ps and is slow on a whole tree, so it works
+on the latency only where the latest sink lies within 20 ps of 293 ps, and
+otherwise on the slew alone. Before the tables' write-back queues, the
+final layout put the registers and macros at 274.7 to 297.2 ps, a skew of
+22.5 ps, with 1,354 clock buffers and delay cells behind the 280 gates
+(run 041d). The queues add 3,264 registers and 64 gates in the tables' row,
+and the tree is later as a whole: 294.4 to 324.3 ps, a skew of 29.9 ps, with
+1,559 buffers and delay cells behind 344 gates (run 042c), so the insertion
+delay misses 300 ps by 24.3 ps and the ECO leaves the latency alone. The
+latest register then sits in bank 2's gated correction branch, and the
+trunk and root take 122 ps of the way. At FF the skew is 33.3 ps with the
+macros' clock pins and 25.1 ps over the registers alone (run 042c). No target
 holds at FF, and hold at FF is repaired like any other. The clock report
 prices every clock wire on M5 before routing, and it read 298.4 ps at the
 clock stage for the tree that routed at 290.7 ps. 2.0's clock script, which

@@ -361,6 +361,33 @@ the kit's typical-only SRAM views and is an estimate.
      - 0
      - 15,070 (sign-off's count)
      - 130,460
+   * - 042b (3.0 with the write-back queues)
+     - 9_eco
+     - +14.3
+     - 0
+     - +2.0
+     - not read
+     - 0 (router)
+     - 17,944
+     - 130,587
+   * - 042c (042b's placement, tree aimed at 50 ps)
+     - 9_eco
+     - +15.5
+     - 0
+     - +2.1
+     - not read
+     - 0 (router)
+     - 17,984
+     - 130,587
+   * - 042d (release run of 3.0, clean checkout of 2de0fa3)
+     - whole sign-off run, SIGNOFF PASS
+     - +16.3
+     - 0
+     - +2.0
+     - not read
+     - 0
+     - 17,525 (sign-off's count)
+     - 130,587
 
 Runs 001 to 003 took the RTL as it stood while its units were still being
 written (84,843, 83,566 and 83,447 cells at synthesis), so their figures differ
@@ -456,3 +483,7 @@ that decided something:
 - ``041-layout-3.0.rst``: 3.0's first layouts, with synthesis at its aim,
   the new register tree and the derived outline; the synthesis margin of
   40 ps measured on 041b and checked on 041c.
+- ``042-write-back-queue.rst``: the tables' write-back queue, which gives a
+  lone lane one record per cycle on random series (0.888 before) and leaves
+  0.499 on one bank pair; its layouts, the ECO's clock reach and the tree's
+  slew aim of 50 ps, and 3.0's release run on a clean checkout.

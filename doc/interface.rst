@@ -359,10 +359,11 @@ order. Between lanes on one bank pair the order is free, with two rules:
   granted at most 17 cycles after it reaches the arbiter, with four lanes
   and the table window contending. Requests that reach the arbiter in the
   same cycle rank lane 0 first and the table window last.
-  Seen at the record port, a record whose only contention is in its bank
-  pair's arbiter is valid at most 31 cycles after the edge that captured its
-  last beat (the 14 below, 16 more cycles of waiting and one cycle of the
-  port alternating).
+  Seen at the record port, a record that the rule under Records sets at the
+  14th edge at most, and whose only other contention is in its bank pair's
+  arbiter, is valid at most 31 cycles after the edge that captured its last
+  beat (those 14, 16 more cycles of waiting and one cycle of the port
+  alternating).
 - A run of updates to one series is granted one per cycle, because an
   update whose word was granted one or two cycles before needs no table
   read and takes the newer value by forwarding.
@@ -442,8 +443,12 @@ both valid bits 0, and reads no table.
 Without contention and with the record port ready, ``rec{p}_valid`` is set
 at the 11th ``feed_clk`` edge after the edge that captured the last beat of
 the record's message, so it is first sampled 1 at the 12th. It is set one
-edge later for each earlier message of the lane that ends in the same beat,
-and at the 14th edge at most.
+edge later for each cycle in which the message waits for its lane's
+extractor, which takes the lane's messages in order, one a cycle and two for
+a message that uses a descriptor at index EXTRACTORS or above, and one edge
+later again when the message takes two cycles itself. A record of a beat
+that finds the extractor free and whose messages take one cycle each is set
+at the 14th edge at most.
 
 Order between lanes
 ~~~~~~~~~~~~~~~~~~~

@@ -69,7 +69,7 @@ The test command, which `.ci/run` calls after preparing a fresh machine, is:
 make ci
 ```
 
-It runs the project's checks on their bad cases (the floorplan, placement and correlation checks, synthesis's aim check, the set-up's clock check, the router-violation stop and the hand-off chain trace's spare-flop check), 3.0's sign-off groups of the sources and the testbench (lock, design, bench, mutants and coverage), the lane-rate runs of the testbench at EXTRACTORS 4 to 8 (`make rates`, with its listed misses in `tests/rates_misses.txt`), the unit bench of the crossbar and the tables (`make test-queue`), the proof of 3.0's synthesis against its RTL, the flow through global placement on 3.0's RTL with the scan chains stitched and the spare cells placed, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist, the early sign-off and the floorplan and scan check. For releases 2.1, 2.0, 1.0 and 1.1 it rebuilds their trees of sources and checks every file (with a bad list that must fail), and for 1.1 it runs the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of 1.1's patched synthesis in its tree. The layouts of the releases take longer than CI allows, so CI builds none of them; the faults of the configuration run in `make signoff`. `make test-checks`, `make test-own-checks`, `make test-correlate`, `make test-synth-aim`, `make test-tech-clocks`, `make test-release-tree`, `make test-router-stop`, `make test-trace-spare` and `make test-clock-slew` run the project's checks on bad inputs and expect each to fail. CI passed in 1491 s on commit 29b02bf, from a clean clone with an empty HOME; the later commit changes only this README.
+It runs the project's checks on their bad cases (the floorplan, placement and correlation checks, synthesis's aim check, the set-up's clock check, the router-violation stop and the hand-off chain trace's spare-flop check), 3.0's sign-off groups of the sources and the testbench (lock, design, bench, mutants and coverage), the lane-rate runs of the testbench at EXTRACTORS 4 to 8 (`make rates`, with its listed misses in `tests/rates_misses.txt`), the unit bench of the crossbar and the tables (`make test-queue`), the proof of 3.0's synthesis against its RTL, the flow through global placement on 3.0's RTL with the scan chains stitched and the spare cells placed, the project's checks of constraints, macros and supplies on that layout, the equivalence proof of its netlist, the early sign-off and the floorplan and scan check. For releases 2.1, 2.0, 1.0 and 1.1 it rebuilds their trees of sources and checks every file (with a bad list that must fail), and for 1.1 it runs the ECO configuration's lock, design and bench groups, the start check on a bad DEF and the proof of 1.1's patched synthesis in its tree. The layouts of the releases take longer than CI allows, so CI builds none of them; the faults of the configuration run in `make signoff`. `make test-checks`, `make test-own-checks`, `make test-correlate`, `make test-synth-aim`, `make test-tech-clocks`, `make test-release-tree`, `make test-router-stop`, `make test-trace-spare` and `make test-clock-slew` run the project's checks on bad inputs and expect each to fail. CI passed in 1308 s on commit 7df7b85, from a clean clone with an empty HOME; the later commit changes only this README.
 
 ## Building and sign-off
 
